@@ -1,0 +1,220 @@
+Pterosaur-SGM engine interface
+===============================
+
+This document specifies what is seen at the ports and registers of
+``sgm_engine``, fully enough to verify the block from. The engine's function,
+which defines every output bit, is in the specification, section Function.
+
+Ports
+-----
+
+Every port is synchronous to the clock given, except the resets. Inputs are
+sampled and outputs launched on the rising edge.
+
+Camera streams
+~~~~~~~~~~~~~~
+
+Two AXI4-Stream slaves, ``cam_l_*`` for the left camera and ``cam_r_*`` for
+the right, on ``clk_core``.
+
+==================  =====  =====  =============================================================
+port                dir    bits   meaning
+==================  =====  =====  =============================================================
+``cam_*_tdata``     in     16     two pixels: bits 7:0 at the even column, 15:8 at the odd one
+``cam_*_tvalid``    in     1      beat valid
+``cam_*_tready``    out    1      high whenever ``rst_core_n`` is released; low in reset
+``cam_*_tuser``     in     1      start of frame: first beat of row 0
+``cam_*_tlast``     in     1      last beat of a row
+==================  =====  =====  =============================================================
+
+A row is W/2 beats. The engine never holds a camera back: ``tready`` is high
+outside reset, and a beat that cannot be stored is dropped. Beats after the
+W/2-th of a row and rows after the H-th of a frame are dropped. A row that
+ends early with TLAST leaves its missing pixels undefined. A beat with TUSER
+starts a new frame whatever came before. Beats that arrive while
+``CTRL.ENABLE`` is 0, and beats before the first TUSER after reset, enable or
+an abandoned frame, are dropped.
+
+Disparity stream
+~~~~~~~~~~~~~~~~
+
+An AXI4-Stream master on ``clk_core``.
+
+==================  =====  =====  =============================================================
+port                dir    bits   meaning
+==================  =====  =====  =============================================================
+``disp_tdata``      out    16     disparity in 5:0, valid flag in 6, minimum cost in 14:7, 0 in 15
+``disp_tvalid``     out    1      beat valid
+``disp_tready``     in     1      sink ready; low stalls the engine
+``disp_tuser``      out    1      first pixel of a frame
+``disp_tlast``      out    1      last pixel of a row
+==================  =====  =====  =============================================================
+
+A frame is H rows of W beats, in raster order, unless it is abandoned (see
+Overrun and abandoned frames). ``tdata``, ``tuser`` and ``tlast`` hold while
+``tvalid`` is high and ``tready`` low. ``disp_tvalid`` is low while
+``rst_core_n`` is low.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+On ``clk_ctrl``. The slave takes one write and one read at a time; a write's
+address and data may arrive in either order or together. Responses are
+OKAY (``00``) or SLVERR (``10``).
+
+====================  =====  =====  ====================================
+port                  dir    bits   meaning
+====================  =====  =====  ====================================
+``axil_awaddr``       in     12     write address (bits 1:0 ignored)
+``axil_awvalid``      in     1
+``axil_awready``      out    1
+``axil_wdata``        in     32
+``axil_wstrb``        in     4      byte strobes
+``axil_wvalid``       in     1
+``axil_wready``       out    1
+``axil_bresp``        out    2
+``axil_bvalid``       out    1
+``axil_bready``       in     1
+``axil_araddr``       in     12     read address (bits 1:0 ignored)
+``axil_arvalid``      in     1
+``axil_arready``      out    1
+``axil_rdata``        out    32
+``axil_rresp``        out    2
+``axil_rvalid``       out    1
+``axil_rready``       in     1
+``irq``               out    1      interrupt, level, high while any enabled status bit is set
+====================  =====  =====  ====================================
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  =====  ==================================================================
+port              dir    bits   meaning
+================  =====  =====  ==================================================================
+``clk_core``      in     1      core clock, 117.5 MHz
+``clk_ctrl``      in     1      control clock, ``clk_core`` divided by two, edge-aligned
+``rst_core_n``    in     1      core reset, active low, asynchronous assertion
+``rst_ctrl_n``    in     1      control reset, active low, asynchronous assertion
+``test_mode``     in     1      1 in scan test: clock gates open, reset synchronizers bypassed
+``scan_en``       in     1      scan shift enable
+``scan_in``       in     8      scan chain inputs
+``scan_out``      out    8      scan chain outputs (0 in functional operation)
+================  =====  =====  ==================================================================
+
+In functional operation ``test_mode`` and ``scan_en`` must be 0.
+
+Registers
+---------
+
+Addresses are byte offsets on the AXI4-Lite port. Every register is 32 bits
+and lives in the core domain. Writes honour ``axil_wstrb`` byte by byte.
+A write to a read-only field, or to an address not listed, is ignored with
+OKAY, and a read of an unlisted address returns 0 with OKAY.
+
+=================  =========  ======  ======================================================  ==============
+address            name       access  fields                                                  reset value
+=================  =========  ======  ======================================================  ==============
+0x000              ID         RO      engine identifier                                       0x5347_4D01
+0x004              CTRL       RW      [0] ENABLE                                              0x0000_0000
+0x008              STATUS     RW1C    [0] FRAME_DONE, [1] OVERRUN_L, [2] OVERRUN_R;           0x0000_0000
+                                      [8] BUSY, read-only
+0x00C              IRQ_EN     RW      [2:0] enables for STATUS[2:0]                            0x0000_0000
+0x010              FRAME      RW, F   [9:0] WIDTH, [24:16] HEIGHT                              0x01E0_0280
+0x014              PENALTY    RW, F   [7:0] P1, [15:8] P2                                      0x0000_3C0A
+0x018              POSITION   RO      [8:0] ROW, [31:16] FRAMES                               0x0000_0000
+0x01C              PARAM      RO      [5:0] DISPARITIES                                       D
+0x020 to 0x034     TRACK_L    RW, F   X0, X1, X2, Y0, Y1, Y2 of the left camera, Q15.16       X1 = 0x0001_0000,
+                                                                                              others 0
+0x040 to 0x054     TRACK_R    RW, F   the same for the right camera                           as TRACK_L
+0x800 to 0xFFC     OFFSET     RW      entry (address - 0x800) / 4: [15:0] left offset,        not reset
+                                      [31:16] right offset, signed, 4 fraction bits
+=================  =========  ======  ======================================================  ==============
+
+Registers marked F steer a frame. A write goes to a pending copy, which is
+what reads return; the engine loads all pending copies at once when it starts
+its next frame, so a write in mid-frame never changes the current frame.
+
+* WIDTH must be a multiple of 16 from 64 to 640, HEIGHT from 16 to 480. Other
+  values give undefined output. Change FRAME only while both cameras are
+  between frames, because each ingress unit takes the frame size at its own
+  start of frame.
+* FRAME_DONE is set when the last pixel of a frame, or of an abandoned frame,
+  has left the disparity stream. OVERRUN_L and OVERRUN_R are set when a frame
+  is abandoned because of that camera (see Overrun and abandoned frames).
+  Writing 1 clears a bit; a set event in the same cycle wins.
+* BUSY is 1 from the first row step of a frame to its last.
+* POSITION.ROW is the output row whose offset entry was read last, and
+  FRAMES counts frames started since the core reset, wrapping at 65,536.
+  Entry r of the offset table is read once a frame, at the start of row
+  step r, so a pose estimator can refill entries up to ROW - 1 for the
+  next frame.
+* Setting ENABLE lets each camera start at its next start of frame. Clearing
+  it stops the ingress units at their next start of frame; a frame under way
+  completes.
+
+Where requests meet
+-------------------
+
+==========================================  ==========================================================================
+requests                                    outcome
+==========================================  ==========================================================================
+ingress write and gather read on one        the gather read takes the cycle; the write waits in the bank's one-word
+line-buffer bank                            buffer for the next free cycle, at most S - 1 cycles later, and no beat
+                                            is lost
+AXI4-Lite write and the engine's read of    the engine's read takes the cycle; the AXI4-Lite write waits one cycle.
+one offset entry, in the same cycle         A row reads the entry's value from before the write
+AXI4-Lite read and the engine's read of     the engine's read takes the cycle; the AXI4-Lite read waits one cycle
+the offset table
+AXI4-Lite read and write at once            the order between them is free; a read of the written address returns
+                                            either the old or the new value, never a mix of bytes
+top-down read and write on one macro        never happen: the schedule keeps them apart (the specification, section
+                                            Row steps), and an assertion checks it
+write to a frame register in mid-frame      goes to the pending copy; the current frame is unchanged
+==========================================  ==========================================================================
+
+Resets
+------
+
+==============================  ==============================================================================
+while                           behaviour
+==============================  ==============================================================================
+``rst_core_n`` low              ``cam_*_tready`` and ``disp_tvalid`` are low. Every register returns to its
+                                reset value, every frame under way is dropped, and the status clears. Every
+                                AXI4-Lite access completes with SLVERR, returns 0 and changes nothing. The
+                                offset table keeps its contents; its contents after power-up are undefined.
+``rst_ctrl_n`` low              the AXI4-Lite ready and valid outputs and ``irq`` are low, and any request not
+                                yet passed to the core is dropped. The core runs on with its configuration,
+                                so the disparity stream is unchanged.
+both low                        both of the above
+==============================  ==============================================================================
+
+An access that is in flight when a reset arrives either completes whole or
+has no effect: an offset-table or register write is made with all its
+strobed bytes or not at all, and no response is given for a request that a
+reset dropped. After ``rst_ctrl_n`` alone the master must restart its
+outstanding transfers.
+
+Each reset must be held low for at least 16 ``clk_core`` cycles (8
+``clk_ctrl`` cycles), with both clocks running. That covers the two-stage
+synchronizer, the synchronous assertion of two ``clk_ctrl`` edges, and the
+deepest pipeline and handshake that the reset clears. The first access may
+be presented in the first cycle after the reset is released: it is held off
+by ``ready`` until the synchronizer has released the logic behind it.
+
+Overrun and abandoned frames
+----------------------------
+
+The camera's row period must be at least W x S core cycles (3,200 cycles or
+27.23 us at 640 pixels and 32 disparities) averaged over the line buffer's
+8 spare rows; a camera may be up to 16 rows ahead of the row being gathered.
+
+A camera overruns when a row's first beat finds its ring slot still needed,
+or when a start of frame arrives before the frame's H-th row. The engine then
+abandons the frame: it sets that camera's OVERRUN bit, finishes the current
+row step and its output row, which ends with TLAST, and emits nothing more
+of the frame. FRAME_DONE is set after that row. Both ingress units drop their
+input until each has seen its next start of frame, so the next output frame,
+which starts with TUSER, pairs the same frame of both cameras.
+
+A low ``disp_tready`` stalls the engine without loss; the cameras keep
+running, and a stall longer than the spare rows can absorb overruns.

@@ -1,0 +1,465 @@
+Pterosaur-SGM engine specification
+===================================
+
+The engine takes two 640 x 480 rolling-shutter camera streams, rectifies each
+row with a quadratic source track and a per-row pose offset, applies a 7 x 7
+census transform, and computes one disparity a pixel by semi-global matching
+along the left-to-right and top-down paths. It is the block ``sgm_engine``,
+hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns). The ports and registers
+are specified in the interface specification; this document is the plan of
+the inside, and the reference model (``model/sgm_model.py``) is its
+executable form. Where the two disagree, the model is wrong and must be
+fixed.
+
+The sizing parameter ``DISPARITIES`` (D) is 24 or 32 and is a parameter of
+the top level. The engine handles G = D/8 groups of 8 disparities, one group
+a cycle, so a pixel slot lasts S = G + 1 core cycles. All figures below are
+for the planned D = 32 (G = 4, S = 5) unless stated.
+
+Throughput
+----------
+
+One disparity leaves every S cycles. At D = 32 that is 42.55 ns a pixel, or
+23.5 Mpixel/s against the 18.43 Mpixel/s that two 640 x 480 cameras need at
+60 fps. Rows follow each other with no empty slot when the frame width is a
+multiple of 80 pixels, so a 640-pixel row takes exactly W x S = 3,200 cycles
+(27.23 us). A frame takes H + 3 row steps (see Row steps), or 1,545,600
+cycles (13.15 ms) at 640 x 480, inside the 16.67 ms of a 60 fps frame.
+
+The camera's row period must therefore be at least W x S cycles averaged
+over the line buffer's spare rows. Standard 640 x 480 timing at 60 fps gives
+31.78 us (3,734 cycles). A sensor that delivers rows faster than 27.23 us on
+average overruns the ring (see Overrun).
+
+The throughput figure ``cycles_per_disparity`` is measured on the engine, not
+the camera: both cameras deliver rows slightly faster than the engine
+consumes them, and the figure is the number of cycles from the first to the
+last disparity of at least four whole rows in steady state, divided by the
+number of disparities between them. The goal is at most 5.
+
+Function
+--------
+
+This section defines every output bit. Integer division rounds toward minus
+infinity, ``>>`` is an arithmetic shift, and a pixel is an unsigned 8-bit
+value.
+
+Line buffer
+~~~~~~~~~~~
+
+Each camera delivers rows of W pixels as W/2 beats of two pixels
+(``tdata[7:0]`` at the even column, ``tdata[15:8]`` at the odd one). Row r
+of the frame is stored in ring slot ``s = (b + r) mod 24`` of its camera's
+24-row ring, where b is the slot of the frame's row 0 (the ring continues
+across frames). The slot selects the bank by its parity, and the column
+parity selects the other bank bit:
+
+===================  ==========================================
+item                 value
+===================  ==========================================
+bank                 ``2 x (s mod 2) + (x mod 2)``
+word address         ``40 x (s div 2) + (x div 16)``
+byte in the word     ``(x div 2) mod 8``, at bits ``8k+7 : 8k``
+===================  ==========================================
+
+A bank thus holds 12 rows x 320 columns of one parity pair, 8 pixels a word,
+in 480 of its 512 words.
+
+Source track
+~~~~~~~~~~~~
+
+For each camera c the configuration holds six signed 32-bit coefficients in
+Q15.16 (16 fraction bits): ``X0``, ``X1``, ``X2``, ``Y0``, ``Y1``, ``Y2``.
+The track of output row y is run by forward differences along the row, with
+32-bit wrap-around:
+
+.. code-block:: text
+
+   ax(0) = X0        dx(0) = X1        ax(x+1) = ax(x) + dx(x)   dx(x+1) = dx(x) + X2
+   ay(0) = Y0        dy(0) = Y1        ay(x+1) = ay(x) + dy(x)   dy(x+1) = dy(x) + Y2
+
+The pose offset ``o`` of camera c for row y is entry y of the offset table
+(bits 15:0 for the left camera, 31:16 for the right), a signed value with 4
+fraction bits. Row y of every frame reads entry y; entries H to 511 are not
+used. The source position in 1/16 pixel is then:
+
+.. code-block:: text
+
+   sx = ax >> 12                       (signed, 1/16 pixel)
+   sy = 16 y + (ay >> 12) + o          (signed, 1/16 pixel)
+   xi = sx >> 4    fx = sx mod 16
+   yi = sy >> 4    fy = sy mod 16
+
+The identity track is X1 = 65,536 with every other coefficient and every
+offset zero.
+
+Clamping
+~~~~~~~~
+
+Output row y may read source rows from ``lo = max(0, y - 7)`` to
+``hi = min(H - 1, y + 8)``. A position outside the frame or outside that
+window is clamped, and its fraction is then zero:
+
+* ``xi < 0`` gives ``xi = 0, fx = 0``; ``xi >= W - 1`` gives ``xi = W - 1, fx = 0``.
+* ``yi < lo`` gives ``yi = lo, fy = 0``; ``yi >= hi`` gives ``yi = hi, fy = 0``.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``p00 = src(yi, xi)``, ``p01 = src(yi, xi + 1)``, ``p10 = src(yi + 1, xi)``
+and ``p11 = src(yi + 1, xi + 1)``:
+
+.. code-block:: text
+
+   h0 = p00 (16 - fx) + p01 fx          (12 bits)
+   h1 = p10 (16 - fx) + p11 fx
+   v  = h0 (16 - fy) + h1 fy            (16 bits)
+   rect(x, y) = (v + 128) >> 8          (8 bits)
+
+A neighbour whose weight is zero does not affect the result, so the pixel
+beyond the last column or row is never needed.
+
+Census
+~~~~~~
+
+The census descriptor of pixel (x, y) compares the 48 neighbours of its
+7 x 7 window in the rectified image with the centre. A neighbour at
+``(x + i, y + j)`` with ``-3 <= i, j <= 3`` gives a bit that is 1 when it is
+inside the frame and strictly less than the centre, and 0 otherwise. The
+bits are packed in raster order with ``(i, j) = (-3, -3)`` in bit 47 and
+``(3, 3)`` in bit 0, skipping the centre. The order is internal: only
+Hamming distances leave the engine.
+
+Matching cost
+~~~~~~~~~~~~~
+
+For disparity d from 0 to D - 1:
+
+.. code-block:: text
+
+   C(x, y, d) = popcount(DL(x, y) xor DR(x - d, y))
+
+where DL and DR are the left and right descriptors, and ``DR(x - d, y)`` is
+zero when ``x - d < 0``. C lies between 0 and 48.
+
+Path aggregation
+~~~~~~~~~~~~~~~~
+
+Both paths use the same recurrence, with the penalties P1 and P2 (8 bits
+each) and a previous cost vector ``Lp``:
+
+.. code-block:: text
+
+   m    = min over k of Lp(k)
+   t(d) = min( Lp(d), Lp(d-1) + P1, Lp(d+1) + P1, m + P2 )   terms outside 0..D-1 left out
+   L(d) = min( 255, C(d) + t(d) - m )
+
+The left-to-right path ``Llr(x, y)`` takes ``Lp = Llr(x - 1, y)`` and starts
+with ``Llr(0, y, d) = C(0, y, d)``. The top-down path ``Ltd(x, y)`` takes
+``Lp = Ltd(x, y - 1)`` and starts with ``Ltd(x, 0, d) = C(x, 0, d)``.
+
+Winner and output word
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Sum(d) = Llr(x, y, d) + Ltd(x, y, d)                   (9 bits)
+   disparity = the smallest d with Sum(d) = min Sum
+   cost      = min(255, min Sum)
+   valid     = 3 <= y <= H - 4  and  D + 2 <= x <= W - 4
+
+The valid flag marks pixels whose census windows, on both sides and for every
+disparity, lie inside the frame. The output word is ``disparity`` in bits
+5:0, ``valid`` in bit 6, ``cost`` in bits 14:7 and zero in bit 15.
+
+Units and pipeline
+------------------
+
+================  ===================  ==============================================================  ===========================
+unit              module               function                                                        storage
+================  ===================  ==============================================================  ===========================
+ingress           ``sgm_ingress`` x2   stream input, frame and row counts, packs eight pixels of one    one-word write buffer
+                                       row and column parity into a word, ring admission
+line buffer       ``sgm_linebuf`` x2   24-row ring in four banks, bank arbitration                     ``u_lb_l0..3``, ``u_lb_r0..3``
+coordinates       ``sgm_coord``        row scheduler, source tracks, offset table, bank addresses      ``u_ofs``
+gather            ``sgm_gather``       reads the 2 x 2 neighbourhood, byte select and parity swap
+resampler         ``sgm_resample`` x2  bilinear interpolation
+census            ``sgm_census`` x2    census row ring, 7 x 7 window, descriptor                       ``u_cen_l``, ``u_cen_r``
+cost              ``sgm_cost``         right-descriptor history, 8 Hamming costs a cycle
+left-to-right     ``sgm_path_lr``      left-to-right recurrence in registers
+top-down          ``sgm_path_td``      top-down recurrence against the previous row                     ``u_td0..4``
+winner            ``sgm_wta``          sum, running minimum, output buffer and stream, stall           
+control           ``sgm_csr``          AXI4-Lite slave, register file, offset-table port, interrupt
+================  ===================  ==============================================================  ===========================
+
+The wrappers ``sgm_sram_512x64`` and ``sgm_sram_512x32`` hold the kit SRAMs
+with the BIST port tied off, ``A_BIST_EN`` low and ``A_DLY`` high.
+``sgm_clock_gate`` holds ``sg13g2_slgcp_1``, whose test enable is
+``test_mode``. ``sgm_reset_sync`` holds each reset synchronizer.
+
+Row steps
+~~~~~~~~~
+
+The scheduler runs a frame as H + 3 row steps. Step t gathers and rectifies
+output row t (for t < H) and computes census, costs, paths and the output for
+row t - 3 (for t >= 3). Steps H to H + 2 gather nothing: their rectified rows
+lie below the frame and are masked by the census. Steps 0 to 2 produce no
+output. Each step issues W pixel slots, one slot every S cycles.
+
+Step t with t < H starts only when both cameras have written every source
+row up to ``min(t + 8, H - 1)`` of the frame. Steps H and beyond start
+without waiting. The first step of the next frame follows the last step of
+this one under the same rules.
+
+The top-down path reads and writes its memory on a fixed cadence (see Memories),
+which only holds if a new row starts either in the slot straight after the
+previous row's last slot or at least three slots later. The back-to-back
+start is allowed only when W x G is a multiple of 5, which for D = 24 or 32
+means W is a multiple of 80. For any other width, and whenever the next step
+is not ready in the slot right after the last one, the scheduler leaves at
+least three empty slots. In that time every top-down write of the previous
+row completes.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Within a slot, cycle 0 issues the gather read of all eight line-buffer
+banks. Ingress writes use the other cycles. The cost unit delivers group g of
+a pixel's costs in cycle g, g = 0 to G - 1, and cycle G is spare.
+
+The left-to-right path computes the 8 new costs of group g in one cycle and
+registers them; the next cycle reduces a group by a 3-level compare tree.
+The update of the last group and the minimum over all D disparities complete
+in two cycles, because the next pixel's first group needs that minimum one
+slot later.
+
+The top-down path reads the previous row's word ``w = G x + g`` in cycle g of
+pixel x's slot, and writes the new word back to the same address a fixed
+delay later. Word w lives in macro ``w mod 5`` at address ``w div 5``. With
+the cadence unbroken a read and a write never meet in one macro for the
+delays 8, 9 and 11 at D = 24 and 32; the RTL uses the delay given by the
+parameter ``TD_WRITE_DELAY`` of ``sgm_path_td``. The minimum of the previous
+row is computed from the prefetched words, so this path has no recurrence
+inside a row.
+
+Rectification latency
+~~~~~~~~~~~~~~~~~~~~~
+
+From the edge on which ``u_ofs`` samples its address to the register that
+holds the interpolated pixel takes at most 6 cycles, so the offset ring and
+the census window stay in step:
+
+=====  ==========================================================================
+edge   stage
+=====  ==========================================================================
+0      ``u_ofs`` samples the entry address
+1      offset captured in a register beside ``u_ofs``
+2      source row plus offset, clamp and bank word addresses, driven straight onto
+       the line-buffer ``A_ADDR`` pins; the macro's input latch is the stage register
+3      line-buffer words captured beside each macro
+4      byte select and parity swap, registered at the resampler
+5      horizontal interpolation
+6      vertical interpolation
+=====  ==========================================================================
+
+A register between the address logic and ``A_ADDR`` would add a seventh
+cycle. If stage 2 does not close, the two interpolation stages merge, with
+the weights computed a stage earlier.
+
+Stall
+~~~~~
+
+A low ``disp_tready`` stalls the engine: when the output buffer cannot take
+the pixels in flight, the run enable falls and every pipeline register,
+scheduler counter and macro access from the coordinate generator to the
+output holds, top-down reads and writes together. The pipeline clock is
+gated by the run enable through ``sgm_clock_gate``. The ingress units and the
+register file keep running, so the ring absorbs the stall in its spare rows.
+
+Overrun
+~~~~~~~
+
+An ingress unit admits row r of its frame only when the ring slot that it
+takes holds no row that the scheduler still needs. Output row y needs source
+rows ``y - 7`` to ``y + 8``; after the last gathering step of a frame, no row
+of that frame is needed. A camera may therefore run up to 16 rows ahead of
+the row being gathered.
+
+When a camera's row finds no free slot, or a start of frame arrives before
+the frame's last row, that camera's overrun bit is set and the frame is
+abandoned: the scheduler finishes the current step, including its output
+row, and ends the frame there. Both ingress units drop their input until
+each has seen its next start of frame, and the scheduler then starts the next
+frame with both cameras. The output frame is short: its last row ends with
+TLAST as usual and the next frame starts with TUSER.
+
+Memories
+--------
+
+===========================  =================================  ===================================================  ================================================
+instance                     kit macro                          holds                                                accesses a pixel slot
+===========================  =================================  ===================================================  ================================================
+``u_lb_l0..3``,              RM_IHPSG13_1P_512x64_c2_bm_bist    12 rows x 320 columns of one parity pair, 8 pixels    1 gather read in cycle 0; ingress writes at most
+``u_lb_r0..3``                                                  a word, 480 of 512 words                             1 in 8 cycles in the other cycles
+``u_ofs``                    RM_IHPSG13_1P_512x32_c2_bm_bist    offset ring, 512 rows, left offset in bits 15:0,      1 read per output row; an AXI4-Lite access waits
+                                                                right in 31:16, signed with 4 fraction bits          one cycle when it meets that read
+``u_cen_l``, ``u_cen_r``     RM_IHPSG13_1P_512x64_c2_bm_bist    6 rectified rows, 80 words a row, 480 words          6 reads and 1 write per 8 pixels
+``u_td0..4``                 RM_IHPSG13_1P_512x64_c2_bm_bist    previous row's top-down costs, 640 x 32 x 8 bits,     G reads and G writes over the 5 macros
+                                                                2,560 words
+===========================  =================================  ===================================================  ================================================
+
+The census ring stores rectified row r in slot ``r mod 6`` (the count runs
+across frames) at word ``80 x slot + x div 8``, pixel ``x mod 8`` in bits
+``8k+7 : 8k``. Before the 8 pixels of a word are written, the same word of
+all six slots is read, so the oldest row is read before it is overwritten.
+
+The top-down word for pixel x and group g holds ``Ltd(x, y, 8g + j)`` in bits
+``8j+7 : 8j``.
+
+The SRAM read is the slowest path of the design. At the slow corner
+``A_DOUT`` follows ``A_CLK`` by 6.42 ns of the 8.51 ns period, so every read
+word is captured by a register beside the macro's pins with no logic in
+between. Address and data inputs need 0.7 to 1.05 ns of hold at the slow
+corner and about 0.35 ns at the fast one, with a negative setup, so the clock
+tree clocks the macros ahead of the register leaves. The byte masks are tied
+high except on ``u_ofs``, whose masks follow the AXI4-Lite write strobes.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==============  ===========================  ==================================================
+clock          port            period                       domain
+=============  ==============  ===========================  ==================================================
+``clk_core``   ``clk_core``    8.51 ns, 40 ns in shift      datapath, all 16 macros, camera and output streams
+``clk_ctrl``   ``clk_ctrl``    17.02 ns, 40 ns in shift     AXI4-Lite protocol logic and the interrupt output
+=============  ==============  ===========================  ==================================================
+
+``clk_ctrl`` is the core clock divided by two in the chip's clock generator.
+It enters at its own port, edge-aligned with every second rising edge of
+``clk_core``, and the two clocks are timed together: the transfers between
+them are synchronous paths with no synchronizer. The core side finds each
+control cycle from a toggle register in the control domain. The integration
+notes give the skew allowed between the two clock ports (100 ps), and the
+constraints add it to the uncertainty between the clocks in both directions.
+
+The control domain holds only the AXI4-Lite protocol logic and the interrupt
+register. Every configuration register lives in the core domain, is written
+over the synchronous path, and is read back from the same flops. Registers
+that steer a frame take effect from a pending copy at the next frame start.
+
+Each domain has an active-low reset, ``rst_core_n`` and ``rst_ctrl_n``,
+asserted asynchronously and released through its own two-stage synchronizer.
+Every flop that launches into the other domain, feeds an ``u_ofs`` input, or
+drives an output port takes a second reset that also asserts synchronously on
+its own clock, two edges after the raw reset falls, so a reset never changes
+a signal that the other domain, the macro or the chip is sampling inside its
+window. The interface specification gives what each reset does and its
+minimum length. In ``test_mode`` both synchronizers pass the raw reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, both clock ports are driven at 25 MHz by the tester, and
+the clock gates pass the clock through their test enable.
+
+Scan
+----
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced
+by length and stitched by placement. The few ``clk_ctrl`` flops form their
+own chain or join one through a lockup latch. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL, with
+``scan_out`` tied low until insertion.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2 with a 350 x 350 um keep-out at the
+north-east corner for the chip's PLL, which holds no cell, macro, signal or
+grid metal. Its size comes from 54% utilization, counted as standard cells
+and macros over the core less the keep-out. The macros cover 2.33 mm2
+(15 x 150,102 um2 and 79,720 um2). The flow derives the outline from the
+synthesized area; the figure and its derivation are recorded in the run
+records and, at RTL freeze, in the locked limits.
+
+Every macro stays R0 or MX, because its pins lie on Metal2 along one long
+edge and Metal1 to Metal4 are blocked above it. Signals cross a macro only
+on Metal5 and only east to west, so macro columns keep gaps of at least
+60 um for the north-south routes.
+
+=========================  ===============================================  ======================================================
+region                     macros                                           logic
+=========================  ===============================================  ======================================================
+north-west sandwich        ``u_lb_l0``, ``u_lb_l1`` flush with the north    left ingress, bank addresses, capture and byte select
+(columns A1, A2)           edge (R0); ``u_lb_l2``, ``u_lb_l3`` below (MX)   in the 140 um channel between the tiers
+south-west sandwich        ``u_lb_r0``, ``u_lb_r1`` flush with the south    right ingress and gather, mirrored
+                           edge (MX); ``u_lb_r2``, ``u_lb_r3`` above (R0)
+west middle band           ``u_cen_l`` under ``u_lb_l2`` (R0), ``u_cen_r``  coordinates, resamplers, census windows, cost,
+                           over ``u_lb_r2`` (MX), column A1; ``u_ofs`` in   left-to-right path
+                           column A2 at mid-height
+column C                   ``u_td0`` north (R0), ``u_td1`` (MX) and         top-down capture and write registers in two 140 um
+                           ``u_td2`` (R0) back to back, ``u_td3`` (MX) and  channels, the path's core in the lower one, ``u_td4``'s
+                           ``u_td4`` (R0) back to back                      registers in a third channel below it
+south of column C          none                                             AXI4-Lite slave and register file
+east strip                 none                                             winner and output registers beside ``disp_*``
+=========================  ===============================================  ======================================================
+
+The cameras enter on the west edge at the height of their sandwich channel.
+The clock pins are on the north edge just west of the keep-out, so the tree's
+trunk runs west and south from there. The disparity pins are on the east edge
+below the keep-out, with a 20 um gap to it. The AXI4-Lite, interrupt, reset,
+test and scan pins are on the south edge.
+
+Power grid
+----------
+
+The grid is VDD and VSS on Metal1 rails, horizontal Metal5 straps and
+vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is
+the chip's. Over each SRAM a macro grid crosses its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins with Metal5 straps. Every strap stops at the
+keep-out. Strap widths and pitches are sized for a static drop of at most 3%
+per rail at the workload's power, which leaves Metal5 tracks between straps
+for the east-west crossings over the macros. The chip's own drop adds to the
+block's, so the block keeps to its share of the 3%.
+
+Timing budgets
+--------------
+
+Setup is judged at the slow corner (1.08 V, 125 C) with 255 ps uncertainty
+and 5% on-chip variation, and hold at the slow and fast corners with 40 ps.
+A register-to-register stage has about 7.8 ns for clock-to-output, logic,
+wire and setup, of which the scan multiplexer takes about 0.18 ns.
+
+=================  ============  =====================  ================================================
+interface          clock         external delay         left for the block
+=================  ============  =====================  ================================================
+camera streams     ``clk_core``  3.0 ns                 5.5 ns to the first register at the west edge
+disparity stream   ``clk_core``  4.3 ns                 4.2 ns from registers in the east strip
+AXI4-Lite          ``clk_ctrl``  7.7 ns                 9.3 ns of 17.02 ns
+interrupt, resets  ``clk_ctrl``  50% of the period
+=================  ============  =====================  ================================================
+
+Port budgets count from the mean clock arrival at the registers, and each
+port's register sits beside its pins on the common tree, within 300 ps of
+the mean. The tree from the north-east corner to the south-west channel is
+about 4.3 mm long, so its insertion delay at the slow corner, about 3 ns by
+estimate, is an integration figure.
+
+Max transition is 1.0 ns on data nets and 0.75 ns on clock nets. The
+hold-and-transition ECO tightens hold uncertainty to 60 ps and data
+transitions to 0.75 ns on the frozen tree and macros, so the base layout
+keeps placement space beside the SRAM inputs and the port registers.
+
+Derived sizes
+-------------
+
+==================================  ===========================================================
+figure                              derivation
+==================================  ===========================================================
+pixel slot                          G + 1 = 5 cycles at D = 32, 4 at D = 24
+row                                 W x S = 3,200 cycles = 27.23 us at 640 and D = 32
+frame                               (H + 3) x W x S = 1,545,600 cycles = 13.15 ms
+line-buffer rows in use             rows y - 7 to y + 8 = 16 of 24; 8 spare rows
+line-buffer words                   12 rows x 40 words = 480 a bank
+census ring                         6 rows x 80 words = 480
+top-down memory                     640 x 32 x 8 bits = 163,840 bits = 2,560 words = 5 x 512
+offset table                        480 entries used of 512
+==================================  ===========================================================

@@ -1,0 +1,45 @@
+# Pterosaur-SGM engine sign-off
+
+include = "signoff/sgm_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk_ctrl is clk_core divided by two outside the block, edge-aligned
+related_clocks = [["clk_core", "clk_ctrl"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/sgm_engine/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/sgm_engine/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/sgm_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sgm_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgm_engine_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage synchronizers u_rst_core and u_rst_ctrl"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "in scan test the synchronizers are bypassed and the tester drives both resets"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
