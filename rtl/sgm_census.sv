@@ -37,6 +37,8 @@ module sgm_census #(
     } column_tag_t;
 
     logic        gclk;
+    logic        column_clk;
+    logic        pixel_clk;
 
     // window columns x-6 to x-1
     logic [7:0]  window [6][7];
@@ -56,8 +58,6 @@ module sgm_census #(
     logic [6:0]  ring_word;
     logic [63:0] ring_dout;
     logic [63:0] captured;
-    logic [2:0]  load_row [3];
-    logic        load [3];
 
     logic [2:0]  column_in_word;
     logic [6:0]  word;
@@ -72,6 +72,22 @@ module sgm_census #(
         .enable    (run),
         .test_mode (test_mode),
         .gclk      (gclk)
+    );
+
+    // Clock the window, tags and descriptor at every column, and the ring
+    // queues, packed row and ring address at pixel columns only
+    sgm_clock_gate u_column_gate (
+        .clk       (clk),
+        .enable    (run && col_enter),
+        .test_mode (test_mode),
+        .gclk      (column_clk)
+    );
+
+    sgm_clock_gate u_pixel_gate (
+        .clk       (clk),
+        .enable    (run && col_enter && col_pixel),
+        .test_mode (test_mode),
+        .gclk      (pixel_clk)
     );
 
     function automatic logic [8:0] row_base(input logic [2:0] slot);
@@ -129,19 +145,17 @@ module sgm_census #(
     end
 
     // Shift the window by one column a slot
-    always_ff @(posedge gclk) begin
-        if (col_enter) begin
-            for (int i = 0; i < 5; i++)
-                window[i] <= window[i+1];
-            window[5] <= newest;
-        end
+    always_ff @(posedge column_clk) begin
+        for (int i = 0; i < 5; i++)
+            window[i] <= window[i+1];
+        window[5] <= newest;
     end
 
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge column_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < 3; k++)
                 tag[k] <= '0;
-        end else if (col_enter) begin
+        end else begin
             tag[0] <= tag[1];
             tag[1] <= tag[2];
             tag[2] <= tag_new;
@@ -149,67 +163,60 @@ module sgm_census #(
     end
 
     // Queue the ring bytes of rows t-6 .. t-1. Row j is read at column
-    // j + 1 of a word and its next word lands behind the 6 - j bytes still
-    // queued, so the queue holds 14 - j bytes.
+    // j + 1 of a word and its next word joins the queue at column j + 2,
+    // behind the 5 - j bytes still queued, so the queue holds 13 - j bytes.
+    // The captured word stays valid until then because the next read is
+    // issued only at that column.
     for (genvar j = 0; j < 6; j++) begin : ring_rows
-        localparam int LENGTH = 14 - j;
+        localparam int LENGTH = 13 - j;
 
         logic [8*LENGTH-1:0] queue;
 
-        always_ff @(posedge gclk) begin
-            if (col_enter && col_pixel)
-                queue <= queue >> 8;
-            if (load[2] && load_row[2] == 3'(j))
-                queue[8*(LENGTH-8) +: 64] <= captured;
+        always_ff @(posedge pixel_clk) begin
+            queue <= queue >> 8;
+            if (column_in_word == 3'(j + 2))
+                queue[8*LENGTH-1 -: 64] <= captured;
         end
 
         assign newest[j] = queue[7:0];
     end
 
     // Pack the new row
-    always_ff @(posedge gclk) begin
-        if (col_enter && col_pixel)
-            pack <= {rect, pack[63:8]};
-    end
+    always_ff @(posedge pixel_clk)
+        pack <= {rect, pack[63:8]};
 
     // Read the next word of the six rows at columns 1 to 6 of a word and
     // write the packed word after column 7. At a row's last word the reads
     // fetch word 0 for the next step, which lands one ring slot on.
     always_ff @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_slot    <= '0;
+        if (!rst_n)
             ring_request <= 1'b0;
-            for (int k = 0; k < 3; k++)
-                load[k] <= 1'b0;
-        end else begin
+        else
             ring_request <= col_enter && col_pixel && column_in_word != 3'd0;
-            load[0]      <= col_enter && col_pixel && column_in_word != 3'd0 && column_in_word != 3'd7;
-            load[1]      <= load[0];
-            load[2]      <= load[1];
-            if (col_enter && col_pixel)
-                ring_slot <= ring_now;
-        end
     end
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n)
+            ring_slot <= '0;
+        else
+            ring_slot <= ring_now;
+    end
+
+    always_ff @(posedge pixel_clk) begin
         logic [3:0] slot_sum;
         logic [2:0] slot;
 
         slot_sum = 4'(ring_now) + 4'(column_in_word) - 4'd1 + 4'(last_word);
         slot     = slot_sum >= 4'd6 ? 3'(slot_sum - 4'd6) : slot_sum[2:0];
-        if (col_enter && col_pixel) begin
-            ring_write <= column_in_word == 3'd7;
-            if (column_in_word == 3'd7) begin
-                ring_addr <= row_base(ring_now) + 9'(word);
-                ring_word <= word;
-            end else begin
-                ring_addr <= row_base(slot) + (last_word ? 9'd0 : 9'(word) + 9'd1);
-                ring_word <= last_word ? 7'd0 : word + 7'd1;
-            end
+
+        ring_write <= column_in_word == 3'd7;
+        if (column_in_word == 3'd7) begin
+            ring_addr <= row_base(ring_now) + 9'(word);
+            ring_word <= word;
+        end else begin
+            ring_addr <= row_base(slot) + (last_word ? 9'd0 : 9'(word) + 9'd1);
+            ring_word <= last_word ? 7'd0 : word + 7'd1;
         end
-        load_row[0] <= column_in_word - 3'd1;
-        load_row[1] <= load_row[0];
-        load_row[2] <= load_row[1];
     end
 
     if (RIGHT) begin : right
@@ -246,14 +253,12 @@ module sgm_census #(
             desc_valid <= col_enter && tag[0].pixel && tag[0].output_row;
     end
 
-    always_ff @(posedge gclk) begin
-        if (col_enter) begin
-            desc            <= census_bits;
-            desc_x          <= tag[0].x;
-            desc_y          <= tag[0].y;
-            desc_last       <= tag[0].last;
-            desc_frame_last <= tag[0].frame_last;
-        end
+    always_ff @(posedge column_clk) begin
+        desc            <= census_bits;
+        desc_x          <= tag[0].x;
+        desc_y          <= tag[0].y;
+        desc_last       <= tag[0].last;
+        desc_frame_last <= tag[0].frame_last;
     end
 
     // Check that every word is read in all six slots before it is written.

@@ -43,6 +43,7 @@ module sgm_cost #(
     } pixel_flags_t;
 
     logic         gclk;
+    logic         history_clk;
 
     logic [47:0]  stage_left;
     logic [47:0]  stage_right;
@@ -50,6 +51,7 @@ module sgm_cost #(
     pixel_flags_t desc_flags;
     logic [2:0]   timer;
     logic         shift;
+    logic         history_load;
 
     logic [47:0]  left;
     logic [47:0]  history [DISPARITIES];
@@ -66,6 +68,20 @@ module sgm_cost #(
         .enable    (run),
         .test_mode (test_mode),
         .gclk      (gclk)
+    );
+
+    // Clock the stage and the history only in cycles that load either of
+    // them, so both groups load on both events. A descriptor without a shift
+    // comes after a gap of at least 4 x S cycles, when no group is being
+    // costed, and starts a row whose shift clears the history again. The
+    // stage is written again before every shift.
+    assign history_load = desc_valid || shift;
+
+    sgm_clock_gate u_history_gate (
+        .clk       (clk),
+        .enable    (run && history_load),
+        .test_mode (test_mode),
+        .gclk      (history_clk)
     );
 
     // Count ones with a balanced adder tree
@@ -99,12 +115,10 @@ module sgm_cost #(
     end
 
     // Stage the arriving descriptors
-    always_ff @(posedge gclk) begin
-        if (desc_valid) begin
-            stage_left  <= desc_left;
-            stage_right <= desc_right;
-            stage_flags <= desc_flags;
-        end
+    always_ff @(posedge history_clk) begin
+        stage_left  <= desc_left;
+        stage_right <= desc_right;
+        stage_flags <= desc_flags;
     end
 
     // Move the staged pixel into the history one slot after it arrived. The
@@ -123,14 +137,12 @@ module sgm_cost #(
     assign shift = timer == 3'(SLOT);
 
     // Shift the right history, cleared at a row start
-    always_ff @(posedge gclk) begin
-        if (shift) begin
-            left       <= stage_left;
-            flags      <= stage_flags;
-            history[0] <= stage_right;
-            for (int d = 1; d < DISPARITIES; d++)
-                history[d] <= stage_flags.row_start ? '0 : history[d-1];
-        end
+    always_ff @(posedge history_clk) begin
+        left       <= stage_left;
+        flags      <= stage_flags;
+        history[0] <= stage_right;
+        for (int d = 1; d < DISPARITIES; d++)
+            history[d] <= stage_flags.row_start ? '0 : history[d-1];
     end
 
     // Step through the groups after one idle cycle
