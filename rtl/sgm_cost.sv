@@ -61,6 +61,10 @@ module sgm_cost #(
     logic [1:0]   group;
 
     logic [47:0]  right_select [8];
+    logic         count_valid;
+    logic [1:0]   count_group;
+    pixel_flags_t count_flags;
+    logic [3:0]   byte_count [8][6];
     logic [47:0]  lane_cost;
 
     sgm_clock_gate u_gate (
@@ -84,21 +88,22 @@ module sgm_cost #(
         .gclk      (history_clk)
     );
 
-    // Count ones with a balanced adder tree
-    function automatic logic [5:0] popcount48(input logic [47:0] bits);
-        logic [1:0] sum2 [24];
-        logic [2:0] sum3 [12];
-        logic [3:0] sum4 [6];
-        logic [4:0] sum5 [3];
-        for (int i = 0; i < 24; i++)
+    // Count the ones of a byte with a balanced adder tree
+    function automatic logic [3:0] popcount8(input logic [7:0] bits);
+        logic [1:0] sum2 [4];
+        logic [2:0] sum3 [2];
+        for (int i = 0; i < 4; i++)
             sum2[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
-        for (int i = 0; i < 12; i++)
+        for (int i = 0; i < 2; i++)
             sum3[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
-        for (int i = 0; i < 6; i++)
-            sum4[i] = {1'b0, sum3[2*i]} + {1'b0, sum3[2*i+1]};
+        return {1'b0, sum3[0]} + {1'b0, sum3[1]};
+    endfunction
+
+    function automatic logic [5:0] sum_bytes(input logic [3:0] counts [6]);
+        logic [4:0] pair [3];
         for (int i = 0; i < 3; i++)
-            sum5[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
-        return {1'b0, sum5[0]} + {1'b0, sum5[1]} + {1'b0, sum5[2]};
+            pair[i] = {1'b0, counts[2*i]} + {1'b0, counts[2*i+1]};
+        return {1'b0, pair[0]} + {1'b0, pair[1]} + {1'b0, pair[2]};
     endfunction
 
     // Flag the pixel from its position
@@ -122,7 +127,7 @@ module sgm_cost #(
     end
 
     // Move the staged pixel into the history one slot after it arrived. The
-    // delay lines its costs up with the top-down prefetch of the same pixel.
+    // delay lines its costs up with the top-down penalties of the same pixel.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n)
             timer <= '0;
@@ -176,9 +181,28 @@ module sgm_cost #(
         end
     end
 
+    // Count the differing bits of each byte. The byte sums are added in the
+    // next cycle because the group select fans out to every history bit. The
+    // flags are copied as well, since the last group leaves after the next
+    // pixel has been shifted in.
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n)
+            count_valid <= 1'b0;
+        else
+            count_valid <= active;
+    end
+
+    always_ff @(posedge gclk) begin
+        count_group <= group;
+        count_flags <= flags;
+        for (int j = 0; j < 8; j++)
+            for (int b = 0; b < 6; b++)
+                byte_count[j][b] <= popcount8(left[8*b +: 8] ^ right_select[j][8*b +: 8]);
+    end
+
     always_comb begin
         for (int j = 0; j < 8; j++)
-            lane_cost[6*j +: 6] = popcount48(left ^ right_select[j]);
+            lane_cost[6*j +: 6] = sum_bytes(byte_count[j]);
     end
 
     // Register the group costs
@@ -186,19 +210,19 @@ module sgm_cost #(
         if (!rst_n)
             cost_valid <= 1'b0;
         else
-            cost_valid <= active;
+            cost_valid <= count_valid;
     end
 
     always_ff @(posedge gclk) begin
-        if (active) begin
-            cost_group      <= group;
+        if (count_valid) begin
+            cost_group      <= count_group;
             cost_value      <= lane_cost;
-            cost_row_start  <= flags.row_start;
-            cost_first_row  <= flags.first_row;
-            cost_in_window  <= flags.in_window;
-            cost_user       <= flags.user;
-            cost_last       <= flags.last;
-            cost_frame_last <= flags.frame_last;
+            cost_row_start  <= count_flags.row_start;
+            cost_first_row  <= count_flags.first_row;
+            cost_in_window  <= count_flags.in_window;
+            cost_user       <= count_flags.user;
+            cost_last       <= count_flags.last;
+            cost_frame_last <= count_flags.frame_last;
         end
     end
 

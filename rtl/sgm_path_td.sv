@@ -2,8 +2,8 @@
 
 module sgm_path_td #(
     parameter int DISPARITIES    = 32,
-    // cycles from a read to the write of the same word (8, 9 or 11)
-    parameter int TD_WRITE_DELAY = 8
+    // cycles from a read to the write of the same word (9 or 11, or 8 at D = 24)
+    parameter int TD_WRITE_DELAY = 9
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -28,7 +28,7 @@ module sgm_path_td #(
     localparam int GROUPS = DISPARITIES / 8;
     localparam int SLOT   = GROUPS + 1;
     // delay registers ahead of the write register
-    localparam int WRITE_STAGES = TD_WRITE_DELAY - SLOT - 3;
+    localparam int WRITE_STAGES = TD_WRITE_DELAY - SLOT - 4;
 
     logic        gclk;
 
@@ -54,16 +54,22 @@ module sgm_path_td #(
 
     logic        tree_valid;
     logic [1:0]  tree_group;
+    logic        tree_last;
     logic [7:0]  tree_min;
     logic [7:0]  merged_min;
     logic [7:0]  running_min;
     logic [7:0]  previous_min;
 
-    logic        ahead_spare;
+    logic        step_valid [SLOT - 1];
+    logic [1:0]  step_group [SLOT - 1];
+    logic        penalty_valid;
+    logic [1:0]  penalty_group;
+
     logic [63:0] ahead_center;
     logic [8:0]  ahead_below;
     logic [8:0]  ahead_above;
     logic [8:0]  neighbour [8];
+    logic [7:0]  penalty [8];
     logic [63:0] update;
 
     logic        chain_valid [WRITE_STAGES + 1];
@@ -83,20 +89,20 @@ module sgm_path_td #(
         .gclk      (gclk)
     );
 
-    // Apply the previous minimum and P2 to a lane's neighbour term
-    function automatic logic [7:0] path_update(
-        input logic [5:0] cost,
+    // Limit a lane's neighbour term above the previous minimum to P2
+    function automatic logic [7:0] path_penalty(
         input logic [8:0] term,
         input logic [7:0] min,
-        input logic [7:0] p2,
-        input logic       start
+        input logic [7:0] p2
     );
         logic [8:0] excess;
-        logic [7:0] penalty;
+        excess = term - {1'b0, min};
+        return excess < {1'b0, p2} ? excess[7:0] : p2;
+    endfunction
+
+    function automatic logic [7:0] saturate_add(input logic [5:0] cost, input logic [7:0] term);
         logic [8:0] total;
-        excess  = term - {1'b0, min};
-        penalty = start ? 8'd0 : (excess < {1'b0, p2} ? excess[7:0] : p2);
-        total   = {3'b000, cost} + {1'b0, penalty};
+        total = {3'b000, cost} + {1'b0, term};
         return total[8] ? 8'hff : total[7:0];
     endfunction
 
@@ -216,10 +222,12 @@ module sgm_path_td #(
             fetch_valid[0] <= 1'b0;
             fetch_valid[1] <= 1'b0;
             tree_valid     <= 1'b0;
+            tree_last      <= 1'b0;
         end else begin
             fetch_valid[0] <= read_active;
             fetch_valid[1] <= fetch_valid[0];
             tree_valid     <= fetch_valid[1];
+            tree_last      <= fetch_valid[1] && fetch_group[1] == 2'(GROUPS - 1);
         end
     end
 
@@ -238,9 +246,32 @@ module sgm_path_td #(
                 fetch_word = fetch_word | capture[m];
     end
 
-    // The prefetch queue advances on every fetch and every update, which
+    // Follow each group from its minimum to its penalty stage. The penalty
+    // runs one cycle ahead of the group's costs, which sgm_cost delays to
+    // match.
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < SLOT - 1; k++)
+                step_valid[k] <= 1'b0;
+        end else begin
+            step_valid[0] <= tree_valid;
+            for (int k = 1; k < SLOT - 1; k++)
+                step_valid[k] <= step_valid[k-1];
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        step_group[0] <= tree_group;
+        for (int k = 1; k < SLOT - 1; k++)
+            step_group[k] <= step_group[k-1];
+    end
+
+    assign penalty_valid = step_valid[SLOT-2];
+    assign penalty_group = step_group[SLOT-2];
+
+    // The prefetch queue advances on every fetch and every penalty, which
     // coincide whenever rows run back to back.
-    assign prefetch_shift = fetch_valid[1] || cost_valid;
+    assign prefetch_shift = fetch_valid[1] || penalty_valid;
 
     always_ff @(posedge gclk) begin
         if (prefetch_shift) begin
@@ -256,7 +287,7 @@ module sgm_path_td #(
 
     always_ff @(posedge gclk) begin
         if (tree_valid) begin
-            if (tree_group == 2'(GROUPS - 1))
+            if (tree_last)
                 previous_min <= merged_min;
             else
                 running_min <= merged_min;
@@ -264,40 +295,44 @@ module sgm_path_td #(
     end
 
     // Form min(Lp(d), Lp(d-1) + P1, Lp(d+1) + P1) of the next group one
-    // cycle early, during the last minimum for group 0 and during the update
-    // of group g - 1 otherwise. This keeps the adders off the update stage.
-    // A missing neighbour counts as 511.
-    assign ahead_spare  = tree_valid && tree_group == 2'(GROUPS - 1);
-    assign ahead_center = ahead_spare ? prefetch[0] : prefetch[1];
-    assign ahead_below  = ahead_spare ? 9'h1ff : {1'b0, prefetch[0][63:56]} + {1'b0, act_p1};
+    // cycle early, during the last minimum for group 0 and during the
+    // penalty of group g - 1 otherwise. The terms load in every cycle, as
+    // only the cycle before each penalty matters. A missing neighbour counts
+    // as 511.
+    assign ahead_center = tree_last ? prefetch[0] : prefetch[1];
+    assign ahead_below  = tree_last ? 9'h1ff : {1'b0, prefetch[0][63:56]} + {1'b0, act_p1};
 
     always_comb begin
-        if (ahead_spare)
+        if (tree_last)
             ahead_above = {1'b0, prefetch[1][7:0]} + {1'b0, act_p1};
-        else if (cost_group == 2'(GROUPS - 2))
+        else if (penalty_group == 2'(GROUPS - 2))
             ahead_above = 9'h1ff;
         else
             ahead_above = {1'b0, prefetch[2][7:0]} + {1'b0, act_p1};
     end
 
     always_ff @(posedge gclk) begin
-        if (ahead_spare || (cost_valid && cost_group != 2'(GROUPS - 1))) begin
-            for (int j = 0; j < 8; j++) begin
-                logic [8:0] below;
-                logic [8:0] above;
-                below = j > 0 ? {1'b0, ahead_center[8*j-8 +: 8]} + {1'b0, act_p1} : ahead_below;
-                above = j < 7 ? {1'b0, ahead_center[8*j+8 +: 8]} + {1'b0, act_p1} : ahead_above;
-                if (above < below)
-                    below = above;
-                neighbour[j] <= below < {1'b0, ahead_center[8*j +: 8]} ? below : {1'b0, ahead_center[8*j +: 8]};
-            end
+        for (int j = 0; j < 8; j++) begin
+            logic [8:0] below;
+            logic [8:0] above;
+            below = j > 0 ? {1'b0, ahead_center[8*j-8 +: 8]} + {1'b0, act_p1} : ahead_below;
+            above = j < 7 ? {1'b0, ahead_center[8*j+8 +: 8]} + {1'b0, act_p1} : ahead_above;
+            if (above < below)
+                below = above;
+            neighbour[j] <= below < {1'b0, ahead_center[8*j +: 8]} ? below : {1'b0, ahead_center[8*j +: 8]};
         end
     end
 
-    // Update the eight lanes of the arriving group
+    // Register t - m of each lane, limited to P2
+    always_ff @(posedge gclk) begin
+        for (int j = 0; j < 8; j++)
+            penalty[j] <= path_penalty(neighbour[j], previous_min, act_p2);
+    end
+
+    // Add the arriving group's costs, with no penalty in the first row
     always_comb begin
         for (int j = 0; j < 8; j++)
-            update[8*j +: 8] = path_update(cost_value[6*j +: 6], neighbour[j], previous_min, act_p2, cost_first_row);
+            update[8*j +: 8] = saturate_add(cost_value[6*j +: 6], cost_first_row ? 8'd0 : penalty[j]);
     end
 
     // Delay the new words to the write slot
