@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "clk_ctrl", "period_ns": 17.02, "target_ns": 17.02}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_ctrl",
+      "period_ns": 17.02,
+      "target_ns": 17.02
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctrl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sgm_engine_tb",
-    "files": ["tb/sgm_engine_tb.sv"],
+    "files": [
+      "tb/sgm_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=min_period",
+      "+test=widths",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=overrun",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep",
+      "+test=config",
+      "+test=registers",
+      "+test=borders"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sgm_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sgm_engine_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_disparity", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sgm_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_disparity",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -22,7 +22,7 @@ port                dir    bits   meaning
 ==================  =====  =====  =============================================================
 ``cam_*_tdata``     in     16     two pixels: bits 7:0 at the even column, 15:8 at the odd one
 ``cam_*_tvalid``    in     1      beat valid
-``cam_*_tready``    out    1      high whenever ``rst_core_n`` is released; low in reset
+``cam_*_tready``    out    1      high outside core reset; falls on the second edge of a reset
 ``cam_*_tuser``     in     1      start of frame: first beat of row 0
 ``cam_*_tlast``     in     1      last beat of a row
 ==================  =====  =====  =============================================================
@@ -52,8 +52,9 @@ port                dir    bits   meaning
 
 A frame is H rows of W beats, in raster order, unless it is abandoned (see
 Overrun and abandoned frames). ``tdata``, ``tuser`` and ``tlast`` hold while
-``tvalid`` is high and ``tready`` low. ``disp_tvalid`` is low while
-``rst_core_n`` is low.
+``tvalid`` is high and ``tready`` low. ``disp_tvalid`` falls on the second
+``clk_core`` edge after ``rst_core_n`` falls, so that it never changes inside
+the sink's sampling window, and stays low until the reset is released.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -138,8 +139,8 @@ its next frame, so a write in mid-frame never changes the current frame.
   values give undefined output. Change FRAME only while both cameras are
   between frames, because each ingress unit takes the frame size at its own
   start of frame.
-* FRAME_DONE is set when the last pixel of a frame, or of an abandoned frame,
-  has left the disparity stream. OVERRUN_L and OVERRUN_R are set when a frame
+* FRAME_DONE is set when the last pixel of a frame, or of an abandoned frame
+  that produced any output row, has left the disparity stream. OVERRUN_L and OVERRUN_R are set when a frame
   is abandoned because of that camera (see Overrun and abandoned frames).
   Writing 1 clears a bit; a set event in the same cycle wins.
 * BUSY is 1 from the first row step of a frame to its last.
@@ -161,9 +162,10 @@ requests                                    outcome
 ingress write and gather read on one        the gather read takes the cycle; the write waits in the bank's one-word
 line-buffer bank                            buffer for the next free cycle, at most S - 1 cycles later, and no beat
                                             is lost
-AXI4-Lite write and the engine's read of    the engine's read takes the cycle; the AXI4-Lite write waits one cycle.
-one offset entry, in the same cycle         A row reads the entry's value from before the write
-AXI4-Lite read and the engine's read of     the engine's read takes the cycle; the AXI4-Lite read waits one cycle
+AXI4-Lite write and the engine's read of    the engine's read goes first; the AXI4-Lite write waits one cycle, or
+one offset entry, in the same cycle         until a ``disp_tready`` stall that holds the engine's read ends. A row
+                                            reads the entry's value from before the write
+AXI4-Lite read and the engine's read of     the engine's read goes first; the AXI4-Lite read waits as a write does
 the offset table
 AXI4-Lite read and write at once            the order between them is free; a read of the written address returns
                                             either the old or the new value, never a mix of bytes
@@ -178,11 +180,13 @@ Resets
 ==============================  ==============================================================================
 while                           behaviour
 ==============================  ==============================================================================
-``rst_core_n`` low              ``cam_*_tready`` and ``disp_tvalid`` are low. Every register returns to its
+``rst_core_n`` low              ``cam_*_tready`` and ``disp_tvalid`` fall on the second ``clk_core`` edge
+                                after ``rst_core_n`` falls and stay low. Every register returns to its
                                 reset value, every frame under way is dropped, and the status clears. Every
                                 AXI4-Lite access completes with SLVERR, returns 0 and changes nothing. The
                                 offset table keeps its contents; its contents after power-up are undefined.
-``rst_ctrl_n`` low              the AXI4-Lite ready and valid outputs and ``irq`` are low, and any request not
+``rst_ctrl_n`` low              the AXI4-Lite ready and valid outputs and ``irq`` fall on the third ``clk_ctrl``
+                                edge after ``rst_ctrl_n`` falls and stay low, and any request not
                                 yet passed to the core is dropped. The core runs on with its configuration,
                                 so the disparity stream is unchanged.
 both low                        both of the above
@@ -191,22 +195,27 @@ both low                        both of the above
 An access that is in flight when a reset arrives either completes whole or
 has no effect: an offset-table or register write is made with all its
 strobed bytes or not at all, and no response is given for a request that a
-reset dropped. After ``rst_ctrl_n`` alone the master must restart its
+reset dropped. An access that has reached the core when ``rst_core_n`` falls
+is answered SLVERR whether or not its write was made, so software must read
+back an entry that it wrote around a core reset. After ``rst_ctrl_n`` alone the master must restart its
 outstanding transfers.
 
 Each reset must be held low for at least 16 ``clk_core`` cycles (8
 ``clk_ctrl`` cycles), with both clocks running. That covers the two-stage
 synchronizer, the synchronous assertion of two ``clk_ctrl`` edges, and the
-deepest pipeline and handshake that the reset clears. The first access may
-be presented in the first cycle after the reset is released: it is held off
-by ``ready`` until the synchronizer has released the logic behind it.
+deepest pipeline and handshake that the reset clears. The first access may be presented in the first cycle after a reset is
+released. After ``rst_ctrl_n`` it is held off by ``ready`` until the control
+logic is out of reset and then completes normally. After ``rst_core_n`` an
+AXI4-Lite access is answered SLVERR, with no effect, for about the first 5
+``clk_core`` cycles, while the core side is still in reset, and normally
+after that. Camera beats are held off by ``tready``.
 
 Overrun and abandoned frames
 ----------------------------
 
-The camera's row period must be at least W x S core cycles (3,200 cycles or
-27.23 us at 640 pixels and 32 disparities) averaged over the line buffer's
-8 spare rows; a camera may be up to 16 rows ahead of the row being gathered.
+The camera's row period must be at least W x S core cycles (2,560 cycles or
+21.79 us at 640 pixels and 24 disparities) averaged over the line buffer's
+spare rows; a camera may be up to 16 rows ahead of the row being gathered.
 
 A camera overruns when a row's first beat finds its ring slot still needed,
 or when a start of frame arrives before the frame's H-th row. The engine then

@@ -8,34 +8,51 @@ along the left-to-right and top-down paths. It is the block ``sgm_engine``,
 hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns). The ports and registers
 are specified in the interface specification; this document is the plan of
 the inside, and the reference model (``model/sgm_model.py``) is its
-executable form. Where the two disagree, the model is wrong and must be
-fixed.
+executable form.
 
 The sizing parameter ``DISPARITIES`` (D) is 24 or 32 and is a parameter of
 the top level. The engine handles G = D/8 groups of 8 disparities, one group
-a cycle, so a pixel slot lasts S = G + 1 core cycles. All figures below are
-for the planned D = 32 (G = 4, S = 5) unless stated.
+a cycle, so a pixel slot lasts S = G + 1 core cycles. D was set once, after
+the first synthesis of the full RTL, to the value whose cell count comes
+nearest the planned 30,000 cells:
+
+=====  ====================  ======  ===============
+D      logic cells           flops   cell area
+=====  ====================  ======  ===============
+32     44,300                8,660   0.738 mm2
+24     42,157                8,211   0.702 mm2
+=====  ====================  ======  ===============
+
+The counts are from the flow's hierarchical synthesis against the slow
+Liberty (run 02 in the run records), without the buffers that ABC adds and
+without the tie cells that the floorplan later gives each flop that has no
+reset. Both lie above the plan, mostly in the census and cost units, so D is
+24 (G = 3, S = 4). The figures below are given at D = 24 and, where the plan
+quoted them, at D = 32.
 
 Throughput
 ----------
 
-One disparity leaves every S cycles. At D = 32 that is 42.55 ns a pixel, or
-23.5 Mpixel/s against the 18.43 Mpixel/s that two 640 x 480 cameras need at
-60 fps. Rows follow each other with no empty slot when the frame width is a
-multiple of 80 pixels, so a 640-pixel row takes exactly W x S = 3,200 cycles
-(27.23 us). A frame takes H + 3 row steps (see Row steps), or 1,545,600
-cycles (13.15 ms) at 640 x 480, inside the 16.67 ms of a 60 fps frame.
+One disparity leaves every S cycles. At D = 24 that is 34.04 ns a pixel, or
+29.4 Mpixel/s, and at D = 32 42.55 ns, or 23.5 Mpixel/s, against the
+18.43 Mpixel/s that two 640 x 480 cameras need at 60 fps. Rows follow each
+other with no empty slot when the frame width is a multiple of 80 pixels, so
+a 640-pixel row takes exactly W x S cycles: 2,560 cycles (21.79 us) at D = 24
+and 3,200 (27.23 us) at D = 32. A frame takes H + 3 row steps (see Row
+steps), or 1,236,480 cycles (10.52 ms) at 640 x 480 and D = 24, inside the
+16.67 ms of a 60 fps frame.
 
 The camera's row period must therefore be at least W x S cycles averaged
 over the line buffer's spare rows. Standard 640 x 480 timing at 60 fps gives
-31.78 us (3,734 cycles). A sensor that delivers rows faster than 27.23 us on
-average overruns the ring (see Overrun).
+31.78 us (3,734 cycles). A sensor that delivers rows faster than W x S
+cycles on average overruns the ring (see Overrun).
 
 The throughput figure ``cycles_per_disparity`` is measured on the engine, not
 the camera: both cameras deliver rows slightly faster than the engine
 consumes them, and the figure is the number of cycles from the first to the
 last disparity of at least four whole rows in steady state, divided by the
-number of disparities between them. The goal is at most 5.
+number of disparities between them. The goal is at most 5, and S = 4 at
+D = 24.
 
 Function
 --------
@@ -207,7 +224,8 @@ lie below the frame and are masked by the census. Steps 0 to 2 produce no
 output. Each step issues W pixel slots, one slot every S cycles.
 
 Step t with t < H starts only when both cameras have written every source
-row up to ``min(t + 8, H - 1)`` of the frame. Steps H and beyond start
+row up to ``min(t + 9, H - 1)`` of the frame. That is one row more than the
+step reads, so that a step which ends an abandoned frame is always ready. Steps H and beyond start
 without waiting. The first step of the next frame follows the last step of
 this one under the same rules.
 
@@ -237,8 +255,10 @@ The top-down path reads the previous row's word ``w = G x + g`` in cycle g of
 pixel x's slot, and writes the new word back to the same address a fixed
 delay later. Word w lives in macro ``w mod 5`` at address ``w div 5``. With
 the cadence unbroken a read and a write never meet in one macro for the
-delays 8, 9 and 11 at D = 24 and 32; the RTL uses the delay given by the
-parameter ``TD_WRITE_DELAY`` of ``sgm_path_td``. The minimum of the previous
+delays 8, 9 and 11 at D = 24 and 32, for every width under the rule of Row
+steps. The RTL writes 9 cycles after the read (parameter ``TD_WRITE_DELAY``
+of ``sgm_path_td``; 11 is also legal, and 8 only at D = 24, because the
+update takes two stages). The minimum of the previous
 row is computed from the prefetched words, so this path has no recurrence
 inside a row.
 
@@ -281,17 +301,22 @@ Overrun
 
 An ingress unit admits row r of its frame only when the ring slot that it
 takes holds no row that the scheduler still needs. Output row y needs source
-rows ``y - 7`` to ``y + 8``; after the last gathering step of a frame, no row
-of that frame is needed. A camera may therefore run up to 16 rows ahead of
-the row being gathered.
+rows ``y - 7`` to ``y + 8`` and waits for row ``y + 9``; after the last
+gathering step of a frame, no row of that frame is needed. A camera may
+therefore run up to 16 rows ahead of the row being gathered.
 
 When a camera's row finds no free slot, or a start of frame arrives before
 the frame's last row, that camera's overrun bit is set and the frame is
-abandoned: the scheduler finishes the current step, including its output
-row, and ends the frame there. Both ingress units drop their input until
+abandoned. If the frame is the one being processed, the scheduler finishes
+the current step (or the next one, if it has already been committed),
+including its output row, and ends the frame there. If the frame has not
+started yet, it is dropped on both cameras and produces no output, while the
+frame being processed completes. Both ingress units drop their input until
 each has seen its next start of frame, and the scheduler then starts the next
-frame with both cameras. The output frame is short: its last row ends with
-TLAST as usual and the next frame starts with TUSER.
+frame with both cameras. An early start of frame starts that camera's next
+frame, so the pair stays matched. The output frame is short: its last row
+ends with TLAST as usual and the next frame starts with TUSER. A frame
+abandoned before its fourth step has no output row.
 
 Memories
 --------
@@ -338,7 +363,9 @@ clock          port            period                       domain
 It enters at its own port, edge-aligned with every second rising edge of
 ``clk_core``, and the two clocks are timed together: the transfers between
 them are synchronous paths with no synchronizer. The core side finds each
-control cycle from a toggle register in the control domain. The integration
+request from a toggle register in the control domain, and answers with a
+toggle of its own, so every signal that crosses is a level that holds for a
+whole cycle of the receiving clock. The integration
 notes give the skew allowed between the two clock ports (100 ps), and the
 constraints add it to the uncertainty between the clocks in both directions.
 
@@ -454,12 +481,12 @@ Derived sizes
 ==================================  ===========================================================
 figure                              derivation
 ==================================  ===========================================================
-pixel slot                          G + 1 = 5 cycles at D = 32, 4 at D = 24
-row                                 W x S = 3,200 cycles = 27.23 us at 640 and D = 32
-frame                               (H + 3) x W x S = 1,545,600 cycles = 13.15 ms
-line-buffer rows in use             rows y - 7 to y + 8 = 16 of 24; 8 spare rows
+pixel slot                          G + 1 = 4 cycles at D = 24, 5 at D = 32
+row                                 W x S = 2,560 cycles = 21.79 us at 640 and D = 24
+frame                               (H + 3) x W x S = 1,236,480 cycles = 10.52 ms
+line-buffer rows in use             rows y - 7 to y + 9 = 17 of 24; 7 spare rows
 line-buffer words                   12 rows x 40 words = 480 a bank
 census ring                         6 rows x 80 words = 480
-top-down memory                     640 x 32 x 8 bits = 163,840 bits = 2,560 words = 5 x 512
+top-down memory                     640 x 32 x 8 bits = 2,560 words in 5 x 512; 1,920 words at D = 24
 offset table                        480 entries used of 512
 ==================================  ===========================================================

@@ -1,7 +1,7 @@
 // Pterosaur-SGM engine
 
 module sgm_engine #(
-    parameter int DISPARITIES = 32
+    parameter int DISPARITIES = 24
 ) (
     input  logic        clk_core,
     input  logic        clk_ctrl,
