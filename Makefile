@@ -1,0 +1,7 @@
+# Pterosaur-SGM
+
+.PHONY: all
+all: place
+
+include flow/flow.mk
+-include mk/*.mk

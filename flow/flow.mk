@@ -1,0 +1,81 @@
+# Physical flow targets
+
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/base
+FLOW_CPUS ?= 0-7
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
+OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -threads 8 -exit
+
+# Stage inputs
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/synth.mk \
+	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan_post.tcl flow/keepout.tcl \
+	flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/query.tcl \
+	flow/macro_place.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/place_room.tcl flow/global_place_post.tcl \
+	flow/scan_stitch.tcl flow/place_checks.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl
+
+.PHONY: synth floorplan global-place place synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
+
+synth:
+	@flow/stage.sh synth $(FLOW_RESULTS)/1_synth.odb "" $(SYNTH_INPUTS) -- \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@$(MAKE) --no-print-directory synth-report
+
+floorplan: synth
+	@flow/stage.sh floorplan $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/1_synth.inputs.sha256 \
+		$(FLOORPLAN_INPUTS) -- $(ORFS) do-floorplan
+
+# Global placement alone, with the scan chains and the placement gate, for CI
+global-place: floorplan
+	@flow/stage.sh global-place $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.inputs.sha256 \
+		$(PLACE_INPUTS) -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: floorplan
+	@flow/stage.sh place $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/2_floorplan.inputs.sha256 \
+		$(PLACE_INPUTS) -- $(ORFS) do-place
+	@$(MAKE) --no-print-directory check-floorplan
+
+# Cell count by unit, without the ABC buffers
+synth-report:
+	python3 flow/cell_count.py $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/base/synth_stat.txt \
+		| tee $(FLOW_WORK)/cell_count.txt
+
+# Setup at the slow corner after placement, with the worst paths
+placed-timing:
+	TIMING_ODB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_RESULTS)/3_place.sdc \
+		$(OPENROAD) flow/placed_timing.tcl | tee $(FLOW_WORK)/placed_timing.txt
+
+# Picture of the placed layout
+FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+layout-image:
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_WORK)/3_place.def $(OPENROAD) flow/write_def.tcl
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_WORK)/3_place.def -rd png=$(FLOW_WORK)/3_place.png -rd lefs="$(FLOW_LEFS)"
+
+# Floorplan and scan targets on the placed database, or on the global
+# placement with FLOORPLAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+check-floorplan:
+	CHECK_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check must fail on a copy with one macro moved into the keep-out
+check-floorplan-fault:
+	mkdir -p $(FLOW_WORK)/fault
+	CHECK_ODB=$(FLOORPLAN_ODB) FAULT_ODB=$(FLOW_WORK)/fault/3_place.odb \
+		$(OPENROAD) scripts/check_floorplan_fault.tcl
+	if CHECK_ODB=$(FLOW_WORK)/fault/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+		echo "check-floorplan-fault: the damaged database passed"; exit 1; \
+	else \
+		echo "check-floorplan-fault: the damaged database failed as expected"; \
+	fi
+
+# Constraints and taps of the placed database
+early: place
+	signoff run signoff/sgm_engine.toml --early $(FLOW_RESULTS)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -1,0 +1,13 @@
+Flow runs
+=========
+
+Setup figures are at the slow corner with the implementation constraints,
+5% derates and the 255 ps uncertainty. Hold before the clock tree is with
+ideal clocks. Area is the standard-cell area after the stage.
+
+===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
+run  record                             stage reached    WNS (ns)    TNS (ns)   hold WNS (ns)        overflow    DRC        area (um2)
+===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
+01   first placement                    placement        -0.962      -11.58     -0.618 (ideal)       not run     not run    1,058,873
+02   placement with setup repair        placement        -0.028      -0.04      -0.661 (ideal)       not run     not run    988,579
+===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
