@@ -303,8 +303,8 @@ def write_hex(path, words, digits, note):
             handle.write(f"{int(word):0{digits}x}\n")
 
 
-def write_case(name, frames):
-    folder = CASES / name
+def write_case(name, frames, root=CASES):
+    folder = root / name
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -344,6 +344,7 @@ def accuracy(frame):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into")
     arguments = parser.parse_args()
     names = arguments.cases or list(CASE_BUILDERS)
 
@@ -356,8 +357,8 @@ def main():
             share = accuracy(frame)
             note = f", {100 * share:.0f}% within one disparity of the scene" if share is not None else ""
             print(f"{name}: frame {index} {frame.config.width} x {frame.config.height}{note}")
-        write_case(name, frames)
-        print(f"{name}: wrote {len(frames)} frames to {(CASES / name).relative_to(ROOT)}")
+        write_case(name, frames, arguments.out)
+        print(f"{name}: wrote {len(frames)} frames to {arguments.out / name}")
 
 
 if __name__ == "__main__":

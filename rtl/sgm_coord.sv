@@ -345,12 +345,6 @@ module sgm_coord #(
                                 row_offset <= step_next >= 9'd7 ? 7'd112 : 7'(step_next) << 4;
                                 span       <= 4'((step_next + 9'd8 >= height_last ? height_last : step_next + 9'd8)
                                                  - (step_next >= 9'd7 ? step_next - 9'd7 : 9'd0));
-                                if (step_next >= 9'd8) begin
-                                    for (int c = 0; c < 2; c++) begin
-                                        keep[c]     <= ring_add(keep[c], 4'd1);
-                                        slot_low[c] <= ring_slot(ring_add(keep[c], 4'd1));
-                                    end
-                                end
                                 if (need_row < height_last) begin
                                     need_row <= need_row + 9'd1;
                                     for (int c = 0; c < 2; c++)
@@ -364,10 +358,20 @@ module sgm_coord #(
                             slot_gather <= 1'b0;
                         end
 
-                        // Release the frame's rows once its last gather read is issued
-                        if (state == RUN && slot_pixel && slot_gather && slot_last
-                            && (step == height_last || step_final))
-                            keep_valid <= 1'b0;
+                        // Release rows once the step's last gather read is issued. The
+                        // top row of the step goes here, not when the next step commits,
+                        // because a camera may be 16 rows ahead of that next step while
+                        // the scheduler waits between steps.
+                        if (state == RUN && slot_pixel && slot_gather && slot_last) begin
+                            if (step == height_last || step_final)
+                                keep_valid <= 1'b0;
+                            if (step_next < act_height && step_next >= 9'd8) begin
+                                for (int c = 0; c < 2; c++) begin
+                                    keep[c]     <= ring_add(keep[c], 4'd1);
+                                    slot_low[c] <= ring_slot(ring_add(keep[c], 4'd1));
+                                end
+                            end
+                        end
                     end
                 end
             endcase

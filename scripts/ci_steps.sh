@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# CI steps
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# run one step, log it and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log"
+    fi
+}
+
+gp_odb=build/flow/results/ihp-sg13g2/sgm_engine/base/3_3_place_gp.odb
+
+# model and vectors
+step model-check make --no-print-directory model-check
+
+# lock, design rules and bench on the RTL
+step bench signoff run signoff/sgm_engine.toml --only lock,design,bench --out build/signoff/ci-bench
+
+# flow through global placement, with its gate
+step global-place make --no-print-directory global-place FLOW_CPUS=0-7
+
+# floorplan and scan targets, and the check seen failing on a damaged copy
+step check-floorplan make --no-print-directory check-floorplan FLOORPLAN_ODB=$gp_odb
+step check-floorplan-fault make --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$gp_odb
+
+# constraints and taps of the placed database
+step early signoff run signoff/sgm_engine.toml --early $gp_odb --out build/signoff/ci-early
+
+for name in "${failures[@]}"; do
+    echo "ci: failed step $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
