@@ -215,7 +215,10 @@ Overrun and abandoned frames
 
 The camera's row period must be at least W x S core cycles (2,560 cycles or
 21.79 us at 640 pixels and 24 disparities) averaged over the line buffer's
-spare rows; a camera may be up to 16 rows ahead of the row being gathered.
+spare rows. The ring holds 24 rows, and a row's slot is free once no step
+still needs the row that it holds: at the start of a frame a camera may be
+23 rows ahead of the first step, and while row y is gathered it may be 16
+rows ahead of it.
 
 A camera overruns when a row's first beat finds its ring slot still needed,
 or when a start of frame arrives before the frame's H-th row. The engine then

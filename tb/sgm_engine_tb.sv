@@ -1244,7 +1244,10 @@ module sgm_engine_tb;
                     row_period[cause - 1] = 220;
                 end
                 3: sent_rows[0] = 41;
-                default: row_period[1] = 220;
+                // The right camera must reach row 24, the first without a free
+                // slot at frame start, before the left delivers row 9, which
+                // step 0 waits for, so the frame drops before its first step.
+                default: row_period[1] = 160;
             endcase
             note($sformatf("cameras start frame %0d, %s", frame, causes[cause]));
             fork
