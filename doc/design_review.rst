@@ -37,7 +37,7 @@ Findings
      - The figure counts steady-state rows with the cameras slightly ahead of
        the engine; the minimum camera row period is specified.
      - ``test=workload`` (FIGURE ``cycles_per_disparity``, overrun bits clear);
-       ``test=rowperiod`` at a row period just above 3,200 cycles.
+       ``test=min_period`` at a row period just above W x S cycles.
    * - DR3
      - high
      - Top-down reads and writes met in one macro when the 5-cycle cadence
@@ -45,7 +45,7 @@ Findings
      - Write delay 8, 9 or 11; a row starts in the next slot or at least three
        slots later; a stall freezes reads and writes together.
      - RTL assertion in ``sgm_path_td`` (no read and write on one macro in a
-       cycle), active in every run; ``test=stalls``, ``test=rowperiod``.
+       cycle), active in every run; ``test=stalls``, ``test=min_period``.
    * - DR4
      - high
      - A reset of one domain alone made the synchronous crossings
@@ -55,16 +55,16 @@ Findings
        synchronously on their own clock; an access in flight completes whole
        or has no effect; the minimum reset length includes two ``clk_ctrl``
        cycles.
-     - ``test=reset_sweep``: each reset alone at every cycle of an offset-table
-       write and of a status read, checking the table, the response and the
-       stream.
+     - ``test=reset_sweep``: each reset alone and both together at every
+       cycle of a register and an offset-table write and read, checking the
+       table, the response and the registers; ``test=resets`` in mid-traffic.
    * - DR5
      - medium
      - The offset table ignored WSTRB, so a 16-bit store of the left offset
        wrote undefined data into the right offset.
      - ``u_ofs`` bit masks follow WSTRB on AXI4-Lite writes.
-     - ``test=axi``: partial-strobe writes checked through the rectified output
-       of both cameras.
+     - ``test=config``: partial-strobe writes checked through the rectified
+       output of both cameras; ``test=registers`` for register strobes.
    * - DR6
      - medium
      - Configuration had no consistent home across the two resets, and a
@@ -74,9 +74,9 @@ Findings
        next frame; core-domain accesses answer SLVERR while ``rst_core_n`` is
        low.
      - ``test=config``: coefficients written mid-frame take effect at the next
-       frame; ``test=reset_ctrl``: ``rst_ctrl_n`` alone mid-frame leaves the
-       stream unchanged; ``test=reset_core``: accesses in core reset return
-       SLVERR and change nothing.
+       frame; ``test=resets``: ``rst_ctrl_n`` alone mid-frame leaves the
+       stream unchanged, and accesses in core reset return SLVERR and change
+       nothing.
    * - DR7
      - medium
      - The disparity outputs were said to lose about 3.2 ns of insertion delay
@@ -135,4 +135,5 @@ Findings
      - The offset table's addressing from one frame to the next was undefined.
      - Output row r of every frame reads entry r; entries H to 511 are unused;
        the POSITION register gives the current frame and row.
-     - ``test=offsets``: two frames with different offsets in every row.
+     - ``test=config``: four frames with different offsets in every row,
+       refilled behind POSITION.ROW; ``test=min_period``: two frames.

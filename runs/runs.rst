@@ -10,4 +10,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
 01   first placement                    placement        -0.962      -11.58     -0.618 (ideal)       not run     not run    1,058,873
 02   placement with setup repair        placement        -0.028      -0.04      -0.661 (ideal)       not run     not run    988,579
+03   placement after the split stages   placement        +0.088      0.00       -0.660 (ideal)       not run     not run    993,939
+04   placement at 24 disparities        placement        +0.228      0.00       -0.665 (ideal)       not run     not run    943,833
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -32,6 +32,9 @@ step model-check make --no-print-directory model-check
 # lock, design rules and bench on the RTL
 step bench signoff run signoff/sgm_engine.toml --only lock,design,bench --out build/signoff/ci-bench
 
+# mutants and coverage on the RTL; misses stand in signoff/pending
+step mutants signoff run signoff/sgm_engine.toml --only mutants,coverage --out build/signoff/ci-mutants
+
 # flow through global placement, with its gate
 step global-place make --no-print-directory global-place FLOW_CPUS=0-7
 

@@ -8,7 +8,7 @@ patience = 4
 related_clocks = [["clk_core", "clk_ctrl"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/sgm_engine/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/sgm_engine/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/sgm_engine/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/sgm_engine/base/6_final.gds"
 
@@ -39,7 +39,12 @@ modes = ["shift"]
 reason = "in scan test the synchronizers are bypassed and the tester drives both resets"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
+reason = "scan flops and chains are inserted by the flow after synthesis; functional operation holds scan_en and test_mode at 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the clk_ctrl part of scan chain 7 and its clk_core part"
