@@ -376,11 +376,13 @@ that steer a frame take effect from a pending copy at the next frame start.
 
 Each domain has an active-low reset, ``rst_core_n`` and ``rst_ctrl_n``,
 asserted asynchronously and released through its own two-stage synchronizer.
-Every flop that launches into the other domain, feeds an ``u_ofs`` input, or
-drives an output port takes a second reset that also asserts synchronously on
-its own clock, two edges after the raw reset falls, so a reset never changes
-a signal that the other domain, the macro or the chip is sampling inside its
-window. The interface specification gives what each reset does and its
+Every flop that launches into the other domain, drives an AXI4-Lite write
+into ``u_ofs``, or drives an output port takes a second reset that also
+asserts synchronously on its own clock, two edges after the raw reset falls,
+so a reset never changes a signal that the other domain, the macro or the
+chip is sampling inside its window. The engine's own row read of ``u_ofs``
+is enabled by flops with the asynchronous reset, because a reset that cuts
+it can only lose a read of an entry, never change one. The interface specification gives what each reset does and its
 minimum length. In ``test_mode`` both synchronizers pass the raw reset.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
