@@ -13,4 +13,5 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 03   placement after the split stages   placement        +0.088      0.00       -0.660 (ideal)       not run     not run    993,939
 04   placement at 24 disparities        placement        +0.228      0.00       -0.665 (ideal)       not run     not run    943,833
 05   placement from a clean checkout    placement        +0.234      0.00       -0.664 (ideal)       not run     not run    944,891
+06   bench and mutants on the RTL       RTL              not run     not run    not run              not run     not run    not run
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -1218,15 +1218,19 @@ module sgm_engine_tb;
         // flags and the whole frame that follows. Causes: 0 disp_tready held
         // low, 1 and 2 the left or right camera fast after a late start, 3 an
         // early start of frame on the left, 4 the right camera fast from the
-        // start, which drops the frame before its first step.
+        // start, which drops the frame before its first step, 5 an early start
+        // of frame on the right.
         static task automatic overrun_case(input int frame, input int cause, input logic [2:1] flags);
-            string causes [5] = '{"disp_tready held low from row 4", "left camera fast", "right camera fast",
-                                  "early start of frame on the left", "right camera fast from the start"};
+            string causes [6] = '{"disp_tready held low from row 4", "left camera fast", "right camera fast",
+                                  "early start of frame on the left", "right camera fast from the start",
+                                  "early start of frame on the right"};
+            bit early;
             logic [31:0] status;
             int rows;
             int base;
             longint limit;
 
+            early = (cause == 3 || cause == 5);
             wait_idle();
             configure_frame(frame, 1'b0);
             fill_offsets(frame, 0);
@@ -1234,7 +1238,7 @@ module sgm_engine_tb;
             base = monitor_done;
             if (cause != 4)
                 expect_frame(frame, MODE_SHORT);
-            if (cause == 3)
+            if (early)
                 expect_frame(frame + 1, MODE_WHOLE);
             set_cameras(400, PACE_SPREAD, 0);
             case (cause)
@@ -1244,6 +1248,7 @@ module sgm_engine_tb;
                     row_period[cause - 1] = 220;
                 end
                 3: sent_rows[0] = 41;
+                5: sent_rows[1] = 41;
                 // The right camera must reach row 24, the first without a free
                 // slot at frame start, before the left delivers row 9, which
                 // step 0 waits for, so the frame drops before its first step.
@@ -1253,8 +1258,8 @@ module sgm_engine_tb;
             fork
                 begin
                     send_pair(frame);
-                    if (cause == 3) begin
-                        // the next frame starts before the left one has ended
+                    if (early) begin
+                        // the next frame starts before the cut one has ended
                         set_cameras(400, PACE_SPREAD, 0);
                         repeat (800) @(posedge clk_core);
                         note($sformatf("cameras start frame %0d", frame + 1));
@@ -1285,7 +1290,7 @@ module sgm_engine_tb;
                     end
                 end
             join
-            if (cause == 3)
+            if (early)
                 wait_output(base + 2, 100000, "frame after the early start of frame");
             status_read(status);
             if (status[2:1] !== flags)
@@ -1298,7 +1303,7 @@ module sgm_engine_tb;
             note($sformatf("overrun flags %b cleared", flags));
 
             // the next frame of both cameras comes out whole
-            if (cause != 3) begin
+            if (!early) begin
                 set_cameras(400, PACE_SPREAD, 0);
                 single_frame(frame + 1, MODE_WHOLE);
             end
@@ -1317,6 +1322,7 @@ module sgm_engine_tb;
             overrun_case(4, 2, 2'b10);
             overrun_case(6, 3, 2'b01);
             overrun_case(8, 4, 2'b10);
+            overrun_case(6, 5, 2'b10);
         endtask
 
         // frame `frame` with a reset of the given kind at output row `row`
@@ -1592,8 +1598,23 @@ module sgm_engine_tb;
             stream(0, 1, 8, 1'b0, 1'b0, 0);
         endtask
 
+        // Hold the sink back over the last two rows of every other frame, so
+        // the pipeline stops with pixels of the old frame in flight while the
+        // cameras run ahead. The frame between lets the engine catch up.
+        static task automatic stall_frame_ends(input int first, input int target);
+            while (monitor_done < target) begin
+                if (monitor_frame >= 0 && (monitor_done - first) % 2 == 0 && monitor_row >= monitor_height - 2) begin
+                    ready_hold = 1'b1;
+                    repeat (30) @(posedge clk_core);
+                    ready_hold = 1'b0;
+                end
+                @(posedge clk_core);
+            end
+        endtask
+
         static task automatic test_config();
             logic [31:0] position;
+            logic [31:0] status;
             load_case("config");
             watchdog_cycles = 400000;
             start_engine(0);
@@ -1615,6 +1636,147 @@ module sgm_engine_tb;
                 fail($sformatf("POSITION reads %h after %0d frames", position, frame_count));
             check_offsets(0, 511);
             note($sformatf("%0d background accesses", agent_accesses));
+
+            // the same frames back to back, each ready as the one before drains
+            wait_idle();
+            configure_frame(0, 1'b0);
+            fill_offsets(0, 0);
+            set_cameras(400, PACE_SPREAD, 0);
+            frame_gap = 0;
+            note("frames again with no blanking and the sink held back at frame ends");
+            fork
+                stream(0, frame_count, 8, 1'b0, 1'b0, 0);
+                stall_frame_ends(monitor_done, monitor_done + frame_count);
+            join
+            status_read(status);
+            if (status[2:1] !== 2'b00)
+                fail($sformatf("STATUS %h after the frames with no blanking", status));
+        endtask
+
+        // A second read presented while RREADY holds back the first response
+        // must wait for that response to be taken.
+        static task automatic read_behind_held_response();
+            logic [31:0] data [2];
+            logic [1:0] response [2];
+            int taken;
+            int answered;
+            int held;
+
+            @(posedge clk_ctrl);
+            #(drive_delay);
+            axil_araddr = ADDR_ID;
+            axil_arvalid = 1'b1;
+            axil_rready = 1'b0;
+            taken = 0;
+            answered = 0;
+            held = 0;
+            for (int cycle = 0; answered < 2; cycle++) begin
+                @(posedge clk_ctrl);
+                if (axil_arvalid && axil_arready === 1'b1)
+                    taken++;
+                if (axil_rvalid === 1'b1 && axil_rready) begin
+                    data[answered] = axil_rdata;
+                    response[answered] = axil_rresp;
+                    answered++;
+                    held = 0;
+                end else if (axil_rvalid === 1'b1) begin
+                    held++;
+                end
+                if (cycle > AXI_TIMEOUT) begin
+                    fail($sformatf("reads behind a held response: %0d addresses taken, %0d answered", taken, answered));
+                    break;
+                end
+
+                // keep the second address up and release each response after 6 cycles
+                #(drive_delay);
+                axil_arvalid = (taken < 2);
+                axil_araddr = (taken == 0) ? ADDR_ID : ADDR_PARAM;
+                axil_rready = (held >= 6);
+            end
+            #(drive_delay);
+            axil_arvalid = 1'b0;
+            axil_rready = 1'b0;
+
+            if (response[0] !== OKAY || data[0] !== ID_VALUE)
+                fail($sformatf("read of ID behind a held response gave %b %h", response[0], data[0]));
+            if (response[1] !== OKAY || data[1][5:0] !== 6'(DISPARITIES))
+                fail($sformatf("read of PARAM queued behind a held response gave %b %h", response[1], data[1]));
+            note("second read waited for the held response");
+        endtask
+
+        static task automatic send_one(input int camera, input int frame);
+            camera_busy[camera] = 1'b1;
+            camera_request[camera] = frame;
+            ->camera_posted;
+            while (camera_request[camera] >= 0)
+                @(camera_finished);
+        endtask
+
+        // The right camera sends frame `first` fast and starts the next one
+        // before the left has delivered the rows that the first step of `first`
+        // waits for, so two right frames are queued when that frame starts.
+        // With `drop_next` the right camera overruns in the next frame before
+        // the left has begun it, so that frame is dropped on both cameras and
+        // the one after it pairs up again.
+        static task automatic right_frame_ahead(input int first, input bit drop_next);
+            int base;
+            int last;
+            longint start;
+            bit left_last;
+            logic [31:0] status;
+
+            wait_idle();
+            configure_frame(first, 1'b0);
+            fill_offsets(first, 0);
+            register_write(ADDR_STATUS, 32'h7);
+            base = monitor_done;
+            last = drop_next ? first + 2 : first + 1;
+            expect_frame(first, MODE_WHOLE);
+            expect_frame(last, MODE_WHOLE);
+            set_cameras(400, PACE_SPREAD, 0);
+            row_period[1] = 300;
+            start_delay[0] = 1500;
+            left_last = 1'b0;
+            note($sformatf("right camera starts frames %0d and %0d ahead of the left%s", first, first + 1,
+                           drop_next ? ", and overruns in the second" : ""));
+            start = core_cycle;
+            fork
+                begin
+                    send_one(0, first);
+                    start_delay[0] = 0;
+                    if (drop_next)
+                        send_one(0, first + 1);
+                    left_last = 1'b1;
+                    send_one(0, last);
+                end
+                begin
+                    send_one(1, first);
+
+                    // Start the next frame a row before the left completes row 9,
+                    // at a row period that keeps it behind the gathered row.
+                    wait_until_cycle(start + 5100);
+                    row_period[1] = drop_next ? 160 : 600;
+                    send_one(1, first + 1);
+                    if (drop_next) begin
+                        row_period[1] = 400;
+                        start_delay[1] = 40;
+                        while (!left_last)
+                            @(posedge clk_core);
+                        send_one(1, last);
+                    end
+                end
+                begin
+                    while (!output_past(base, first, 7))
+                        @(posedge clk_core);
+                    configure_frame(last, 1'b0, 1'b0);
+                    refill_offsets(base, first, last, 1'b0, 0);
+                end
+            join
+            wait_output(base + 2, 100000, "frames with the right camera ahead");
+            status_read(status);
+            if (status[2:1] !== (drop_next ? 2'b10 : 2'b00))
+                fail($sformatf("STATUS %h after the frames with the right camera ahead", status));
+            register_write(ADDR_STATUS, 32'h7);
         endtask
 
         static task automatic test_registers();
@@ -1663,6 +1825,9 @@ module sgm_engine_tb;
             check_register(ADDR_IRQ_EN, 32'h7);
             register_write(ADDR_IRQ_EN, 32'h0);
             note("field masks and byte strobes read back");
+
+            // read address held off while RREADY is low
+            read_behind_held_response();
 
             start_engine(0);
             enable_engine(1'b0);
@@ -1736,7 +1901,16 @@ module sgm_engine_tb;
             expect_frame(3, MODE_WHOLE);
             note("cameras start frame 3, ENABLE cleared in mid-frame");
             fork
-                send_pair(3);
+                begin
+                    send_pair(3);
+
+                    // write a new size once both cameras are between frames
+                    if (monitor_done != 1 || monitor_frame != 3)
+                        fail("frame 3 had left the stream before its cameras finished");
+                    register_write(ADDR_FRAME, 32'h0020_0040);
+                    check_register(ADDR_FRAME, 32'h0020_0040);
+                    note($sformatf("FRAME written to 64 x 32 at output row %0d of frame 3", monitor_row));
+                end
                 begin
                     while (!output_past(1, 3, 2))
                         @(posedge clk_core);
@@ -1760,6 +1934,10 @@ module sgm_engine_tb;
             fill_offsets(5, 0);
             stream(5, 1, 8, 1'b0, 1'b0, 2);
             check_register(ADDR_POSITION, 32'h0003_0000, 32'hFFFF_0000);
+
+            // frames 0 to 4 again, with the right camera a frame ahead
+            right_frame_ahead(0, 1'b0);
+            right_frame_ahead(2, 1'b1);
         endtask
 
         static task automatic test_borders();
@@ -2081,6 +2259,12 @@ module sgm_engine_tb;
                 Bench::fail("write response with no write outstanding");
             if (axil_rvalid === 1'b1 && read_response_count >= read_address_count)
                 Bench::fail("read response with no read outstanding");
+
+            // one write and one read at a time
+            if (axil_awvalid && axil_awready === 1'b1 && write_address_count > write_response_count)
+                Bench::fail("write address taken while a write is outstanding");
+            if (axil_arvalid && axil_arready === 1'b1 && read_address_count > read_response_count)
+                Bench::fail("read address taken while a read is outstanding");
             if (axil_bvalid === 1'b1 && axil_bresp !== OKAY && axil_bresp !== SLVERR)
                 Bench::fail($sformatf("write response code %b", axil_bresp));
             if (axil_rvalid === 1'b1 && axil_rresp !== OKAY && axil_rresp !== SLVERR)

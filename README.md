@@ -31,8 +31,8 @@ Each figure names the run or commit that gave it; the run records are in
 | static IR drop | 3% per rail | not analysed yet | |
 | hold buffers | at most 10% of cell area | no hold repair yet | |
 | port budgets and constraints | as the specification's | `signoff --early`: sdc, constrained and exceptions pass | run 05 |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass; coverage passes | sign-off run at commit e67a969 |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed), control passes | sign-off run at commit e67a969 |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass (26 s); coverage passes | sign-off run of the bench in this commit, run 06 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | sign-off run of the bench in this commit, run 06 |
 
 ## Using the repository
 
@@ -82,10 +82,11 @@ meeting setup at the slow corner before the clock tree.
 
 Open, each with its reason:
 
-- Mutants: 24 of 30 caught over all modules, below the bar of 26
-  (`signoff/pending`). The survivors sit in the ingress frame queueing, the
-  census ring's memory enable and two `test_mode` pins whose inversion
-  changes no functional output.
+- Three mutants still survive the bench and need better tests: the left
+  ingress unit's frame start after a skipped frame, the right census ring's
+  memory enable, and the row window of the flush steps in the scheduler
+  (possibly equivalent at the ports, not proved). Two more, on `test_mode`
+  pins, change no functional output.
 - A weakness found by reading the RTL and not yet tested: if both cameras
   overrun in the same cycle, one in the frame being processed and one in
   the next, the engine can miss the abandonment and pair the wrong frames.
