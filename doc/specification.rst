@@ -12,20 +12,20 @@ executable form.
 
 The sizing parameter ``DISPARITIES`` (D) is 24 or 32 and is a parameter of
 the top level. The engine handles G = D/8 groups of 8 disparities, one group
-a cycle, so a pixel slot lasts S = G + 1 core cycles. D was set once, after
-the first synthesis of the full RTL, to the value whose cell count comes
-nearest the planned 30,000 cells:
+a cycle, so a pixel slot lasts S = G + 1 core cycles. The first synthesis of
+the full RTL gave 51,565 logic cells at D = 32 (run 01); after the wide
+registers were clock-gated and the long stages split, D was set to the value
+whose cell count comes nearest the planned 30,000 cells:
 
-=====  ====================  ======  ===============
-D      logic cells           flops   cell area
-=====  ====================  ======  ===============
-32     44,300                8,660   0.738 mm2
-24     42,157                8,211   0.702 mm2
-=====  ====================  ======  ===============
+=====  ===========  ===============================================
+D      logic cells  run
+=====  ===========  ===============================================
+32     44,328       run 03, after the cost and top-down stage split
+24     42,157       run 05, the placed run from a clean checkout
+=====  ===========  ===============================================
 
 The counts are from the flow's hierarchical synthesis against the slow
-Liberty (run 02 in the run records), without the buffers that ABC adds and
-without the tie cells that the floorplan later gives each flop that has no
+Liberty, without the buffers that ABC adds and without the tie cells that the floorplan later gives each flop that has no
 reset. Both lie above the plan, mostly in the census and cost units, so D is
 24 (G = 3, S = 4). The figures below are given at D = 24 and, where the plan
 quoted them, at D = 32.
