@@ -393,7 +393,10 @@ module sgm_coord #(
             flush_pos = overrun_pos_r;
     end
 
-    assign abandon_set = flush && (flush_pos == 2'd0 ? frame_open : frame_load);
+    // Test the position of each camera on its own. When both overrun in one
+    // cycle, flush_pos keeps only the later frame and would miss position 0.
+    assign abandon_set = (flush && (flush_pos == 2'd0 ? frame_open : frame_load))
+                      || (frame_open && ((overrun_l && overrun_pos_l == 2'd0) || (overrun_r && overrun_pos_r == 2'd0)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

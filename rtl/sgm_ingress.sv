@@ -70,6 +70,7 @@ module sgm_ingress (
     logic [5:0]  kept_head;
     logic [1:0]  queued;
     logic        kill;
+    logic        drop_pending;
     logic [1:0]  skip;
     logic [1:0]  skip_next;
 
@@ -121,17 +122,23 @@ module sgm_ingress (
     // is the p-th frame that the scheduler has not started, and position 0 is
     // the frame that it runs. A flush drops every frame up to its position in
     // both cameras, including frames that this camera has not begun yet.
+    // A base that waits to be queued is at position count + 1, so a flush
+    // from the other camera in the same cycle can drop it too.
     always_comb begin
         remove = flush ? flush_pos : 2'd0;
         if (frame_load && remove == 2'd0)
             remove = 2'd1;
         kept      = count > remove ? count - remove : 2'd0;
         kept_head = remove == 2'd0 ? queue[0] : queue[1];
-        kill      = flush && !push_pending && (count == 2'd0 ? flush_pos == 2'd0 : count <= flush_pos);
+        drop_pending = flush && push_pending && flush_pos > count;
+        if (push_pending)
+            kill = drop_pending;
+        else
+            kill = flush && (count == 2'd0 ? flush_pos == 2'd0 : count <= flush_pos);
         mode_now  = kill ? IDLE : mode;
         skip_next = skip;
-        if (flush && flush_pos > count)
-            skip_next = flush_pos - count;
+        if (flush && flush_pos > count + 2'(push_pending))
+            skip_next = flush_pos - count - 2'(push_pending);
     end
 
     // Place the beat in the frame. The data path takes the mode from before
@@ -256,7 +263,7 @@ module sgm_ingress (
     // applied before it.
     always_comb begin
         queued = kept;
-        if (push_pending)
+        if (push_pending && !drop_pending)
             queued = queued + 2'd1;
     end
 

@@ -192,6 +192,10 @@ module sgm_engine_tb;
     int extra_beats [2] = '{0, 0};
     int extra_rows [2] = '{0, 0};
     int sent_rows [2] = '{0, 0};
+    int frame_rows [2] = '{0, 0};
+    bit hold_start [2] = '{1'b0, 1'b0};
+    int mark_row [2] = '{-1, -1};
+    longint mark_cycle [2] = '{-1, -1};
     int frame_gap = 1000;
     bit [1:0] camera_busy = '0;
 
@@ -467,6 +471,7 @@ module sgm_engine_tb;
         static task automatic camera_frame(input int camera, input int frame);
             int width;
             int height;
+            int rows;
             int count;
             int idle;
             longint cycle;
@@ -479,7 +484,11 @@ module sgm_engine_tb;
             @(posedge clk_core);
             camera_idle(camera, start_delay[camera]);
             cycle = 0;
-            for (int row = 0; row < height + extra_rows[camera]; row++) begin
+
+            // A cut frame ends after frame_rows row times, and the camera
+            // starts its next frame at once.
+            rows = frame_rows[camera] > 0 ? frame_rows[camera] : height + extra_rows[camera];
+            for (int row = 0; row < rows; row++) begin
                 count = width / 2 + extra_beats[camera];
                 row_start = cycle;
 
@@ -512,8 +521,20 @@ module sgm_engine_tb;
                     cam_tvalid[camera] = 1'b1;
                     cam_tuser[camera] = (row == 0 && index == 0);
                     cam_tlast[camera] = (index == count - 1);
+                    if (row == mark_row[camera] && index == 0)
+                        mark_cycle[camera] = core_cycle;
                     @(posedge clk_core);
                     cycle++;
+
+                    // A held frame stops after its first beat until released.
+                    // The row times move with the release, so no burst follows.
+                    if (row == 0 && index == 0 && hold_start[camera]) begin
+                        #(drive_delay);
+                        cam_tvalid[camera] = 1'b0;
+                        cam_tuser[camera] = 1'b0;
+                        while (hold_start[camera])
+                            @(posedge clk_core);
+                    end
                 end
                 idle = int'(row_start + row_period[camera] - cycle);
                 camera_idle(camera, idle);
@@ -541,6 +562,10 @@ module sgm_engine_tb;
                 extra_beats[camera] = 0;
                 extra_rows[camera] = 0;
                 sent_rows[camera] = 0;
+                frame_rows[camera] = 0;
+                hold_start[camera] = 1'b0;
+                mark_row[camera] = -1;
+                mark_cycle[camera] = -1;
             end
         endtask
 
@@ -1214,23 +1239,27 @@ module sgm_engine_tb;
             long_stall_per_mille = 0;
         endtask
 
-        // Drive one camera into an overrun and check the short frame, the
-        // flags and the whole frame that follows. Causes: 0 disp_tready held
-        // low, 1 and 2 the left or right camera fast after a late start, 3 an
-        // early start of frame on the left, 4 the right camera fast from the
-        // start, which drops the frame before its first step, 5 an early start
-        // of frame on the right.
+        // Drive one camera, or both on the same edge, into an overrun and
+        // check the short frame, the flags and the whole frame that follows.
+        // Causes: 0 disp_tready held low, 1 and 2 the left or right camera
+        // fast after a late start, 3 an early start of frame on the left, 4
+        // the right camera fast from the start, which drops the frame before
+        // its first step, 5 an early start of frame on the right, 6 and 7 the
+        // stall and the early start of frame with both cameras in step.
         static task automatic overrun_case(input int frame, input int cause, input logic [2:1] flags);
-            string causes [6] = '{"disp_tready held low from row 4", "left camera fast", "right camera fast",
+            string causes [8] = '{"disp_tready held low from row 4", "left camera fast", "right camera fast",
                                   "early start of frame on the left", "right camera fast from the start",
-                                  "early start of frame on the right"};
+                                  "early start of frame on the right", "disp_tready held low from row 4, cameras in step",
+                                  "early start of frame on both cameras"};
+            bit stall;
             bit early;
             logic [31:0] status;
             int rows;
             int base;
             longint limit;
 
-            early = (cause == 3 || cause == 5);
+            early = (cause == 3 || cause == 5 || cause == 7);
+            stall = (cause == 0 || cause == 6);
             wait_idle();
             configure_frame(frame, 1'b0);
             fill_offsets(frame, 0);
@@ -1249,6 +1278,8 @@ module sgm_engine_tb;
                 end
                 3: sent_rows[0] = 41;
                 5: sent_rows[1] = 41;
+                6: start_delay[1] = 0;
+                7: sent_rows = '{41, 41};
                 // The right camera must reach row 24, the first without a free
                 // slot at frame start, before the left delivers row 9, which
                 // step 0 waits for, so the frame drops before its first step.
@@ -1267,7 +1298,7 @@ module sgm_engine_tb;
                     end
                 end
                 begin
-                    if (cause == 0) begin
+                    if (stall) begin
                         while (!(monitor_frame == frame && monitor_row >= 4))
                             @(posedge clk_core);
                         ready_hold = 1'b1;
@@ -1285,7 +1316,7 @@ module sgm_engine_tb;
                     if (cause != 4) begin
                         wait_status(32'h1, 40000, "FRAME_DONE of the abandoned frame");
                         rows = close_short_frame();
-                        if (cause == 0 && rows < 5)
+                        if (stall && rows < 5)
                             fail($sformatf("abandoned frame kept %0d rows, but 5 had started before the stall", rows));
                     end
                 end
@@ -1312,9 +1343,120 @@ module sgm_engine_tb;
                 fail($sformatf("STATUS %h after the frame that follows an overrun", status));
         endtask
 
+        // Overrun both cameras on one edge, the camera behind in the running
+        // frame `first` and the camera ahead in the next frame, which carries
+        // the beats of `dropped`. The camera behind cuts `first` short with an
+        // early start of frame. With ring_full the camera ahead finds no ring
+        // slot for a row, otherwise it sends an early start of frame too and
+        // holds that new frame after its first beat. Both frames are lost, and
+        // `next` must come out whole.
+        static task automatic overrun_across(input int first, input int dropped, input int next, input int ahead,
+                                             input bit ring_full);
+            string names [2] = '{"left", "right"};
+            int behind;
+            int base;
+            int period;
+            bit resume;
+            logic [31:0] status;
+            longint limit;
+
+            behind = 1 - ahead;
+            period = 400;
+            wait_idle();
+            configure_frame(first, 1'b0);
+            fill_offsets(first, 0);
+            register_write(ADDR_STATUS, 32'h7);
+            base = monitor_done;
+            expect_frame(first, MODE_SHORT);
+            expect_frame(next, MODE_WHOLE);
+            set_cameras(period, PACE_SPREAD, 0);
+            resume = 1'b0;
+
+            // Frames of 16 rows keep the engine before step 8, so row 0 of
+            // `first` holds its ring slot and the camera ahead has exactly 24
+            // rows of room. With ring_full, row 8 of its second frame is the
+            // first without a slot. Otherwise it starts its third frame after
+            // 4 rows of the second. The start delay of the camera behind puts
+            // its early start of frame on that same edge.
+            if (ring_full) begin
+                start_delay[behind] = 9 * period;
+                frame_rows[behind] = 15;
+            end else begin
+                start_delay[behind] = 6 * period + 2;
+                frame_rows[behind] = 14;
+            end
+            note($sformatf("cameras start frame %0d, the %s camera ahead %s on the edge of the early start of frame on the %s",
+                           first, names[ahead], ring_full ? string'("runs out of ring slots in the next frame")
+                           : string'("sends an early start of frame in the next frame"), names[behind]));
+            fork
+                begin
+                    send_one(behind, first);
+                    start_delay[behind] = 0;
+                    frame_rows[behind] = 0;
+                    mark_row[behind] = 0;
+                    send_one(behind, dropped);
+                    mark_row[behind] = -1;
+                    while (!resume)
+                        @(posedge clk_core);
+                    hold_start[ahead] = 1'b0;
+                    note($sformatf("cameras start frame %0d", next));
+                    send_one(behind, next);
+                end
+                begin
+                    send_one(ahead, first);
+                    if (ring_full) begin
+                        mark_row[ahead] = 8;
+                        send_one(ahead, dropped);
+                        mark_row[ahead] = -1;
+                        while (!resume)
+                            @(posedge clk_core);
+                    end else begin
+                        frame_rows[ahead] = 4;
+                        send_one(ahead, dropped);
+                        frame_rows[ahead] = 0;
+                        hold_start[ahead] = 1'b1;
+                        mark_row[ahead] = 0;
+                    end
+                    send_one(ahead, next);
+                end
+                begin
+                    limit = core_cycle + 60000;
+                    while (irq !== 1'b1) begin
+                        if (core_cycle > limit) begin
+                            fail("no overrun interrupt");
+                            break;
+                        end
+                        @(posedge clk_core);
+                    end
+                    if (mark_cycle[0] < 0 || mark_cycle[0] != mark_cycle[1])
+                        fail($sformatf("overrun beats at cycles %0d (left) and %0d (right), not on one edge", mark_cycle[0],
+                                       mark_cycle[1]));
+                    note($sformatf("both cameras overran on the edge after cycle %0d", mark_cycle[0]));
+                    wait_status(32'h1, 40000, "FRAME_DONE of the abandoned frame");
+                    void'(close_short_frame());
+
+                    // registers and offsets of `next`, then both cameras go on
+                    configure_frame(next, 1'b0, 1'b0);
+                    fill_offsets(next, 0);
+                    while (camera_busy[behind])
+                        @(posedge clk_core);
+                    resume = 1'b1;
+                end
+            join
+            wait_output(base + 2, 100000, "frame after the overrun of both cameras");
+            status_read(status);
+            if (status[2:0] !== 3'b111)
+                fail($sformatf("STATUS %h after the overrun of both cameras, expected FRAME_DONE, OVERRUN_L and OVERRUN_R",
+                               status));
+            register_write(ADDR_STATUS, 32'h7);
+            check_register(ADDR_STATUS, 32'h0, 32'h7);
+            expect_irq(1'b0, 16, "overrun cleared");
+            note("overrun flags 11 cleared");
+        endtask
+
         static task automatic test_overrun();
             load_case("overrun");
-            watchdog_cycles = 500000;
+            watchdog_cycles = 800000;
             start_engine(0);
             register_write(ADDR_IRQ_EN, 32'h6);
             overrun_case(0, 0, 2'b01);
@@ -1323,6 +1465,12 @@ module sgm_engine_tb;
             overrun_case(6, 3, 2'b01);
             overrun_case(8, 4, 2'b10);
             overrun_case(6, 5, 2'b10);
+
+            // both cameras on one edge
+            overrun_case(2, 6, 2'b11);
+            overrun_case(6, 7, 2'b11);
+            overrun_across(1, 3, 5, 1, 1'b1);
+            overrun_across(9, 1, 3, 0, 1'b0);
         endtask
 
         // frame `frame` with a reset of the given kind at output row `row`
