@@ -42,7 +42,12 @@ set_max_transition -clock_path 0.75 [all_clocks]
 set_max_fanout 8 [current_design]
 
 # Test mode and scan enable by mode
-if {$sgm_mode eq "func"} {
+if {$sgm_mode eq "implementation"} {
+    # test_mode only opens the clock gates and bypasses the reset
+    # synchronizers, and it is static in both timed modes, so the flow holds
+    # it low and leaves scan_en free for the shift paths.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sgm_mode eq "func"} {
     # Functional mode holds the scan and test controls low.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
@@ -62,6 +67,17 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set ctrl_clock [at_mean_arrival clk_ctrl]
+
+# Latest mean register arrival over the loaded corners, zero before the tree
+proc latest_mean_arrival {clock} {
+    set latest 0.0
+    foreach scene [sta::scenes] {
+        set latest [expr {max($latest, [mean_clock_arrival $clock $scene])}]
+    }
+    return $latest
+}
+set core_latency [latest_mean_arrival clk_core]
+set ctrl_latency [latest_mean_arrival clk_ctrl]
 
 # Port budgets by mode
 if {$sgm_mode eq "shift"} {
@@ -128,14 +144,16 @@ set_input_delay {*}$ctrl_clock -min 0.0 [get_ports rst_ctrl_n]
 
 # rst_core_n asserts asynchronously and is released through the two-stage
 # synchronizer u_rst_core, so its removal check is cut and its recovery path
-# is bounded to one core period, including the external half period.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# is bounded to one core period on chip. The bound adds the external half
+# period and the mean clock arrival, because the input delay counts from that
+# arrival while -ignore_clock_latency drops it from the required time.
+set_max_delay [expr {$core_period + $core_half + $core_latency}] -ignore_clock_latency -from [get_ports rst_core_n]
 # The removal check of the raw core reset is covered by the synchronizer.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_ctrl_n asserts asynchronously and is released through the two-stage
 # synchronizer u_rst_ctrl, so its recovery path is bounded to one control
-# period, including the external half period.
-set_max_delay $ctrl_period -ignore_clock_latency -from [get_ports rst_ctrl_n]
+# period on chip, after the external half period and the mean clock arrival.
+set_max_delay [expr {$ctrl_period + $ctrl_half + $ctrl_latency}] -ignore_clock_latency -from [get_ports rst_ctrl_n]
 # The removal check of the raw control reset is covered by the synchronizer.
 set_false_path -hold -from [get_ports rst_ctrl_n]
