@@ -33,3 +33,5 @@ export SKIP_REPORT_METRICS = 1
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -17,8 +17,10 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan_post.tcl fl
 	flow/macro_place.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/place_room.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/place_checks.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc
+ROUTE_INPUTS = flow/route.mk
 
-.PHONY: synth floorplan global-place place synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
+.PHONY: synth floorplan global-place place cts grt route finish layout-image-final synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
 
 synth:
 	@flow/stage.sh synth $(FLOW_RESULTS)/1_synth.odb "" $(SYNTH_INPUTS) -- \
@@ -39,6 +41,26 @@ place: floorplan
 		$(PLACE_INPUTS) -- $(ORFS) do-place
 	@$(MAKE) --no-print-directory check-floorplan
 
+# Clock trees, with the SRAMs hung ahead of the registers, and repair
+cts: place
+	@flow/stage.sh cts $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/3_place.inputs.sha256 \
+		$(CTS_INPUTS) -- $(ORFS) do-cts
+
+# Global routing with repair and antenna diodes
+grt: cts
+	@flow/stage.sh grt $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/4_cts.inputs.sha256 \
+		$(ROUTE_INPUTS) -- $(ORFS) do-5_1_grt
+
+# Detailed routing and fill cells
+route: grt
+	@flow/stage.sh route $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_1_grt.inputs.sha256 \
+		-- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, reports and GDS
+finish: route
+	@flow/stage.sh finish $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/5_route.inputs.sha256 \
+		-- $(ORFS) do-finish do-gds
+
 # Cell count by unit, without the ABC buffers
 synth-report:
 	python3 flow/cell_count.py $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/base/synth_stat.txt \
@@ -55,6 +77,11 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 layout-image:
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_WORK)/3_place.def $(OPENROAD) flow/write_def.tcl
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_WORK)/3_place.def -rd png=$(FLOW_WORK)/3_place.png -rd lefs="$(FLOW_LEFS)"
+
+# Picture of the routed layout
+layout-image-final:
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/6_final_picture.def $(OPENROAD) flow/write_def.tcl
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_WORK)/6_final_picture.def -rd png=$(FLOW_WORK)/6_final.png -rd lefs="$(FLOW_LEFS)" -rd routed=1
 
 # Floorplan and scan targets on the placed database, or on the global
 # placement with FLOORPLAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

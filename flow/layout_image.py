@@ -23,13 +23,16 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 
-# Show cell outlines, macro and keep-out blockages, the TopMetal1 straps and the pins
+# Show cell outlines, macro and keep-out blockages, the TopMetal1 straps and
+# the pins, and with -rd routed=1 the signal routing on Metal2 to Metal5 too
 colours = {"OUTLINE": 0x305080, "Metal4.BLK": 0xa0a0a0, "PLACEMENT_BLK": 0x60b060, "TopMetal1": 0xc08040}
+if globals().get("routed") == "1":
+    colours.update({"Metal2": 0x6080c0, "Metal3": 0x60b060, "Metal4": 0xc06060, "Metal5": 0xb0a040})
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
     name = props.source_name if props.source_name else props.name
-    key = next((k for k in colours if name and name.startswith(k)), None)
+    key = next((k for k in colours if name and (name == k or name.startswith(k + ".") or k == "OUTLINE" and name.startswith(k))), None)
     props.visible = key is not None or (name is not None and "PIN" in name.upper())
     if key:
         props.fill_color = colours[key]
