@@ -321,17 +321,17 @@ abandoned before its fourth step has no output row.
 Memories
 --------
 
-===========================  =================================  ===================================================  ================================================
-instance                     kit macro                          holds                                                accesses a pixel slot
-===========================  =================================  ===================================================  ================================================
-``u_lb_l0..3``,              RM_IHPSG13_1P_512x64_c2_bm_bist    12 rows x 320 columns of one parity pair, 8 pixels    1 gather read in cycle 0; ingress writes at most
-``u_lb_r0..3``                                                  a word, 480 of 512 words                             1 in 8 cycles in the other cycles
-``u_ofs``                    RM_IHPSG13_1P_512x32_c2_bm_bist    offset ring, 512 rows, left offset in bits 15:0,      1 read per output row; an AXI4-Lite access waits
-                                                                right in 31:16, signed with 4 fraction bits          one cycle when it meets that read
-``u_cen_l``, ``u_cen_r``     RM_IHPSG13_1P_512x64_c2_bm_bist    6 rectified rows, 80 words a row, 480 words          6 reads and 1 write per 8 pixels
-``u_td0..4``                 RM_IHPSG13_1P_512x64_c2_bm_bist    previous row's top-down costs, 640 x 32 x 8 bits,     G reads and G writes over the 5 macros
+===========================  =================================  =====================================================  ================================================
+instance                     kit macro                          holds                                                  accesses a pixel slot
+===========================  =================================  =====================================================  ================================================
+``u_lb_l0..3``,              RM_IHPSG13_1P_512x64_c2_bm_bist    12 rows x 320 columns of one parity pair, 8 pixels      1 gather read in cycle 0; ingress writes at most
+``u_lb_r0..3``                                                  a word, 480 of 512 words                               1 in 8 cycles in the other cycles
+``u_ofs``                    RM_IHPSG13_1P_512x32_c2_bm_bist    offset ring, 512 rows, left offset in bits 15:0,        1 read per output row; an AXI4-Lite access waits
+                                                                right in 31:16, signed with 4 fraction bits            one cycle when it meets that read
+``u_cen_l``, ``u_cen_r``     RM_IHPSG13_1P_512x64_c2_bm_bist    6 rectified rows, 80 words a row, 480 words            6 reads and 1 write per 8 pixels
+``u_td0..4``                 RM_IHPSG13_1P_512x64_c2_bm_bist    previous row's top-down costs, 640 x 32 x 8 bits,       G reads and G writes over the 5 macros
                                                                 2,560 words
-===========================  =================================  ===================================================  ================================================
+===========================  =================================  =====================================================  ================================================
 
 The census ring stores rectified row r in slot ``r mod 6`` (the count runs
 across frames) at word ``80 x slot + x div 8``, pixel ``x mod 8`` in bits
@@ -406,8 +406,27 @@ north-east corner for the chip's PLL, which holds no cell, macro, signal or
 grid metal. Its size comes from 54% utilization, counted as standard cells
 and macros over the core less the keep-out. The macros cover 2.33 mm2
 (15 x 150,102 um2 and 79,720 um2). The flow derives the outline from the
-synthesized area; the figure and its derivation are recorded in the run
-records and, at RTL freeze, in the locked limits.
+synthesized area, and the RTL frozen at run 07 gives the figures below.
+
+==========================================  ======================
+quantity                                    value
+==========================================  ======================
+logic cells after synthesis                 701,529 um2
+scan flops' extra area (8,211 flops)        119,184 um2
+growth for repair, clock trees and hold     30%
+macros                                      2,331,256 um2
+placed area                                 3,398,183 um2
+core at 54%, with the keep-out              6,415,431 um2
+core (3:2, snapped to sites and rows)       3102.24 x 2071.44 um
+die (21 sites and 2 rows of margin)         3122.40 x 2086.56 um
+==========================================  ======================
+
+The placed area is (701,529 + 119,184) x 1.30 + 2,331,256 um2, and the core
+is that area over 0.54 plus the keep-out. A 3:2 rectangle of that area is
+3102.2 um wide, which clears the 3009.4 um that the three macro columns, their
+gaps and the keep-out strip need, and 2068.0 um high, which clears the
+1819.0 um of the two sandwich tiers and the ``u_ofs`` band. Snapping to the
+0.48 um site and the 3.78 um row gives the core above.
 
 Every macro stays R0 or MX, because its pins lie on Metal2 along one long
 edge and Metal1 to Metal4 are blocked above it. Signals cross a macro only

@@ -20,7 +20,7 @@ PLACE_INPUTS = flow/place.mk flow/place_room.tcl flow/global_place_post.tcl \
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc
 ROUTE_INPUTS = flow/route.mk
 
-.PHONY: synth floorplan global-place place cts grt route finish layout-image-final synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
+.PHONY: synth floorplan global-place place cts grt route finish closure closure-finish layout-image-final synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
 
 synth:
 	@flow/stage.sh synth $(FLOW_RESULTS)/1_synth.odb "" $(SYNTH_INPUTS) -- \
@@ -61,6 +61,24 @@ finish: route
 	@flow/stage.sh finish $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/5_route.inputs.sha256 \
 		-- $(ORFS) do-finish do-gds
 
+# Timing closure ECO on the routed database, finished as the flow variant
+# "closure", which sign-off reads
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/closure
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/closure
+closure: finish
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
+		flow/closure_eco.tcl flow/fastroute.tcl -- \
+		env ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_REPORTS=$(ECO_REPORTS) \
+		ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+		$(OPENROAD) flow/closure_eco.tcl
+	@cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	@cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+
+closure-finish: closure
+	@flow/stage.sh closure-finish $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_fill.inputs.sha256 -- \
+		$(ORFS) FLOW_VARIANT=closure do-6_final.sdc do-6_report do-gds
+
 # Cell count by unit, without the ABC buffers
 synth-report:
 	python3 flow/cell_count.py $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/base/synth_stat.txt \
@@ -80,7 +98,7 @@ layout-image:
 
 # Picture of the routed layout
 layout-image-final:
-	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/6_final_picture.def $(OPENROAD) flow/write_def.tcl
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/6_final_picture.def $(OPENROAD) flow/write_def.tcl
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_WORK)/6_final_picture.def -rd png=$(FLOW_WORK)/6_final.png -rd lefs="$(FLOW_LEFS)" -rd routed=1
 
 # Floorplan and scan targets on the placed database, or on the global

@@ -3,7 +3,7 @@
 # Build the block to GDS, run the sign-off command and the own checks, and
 # fail if either failed. Run it in a clean checkout to rebuild from source.
 .PHONY: signoff
-signoff: finish
+signoff: closure-finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -42,6 +42,9 @@ step global-place make --no-print-directory global-place FLOW_CPUS=0-7
 step check-floorplan make --no-print-directory check-floorplan FLOORPLAN_ODB=$gp_odb
 step check-floorplan-fault make --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$gp_odb
 
+# own sign-off checks, each seen failing on a damaged copy of the placement
+step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb
+
 # constraints and taps of the placed database
 step early signoff run signoff/sgm_engine.toml --early $gp_odb --out build/signoff/ci-early
 

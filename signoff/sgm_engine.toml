@@ -48,3 +48,18 @@ reason = "scan flops and chains are inserted by the flow after synthesis; functi
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch between the clk_ctrl part of scan chain 7 and its clk_core part"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["disp_tdata[5]", "disp_tdata[15]"]
+reason = "with 24 disparities the largest disparity is 23, so bit 5 of the disparity field is always 0, and bit 15 is specified as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words and the specification ignores address bits 1:0"

@@ -1,0 +1,104 @@
+# Timing closure ECO on the routed database
+
+# Read both corners, the routed database and the extracted parasitics
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_liberty -corner slow $srams/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $srams/${macro}_fast_1p32V_m55C.lib
+}
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Extract with the flow's nominal rules for both corners. Sign-off moves the
+# wire RC about 11% each way, which the repair margins below cover.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(ECO_REPORTS)/closure_eco_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Report setup and hold at both corners
+proc report_state {label} {
+    puts [format "ECO: %s setup WNS %.3f ns TNS %.2f ns (%d endpoints), hold WNS %.3f ns TNS %.2f ns (%d endpoints)" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::endpoint_violation_count max] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+        [sta::endpoint_violation_count min]]
+}
+report_state "before:"
+foreach check {max min} {
+    foreach path_end [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+        puts [format "ECO: %s %7.3f %s -> %s" $check [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+
+# Note each net's pins and the places of their cells, to find the nets that repair touches
+set block [ord::get_db_block]
+proc net_shape {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set before [$net getName] [net_shape $net]
+}
+
+# Repair with the fillers out of the way, then legalize only what moved
+source [file join [file dirname [info script]] fastroute.tcl]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -verbose
+detailed_placement
+check_placement
+
+# Unroute every net whose pins or cells changed, and route it again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "ECO: $touched nets touched by repair"
+global_route -end_incremental
+set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 0]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires, as the routing stage does
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+
+# Fill the rows again and join every new cell to the supplies
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+
+# Report with estimated parasitics on the touched nets
+report_state "after:"
+write_db $::env(ECO_OUT_ODB)
+write_sdc -no_timestamp $::env(ECO_OUT_SDC)
