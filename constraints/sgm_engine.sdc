@@ -42,12 +42,7 @@ set_max_transition -clock_path 0.75 [all_clocks]
 set_max_fanout 8 [current_design]
 
 # Test mode and scan enable by mode
-if {$sgm_mode eq "implementation"} {
-    # test_mode only opens the clock gates and bypasses the reset
-    # synchronizers, and it is static in both timed modes, so the flow holds
-    # it low and leaves scan_en free for the shift paths.
-    set_case_analysis 0 [get_ports test_mode]
-} elseif {$sgm_mode eq "func"} {
+if {$sgm_mode eq "func"} {
     # Functional mode holds the scan and test controls low.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
@@ -121,9 +116,15 @@ set_output_delay {*}$ctrl_clock -max $ctrl_half [get_ports irq]
 set_output_delay {*}$ctrl_clock -min 0.0 [get_ports irq]
 
 # Test controls
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_clock -max $core_half $test_inputs
-set_input_delay {*}$core_clock -min 0.0 $test_inputs
+# test_mode only opens the clock gates and bypasses the reset synchronizers,
+# and it is static in both timed modes. The flow times it from the clock
+# edge, so that its net is still buffered but the clock gates' early enable
+# check does not drive repair.
+set test_mode_delay [expr {$sgm_mode eq "implementation" ? 0.0 : $core_half}]
+set_input_delay {*}$core_clock -max $test_mode_delay [get_ports test_mode]
+set_input_delay {*}$core_clock -min 0.0 [get_ports test_mode]
+set_input_delay {*}$core_clock -max $core_half [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # Scan chains
 # Chain 7 starts with the clk_ctrl flops and crosses to clk_core through a

@@ -59,10 +59,36 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_shape $net]
 }
 
-# Repair with the fillers out of the way, then legalize only what moved
+# Repair with the fillers out of the way
 source [file join [file dirname [info script]] fastroute.tcl]
 remove_fillers
 global_route -start_incremental
+
+# Repair slew and load with a fifth in hand, because sign-off's slow corner
+# takes 12% more wire capacitance than this extraction
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Give each register and SRAM clock pin that a long tree wire slows down a
+# buffer of its own beside it. 0.2 ns at the slow corner keeps the pin under
+# the 150 ps that sign-off allows at the typical corner.
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.2} {
+        lappend slow_pins $pin
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach pin $slow_pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name clock_pin_buffer_$index -net_name clock_pin_net_$index
+    incr index
+}
+puts "ECO: [llength $slow_pins] clock pins over 0.2 ns at the slow corner get a buffer"
+
+# Repair setup and hold at both corners, then legalize only what moved
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -verbose
 detailed_placement
 check_placement
@@ -85,7 +111,18 @@ foreach net [$block getNets] {
 puts "ECO: $touched nets touched by repair"
 global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 0]
-detailed_route {*}$route_args
+
+# The router can refuse to read back some of its own wires (DRT-1010, a
+# non-orthogonal segment). Then route every signal net again on its guides.
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts "ECO: incremental routing stopped ($message), routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
+}
 
 # Repair antennas on the new wires, as the routing stage does
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -98,8 +98,8 @@ layout-image:
 
 # Picture of the routed layout
 layout-image-final:
-	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/6_final_picture.def $(OPENROAD) flow/write_def.tcl
-	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_WORK)/6_final_picture.def -rd png=$(FLOW_WORK)/6_final.png -rd lefs="$(FLOW_LEFS)" -rd routed=1
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/6_final_picture.def PICTURE_NO_FILL=1 $(OPENROAD) flow/write_def.tcl
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_WORK)/6_final_picture.def -rd png=$(FLOW_WORK)/6_final.png -rd lefs="$(FLOW_LEFS)"
 
 # Floorplan and scan targets on the placed database, or on the global
 # placement with FLOORPLAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

@@ -2,7 +2,7 @@
 
 # Every check reads the routed database unless OWN_ODB names another, for
 # example OWN_ODB=$(FLOW_RESULTS)/3_place.odb before routing.
-OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OWN_ODB ?= $(ECO_RESULTS)/6_final.odb
 OWN_OUT := build/own
 OWN_CPUS ?= 12-14
 OWN_THREADS ?= 3

@@ -7,7 +7,7 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/ihp-sg13g2/sgm_engine/base"
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2/sgm_engine/closure"
 FINAL_ODB = RESULTS / "6_final.odb"
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 THREADS = os.environ.get("OWN_THREADS", "3")

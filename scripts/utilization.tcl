@@ -1,7 +1,7 @@
 # Utilization without the keep-out
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set odb [file join $root build flow results ihp-sg13g2 sgm_engine base 6_final.odb]
+set odb [file join $root build flow results ihp-sg13g2 sgm_engine closure 6_final.odb]
 if {[info exists ::env(UTIL_ODB)] && $::env(UTIL_ODB) ne ""} {
     set odb $::env(UTIL_ODB)
 }
