@@ -64,7 +64,7 @@ module sgm_cost #(
     logic         count_valid;
     logic [1:0]   count_group;
     pixel_flags_t count_flags;
-    logic [3:0]   byte_count [8][6];
+    logic [7:0][5:0][3:0] byte_count;
     logic [47:0]  lane_cost;
 
     sgm_clock_gate u_gate (
@@ -99,7 +99,7 @@ module sgm_cost #(
         return {1'b0, sum3[0]} + {1'b0, sum3[1]};
     endfunction
 
-    function automatic logic [5:0] sum_bytes(input logic [3:0] counts [6]);
+    function automatic logic [5:0] sum_bytes(input logic [5:0][3:0] counts);
         logic [4:0] pair [3];
         for (int i = 0; i < 3; i++)
             pair[i] = {1'b0, counts[2*i]} + {1'b0, counts[2*i+1]};

@@ -28,7 +28,7 @@ module sgm_path_lr #(
     logic [63:0] ahead_center;
     logic [8:0]  ahead_below;
     logic [8:0]  ahead_above;
-    logic [8:0]  neighbour [8];
+    logic [7:0][8:0] neighbour;
     logic [7:0]  previous_min;
     logic [63:0] update;
 

@@ -68,8 +68,8 @@ module sgm_path_td #(
     logic [63:0] ahead_center;
     logic [8:0]  ahead_below;
     logic [8:0]  ahead_above;
-    logic [8:0]  neighbour [8];
-    logic [7:0]  penalty [8];
+    logic [7:0][8:0] neighbour;
+    logic [7:0][7:0] penalty;
     logic [63:0] update;
 
     logic        chain_valid [WRITE_STAGES + 1];
