@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 # wire RC about 11% each way, which the repair margins below cover.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(ECO_REPORTS)/closure_eco_before.spef
+set pass [file rootname [file tail $::env(ECO_OUT_ODB)]]
+set spef $::env(ECO_REPORTS)/${pass}_before.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -110,7 +111,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched nets touched by repair"
 global_route -end_incremental
-set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 0]
+set route_args [list -output_drc $::env(ECO_REPORTS)/${pass}_route_drc.rpt -verbose 0]
 
 # The router can refuse to read back some of its own wires (DRT-1010, a
 # non-orthogonal segment). Then route every signal net again on its guides.

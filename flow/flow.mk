@@ -62,16 +62,20 @@ finish: route
 		-- $(ORFS) do-finish do-gds
 
 # Timing closure ECO on the routed database, finished as the flow variant
-# "closure", which sign-off reads
+# "closure", which sign-off reads. A second pass on the first one's routing
+# repairs the nets that the first pass added, whose load it could not see.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/closure
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/closure
 closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
 		flow/closure_eco.tcl flow/fastroute.tcl -- \
-		env ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_REPORTS=$(ECO_REPORTS) \
+		sh -c 'env ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_REPORTS=$(ECO_REPORTS) \
+		ECO_OUT_ODB=$(ECO_RESULTS)/6_1_eco1.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_eco1.sdc \
+		$(OPENROAD) flow/closure_eco.tcl && \
+		env ECO_ODB=$(ECO_RESULTS)/6_1_eco1.odb ECO_SDC=$(ECO_RESULTS)/6_1_eco1.sdc ECO_REPORTS=$(ECO_REPORTS) \
 		ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-		$(OPENROAD) flow/closure_eco.tcl
+		$(OPENROAD) flow/closure_eco.tcl' 
 	@cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	@cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 

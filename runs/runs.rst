@@ -3,7 +3,10 @@ Flow runs
 
 Setup figures are at the slow corner with the implementation constraints,
 5% derates and the 255 ps uncertainty. Hold before the clock tree is with
-ideal clocks. Area is the standard-cell area after the stage.
+ideal clocks. From run 08 on, the figures are sign-off's, with extracted
+parasitics and the functional constraints, hold at the worst corner, and
+the DRC count from the kit's deck. Area is the standard-cell area after the
+stage.
 
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
 run  record                             stage reached    WNS (ns)    TNS (ns)   hold WNS (ns)        overflow    DRC        area (um2)
@@ -14,4 +17,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 04   placement at 24 disparities        placement        +0.228      0.00       -0.665 (ideal)       not run     not run    943,833
 05   placement from a clean checkout    placement        +0.234      0.00       -0.664 (ideal)       not run     not run    944,891
 06   bench and mutants on the RTL       RTL              not run     not run    not run              not run     not run    not run
+07   clock trees                        clock tree       -0.056      -0.11      +0.048               not run     not run    1,022,110
+08   routing and first sign-off         sign-off         -0.081      -0.25      -0.100               0           0          1,039,746
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
