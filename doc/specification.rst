@@ -406,25 +406,25 @@ north-east corner for the chip's PLL, which holds no cell, macro, signal or
 grid metal. Its size comes from 54% utilization, counted as standard cells
 and macros over the core less the keep-out. The macros cover 2.33 mm2
 (15 x 150,102 um2 and 79,720 um2). The flow derives the outline from the
-synthesized area, and the RTL frozen at run 07 gives the figures below.
+synthesized area, and the RTL frozen at run 09 gives the figures below.
 
 ==========================================  ======================
 quantity                                    value
 ==========================================  ======================
-logic cells after synthesis                 701,529 um2
+logic cells after synthesis                 701,823 um2
 scan flops' extra area (8,211 flops)        119,184 um2
 growth for repair, clock trees and hold     30%
 macros                                      2,331,256 um2
-placed area                                 3,398,183 um2
-core at 54%, with the keep-out              6,415,431 um2
-core (3:2, snapped to sites and rows)       3102.24 x 2071.44 um
-die (21 sites and 2 rows of margin)         3122.40 x 2086.56 um
+placed area                                 3,398,565 um2
+core at 54%, with the keep-out              6,416,139 um2
+core (3:2, snapped to sites and rows)       3102.72 x 2071.44 um
+die (21 sites and 2 rows of margin)         3122.88 x 2086.56 um
 ==========================================  ======================
 
-The placed area is (701,529 + 119,184) x 1.30 + 2,331,256 um2, and the core
+The placed area is (701,823 + 119,184) x 1.30 + 2,331,256 um2, and the core
 is that area over 0.54 plus the keep-out. A 3:2 rectangle of that area is
-3102.2 um wide, which clears the 3009.4 um that the three macro columns, their
-gaps and the keep-out strip need, and 2068.0 um high, which clears the
+3102.3 um wide, which clears the 3009.4 um that the three macro columns, their
+gaps and the keep-out strip need, and 2068.2 um high, which clears the
 1819.0 um of the two sandwich tiers and the ``u_ofs`` band. Snapping to the
 0.48 um site and the 3.78 um row gives the core above.
 

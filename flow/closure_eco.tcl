@@ -15,15 +15,19 @@ read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract with the flow's nominal rules for both corners. Sign-off moves the
-# wire RC about 11% each way, which the repair margins below cover.
+# Extract with the flow's nominal rules, and scale the wire capacitance by
+# 1.12 for the slow corner and 0.88 for the fast one, as sign-off does with
+# these rules. At nominal the first pass of run 09 read setup 0.6 ns better
+# than sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set pass [file rootname [file tail $::env(ECO_OUT_ODB)]]
-set spef $::env(ECO_REPORTS)/${pass}_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(ECO_REPORTS)/${pass}_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(ECO_REPORTS)/${pass}_fast.spef
+read_spef -corner slow $::env(ECO_REPORTS)/${pass}_slow.spef
+read_spef -corner fast $::env(ECO_REPORTS)/${pass}_fast.spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Report setup and hold at both corners
