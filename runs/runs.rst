@@ -19,4 +19,5 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 06   bench and mutants on the RTL       RTL              not run     not run    not run              not run     not run    not run
 07   clock trees                        clock tree       -0.056      -0.11      +0.048               not run     not run    1,022,110
 08   routing and first sign-off         sign-off         -0.081      -0.25      -0.100               0           0          1,039,746
+09   clean rebuild and closure ECO      sign-off         -0.004      -0.004     +0.033               0           0          1,035,282
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
