@@ -77,3 +77,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_disparity"
 max = 5.0
+
+# outline that 54% utilization gives with the 350 x 350 um keep-out,
+# die 3122.88 x 2086.56 um, held from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 6516100
