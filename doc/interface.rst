@@ -228,5 +228,13 @@ of the frame. FRAME_DONE is set after that row. Both ingress units drop their
 input until each has seen its next start of frame, so the next output frame,
 which starts with TUSER, pairs the same frame of both cameras.
 
+A start of frame whose row 0 finds its ring slot still needed also overruns.
+The new frame produces no output, both cameras drop it, and the frame that
+follows it on both cameras is the next output frame. If that start of frame
+also arrives before the H-th row of the frame under way, the frame under way
+is abandoned as described above and the new frame is dropped as well. In
+both cases the OVERRUN bit of the camera that sent the start of frame is set,
+and a dropped frame is not counted in POSITION.FRAMES.
+
 A low ``disp_tready`` stalls the engine without loss; the cameras keep
 running, and a stall longer than the spare rows can absorb overruns.

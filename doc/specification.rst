@@ -313,10 +313,21 @@ including its output row, and ends the frame there. If the frame has not
 started yet, it is dropped on both cameras and produces no output, while the
 frame being processed completes. Both ingress units drop their input until
 each has seen its next start of frame, and the scheduler then starts the next
-frame with both cameras. An early start of frame starts that camera's next
-frame, so the pair stays matched. The output frame is short: its last row
-ends with TLAST as usual and the next frame starts with TUSER. A frame
-abandoned before its fourth step has no output row.
+frame with both cameras. An early start of frame that finds a free slot
+starts that camera's next frame, so the pair stays matched. The output frame
+is short: its last row ends with TLAST as usual and the next frame starts
+with TUSER. A frame abandoned before its fourth step has no output row.
+
+A start of frame can also find the slot for row 0 of the new frame still
+needed. The new frame is then lost at its start. That camera's overrun bit is
+set, the new frame is dropped on both cameras and produces no output, and the
+frame that follows it on both cameras is the next to start. If the same start
+of frame arrives before the last row of the frame under way, both frames are
+lost. The frame cut short is abandoned like any other short frame, at the
+step under way if the scheduler is processing it, and the new frame is
+dropped as above. The ingress unit reports the frame cut short one cycle
+ahead of the new frame, so each loss reaches the scheduler and the other
+camera as an ordinary overrun.
 
 Memories
 --------

@@ -64,6 +64,7 @@ module sgm_ingress (
     logic [5:0]  queue [2];
     logic        push_pending;
     logic [5:0]  push_base;
+    logic        overrun_pending;
 
     logic [1:0]  remove;
     logic [1:0]  kept;
@@ -178,7 +179,7 @@ module sgm_ingress (
     assign admit_now  = row_first ? slot_free : admitted;
     assign store      = beat_valid && frame_open && admit_now && beat_index < width_now[9:1];
     assign push_now   = frame_kept && slot_free && !short_frame;
-    assign push_later = frame_kept && slot_free && short_frame;
+    assign push_later = frame_kept && (short_frame || !slot_free);
 
     // Step the frame mode
     always_comb begin
@@ -260,7 +261,9 @@ module sgm_ingress (
 
     // Queue the bases of frames not yet started. The base of a frame that
     // ends a short one waits a cycle, so the flush for the short frame is
-    // applied before it.
+    // applied before it. The base of a frame that finds no slot waits too,
+    // so that its own flush drops it here and skips it only in the other
+    // camera.
     always_comb begin
         queued = kept;
         if (push_pending && !drop_pending)
@@ -300,14 +303,20 @@ module sgm_ingress (
     assign frame_pending = count != 2'd0;
     assign frame_base    = queue[0];
 
-    // Flag an overrun with the queue position of the lost frame
+    // Flag an overrun with the queue position of the lost frame. A start of
+    // frame that finds no slot and also cuts a frame short loses two frames.
+    // Flag the frame cut short first, so that a running frame is abandoned,
+    // and the new frame a cycle later at its place behind it, unless a flush
+    // from the other camera has dropped it already.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            overrun     <= 1'b0;
-            overrun_pos <= '0;
+            overrun         <= 1'b0;
+            overrun_pos     <= '0;
+            overrun_pending <= 1'b0;
         end else begin
-            overrun     <= short_frame || no_slot;
-            overrun_pos <= queued + 2'(frame_kept && !slot_free);
+            overrun         <= short_frame || no_slot || (overrun_pending && !drop_pending);
+            overrun_pos     <= queued + 2'(frame_kept && !slot_free && !short_frame);
+            overrun_pending <= short_frame && frame_kept && !slot_free;
         end
     end
 
