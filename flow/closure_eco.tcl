@@ -56,91 +56,76 @@ proc net_shape {net} {
     }
     return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set shapes [$net getName] [net_shape $net]
+        }
     }
-    dict set before [$net getName] [net_shape $net]
+    return $shapes
 }
+proc changed_nets {before} {
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+set before [net_shapes]
 
 # Repair with the fillers out of the way
 source [file join [file dirname [info script]] fastroute.tcl]
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and load with a fifth in hand, because sign-off's slow corner
-# takes 12% more wire capacitance than this extraction
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-
-# Give each register and SRAM clock pin that a long tree wire slows down a
-# buffer of its own beside it. 0.2 ns at the slow corner keeps the pin under
-# the 150 ps that sign-off allows at the typical corner.
-set slow_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > 0.2} {
-        lappend slow_pins $pin
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
-set index 0
-foreach pin $slow_pins {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location $location \
-        -buffer_name clock_pin_buffer_$index -net_name clock_pin_net_$index
-    incr index
-}
-puts "ECO: [llength $slow_pins] clock pins over 0.2 ns at the slow corner get a buffer"
+# Repair slew to 70% of the limit and load to 80%, as the flow does
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 
 # Repair setup and hold at both corners, then legalize only what moved
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -verbose
 detailed_placement
 check_placement
 
-# Unroute every net whose pins or cells changed, and route it again
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr touched
-    }
-}
-puts "ECO: $touched nets touched by repair"
+# Route again only the nets whose pins or cells changed
+source [file join [file dirname [info script]] eco_route.tcl]
+set touched [changed_nets $before]
+puts "ECO: [llength $touched] nets touched by repair"
 global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_REPORTS)/${pass}_route_drc.rpt -verbose 0]
-
-# The router can refuse to read back some of its own wires (DRT-1010, a
-# non-orthogonal segment). Then route every signal net again on its guides.
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "ECO: incremental routing stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$route_args
-}
+set routed [eco_detailed_route $touched $route_args]
 
 # Repair antennas on the new wires, as the routing stage does
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    set before [net_shapes]
     repair_antennas
-    detailed_route {*}$route_args
+    lappend routed {*}[eco_detailed_route [changed_nets $before] $route_args]
 }
+set routed [lsort -unique $routed]
+set listing [open $::env(ECO_REPORTS)/${pass}_rerouted.txt w]
+puts $listing [join $routed \n]
+close $listing
+puts "ECO: [llength $routed] nets routed again, [llength $touched] of them touched by repair"
 
 # Fill the rows again and join every new cell to the supplies
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
 
-# Report with estimated parasitics on the touched nets
-report_state "after:"
+# Extract the routed result again and report it
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(ECO_REPORTS)/${pass}_routed_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(ECO_REPORTS)/${pass}_routed_fast.spef
+read_spef -corner slow $::env(ECO_REPORTS)/${pass}_routed_slow.spef
+read_spef -corner fast $::env(ECO_REPORTS)/${pass}_routed_fast.spef
+report_state "after routing:"
 write_db $::env(ECO_OUT_ODB)
 write_sdc -no_timestamp $::env(ECO_OUT_SDC)

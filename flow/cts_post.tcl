@@ -77,6 +77,212 @@ sta::worst_slack_cmd max
 lassign [register_spread clk_core slow] core_mean core_min core_max core_count
 puts [format "Clock: clk_core registers %d, arrival at slow mean %.3f ns, from %.3f to %.3f ns" $core_count $core_mean $core_min $core_max]
 
+# Clock input and output of a tree cell, or nothing for a sink
+proc tree_pins {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [list [$inst findITerm A] [$inst findITerm X]]
+    }
+    if {[string match sg13g2_*lgcp_* $master]} {
+        return [list [$inst findITerm CLK] [$inst findITerm GCLK]]
+    }
+    return {}
+}
+
+# Tree cells below a net, each with the clock pins of the registers it feeds
+proc tree_below {net sinks} {
+    upvar $sinks arrivals
+    set cells {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pins [tree_pins [$iterm getInst]]
+        if {[llength $pins] && [[lindex $pins 1] getNet] ne "NULL"} {
+            set below [tree_below [[lindex $pins 1] getNet] arrivals]
+            lappend cells [list $iterm {*}$below]
+        } elseif {[dict exists $arrivals [$iterm getInst]]} {
+            lappend leaves [dict get $arrivals [$iterm getInst]]
+        }
+    }
+    return [list $cells $leaves]
+}
+
+# Latest register arrival under a tree node, or nothing without registers
+proc latest {node} {
+    lassign $node iterm cells leaves
+    set times $leaves
+    foreach cell $cells {
+        set time [latest $cell]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+}
+
+# Mean arrival of the registers behind each clock gate, and of the ungated ones
+proc branch_means {node branch sums} {
+    upvar $sums totals
+    lassign $node iterm cells leaves
+    if {$iterm ne "" && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set branch [[$iterm getInst] getName]
+    }
+    foreach time $leaves {
+        dict lappend totals $branch $time
+    }
+    foreach cell $cells {
+        branch_means $cell $branch totals
+    }
+}
+
+# Put buffers ahead of a tree cell's clock input
+proc delay_input {iterm count} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 -location $location \
+            -buffer_name clock_delay_$::clock_delays -net_name clock_delay_net_$::clock_delays
+        incr ::clock_delays
+    }
+}
+
+# Walk the tree top down, and delay each node by as much as its latest
+# register can take, less what the nodes above have taken
+proc balance_node {node target taken step} {
+    lassign $node iterm cells leaves
+    set time [latest $node]
+    if {$time eq ""} {
+        return
+    }
+    set count [expr {int(floor(($target - $time - $taken) / $step))}]
+    if {$iterm ne "" && $count > 0 && ![llength [[$iterm getNet] getBTerms]]} {
+        delay_input $iterm $count
+        set taken [expr {$taken + $count * $step}]
+    }
+    foreach cell $cells {
+        balance_node $cell $target $taken $step
+    }
+}
+
+# Register arrivals of clk_core at the slow corner, by instance
+proc core_arrivals {{corner slow}} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set time [clock_arrival $pin clk_core $corner]
+        if {$time ne ""} {
+            dict set arrivals $inst $time
+        }
+    }
+    return $arrivals
+}
+
+# Spread of clk_core's registers and of its branch means at one corner
+proc core_figures {corner} {
+    set arrivals [core_arrivals $corner]
+    set times [lsort -real [dict values $arrivals]]
+    set count [llength $times]
+    set totals [dict create]
+    branch_means [list "" {*}[tree_below [[[ord::get_db_block] findBTerm clk_core] getNet] arrivals]] ungated totals
+    set means {}
+    dict for {branch values} $totals {
+        lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return [format "%-5s registers %.3f to %.3f ns, 1%% to 99%% %.3f to %.3f ns, %d branch means %.3f to %.3f ns" \
+        $corner [lindex $times 0] [lindex $times end] [lindex $times [expr {int(0.01 * $count)}]] \
+        [lindex $times [expr {int(0.99 * $count)}]] [dict size $totals] [tcl::mathfunc::min {*}$means] \
+        [tcl::mathfunc::max {*}$means]]
+}
+
+# Figures of the tree as the tree builder left it
+set ::as_built {}
+foreach corner {slow fast} {
+    lappend ::as_built "clk_core as built [core_figures $corner]"
+}
+
+# Distance in um from a pin's net driver to the pin
+proc driver_distance {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin_box [$iterm getBBox]
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set box [$other getBBox]
+            return [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($dbu)}]
+        }
+    }
+    return 0.0
+}
+
+# Give each register clock pin left on a long tree wire a buffer beside it.
+# Run 09 had one on a 430 um wire, which the tree's estimate shows at 0.1 ns.
+set pin_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[get_property $pin slew_max] <= 0.15 && [driver_distance $iterm] <= 200.0} {
+        continue
+    }
+    set name "clock_pin_buffer_$pin_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    set upstream [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $upstream
+    incr pin_buffers
+}
+puts "Clock: $pin_buffers register clock pins over 0.15 ns at the slow corner or 200 um from their driver get a buffer"
+if {$pin_buffers} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Balance the gated branches and the far corners of clk_core against the
+# latest registers, because the tree builder balances each gated branch on
+# its own. The target leaves the latest 3% of the registers out, and each
+# round measures the delay of one buffer again.
+set ::clock_delays 0
+set root_net [[$block findBTerm clk_core] getNet]
+set step 0.10
+foreach round {1 2 3} {
+    set arrivals [core_arrivals]
+    set times [lsort -real [dict values $arrivals]]
+    set target [lindex $times [expr {int(0.97 * [llength $times])}]]
+    set before_delays $::clock_delays
+    set tree [list "" {*}[tree_below $root_net arrivals]]
+    puts [format "Clock: balance round %d, registers from %.3f to %.3f ns, target %.3f ns" $round \
+        [lindex $times 0] [lindex $times end] $target]
+    balance_node $tree [expr {$target - $step / 2.0}] 0.0 $step
+    puts "Clock: balance round $round, [expr {$::clock_delays - $before_delays}] delay buffers"
+    if {$::clock_delays == $before_delays} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+set times [lsort -real [dict values [core_arrivals]]]
+puts [format "Clock: balanced with %d delay buffers, registers from %.3f to %.3f ns at slow" $::clock_delays \
+    [lindex $times 0] [lindex $times end]]
+lassign [register_spread clk_core slow] core_mean core_min core_max core_count
+
 # Candidate tap points: outputs of ungated clk_core tree buffers
 set taps {}
 foreach inst [$block getInsts] {
@@ -233,6 +439,10 @@ estimate_parasitics -placement
 
 # Tree figures at both corners
 set summary [open $::env(REPORTS_DIR)/4_clock_tree.txt w]
+foreach line $::as_built {
+    puts "Clock: $line"
+    puts $summary $line
+}
 foreach corner {slow fast} {
     foreach clock {clk_core clk_ctrl} {
         lassign [register_spread $clock $corner] mean least greatest count
@@ -241,6 +451,9 @@ foreach corner {slow fast} {
         puts "Clock: $line"
         puts $summary $line
         if {$clock eq "clk_core"} {
+            set line "$clock [core_figures $corner]"
+            puts "Clock: $line"
+            puts $summary $line
             set leads {}
             foreach name $::sram_clock_pins {
                 lappend leads [expr {$mean - [clock_arrival [sta::find_pin "$name/A_CLK"] clk_core $corner]}]
@@ -252,6 +465,13 @@ foreach corner {slow fast} {
         }
     }
 }
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+    lappend slews [get_property $pin slew_max]
+}
+set line [format "register clock pins: largest slew %.3f ns over both corners" [tcl::mathfunc::max {*}$slews]]
+puts "Clock: $line"
+puts $summary $line
 set line [format "before repair: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]

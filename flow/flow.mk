@@ -69,7 +69,7 @@ ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/closure
 closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
-		flow/closure_eco.tcl flow/fastroute.tcl -- \
+		flow/closure_eco.tcl flow/eco_route.tcl flow/fastroute.tcl -- \
 		sh -c 'env ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_REPORTS=$(ECO_REPORTS) \
 		ECO_OUT_ODB=$(ECO_RESULTS)/6_1_eco1.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_eco1.sdc \
 		$(OPENROAD) flow/closure_eco.tcl && \
@@ -111,7 +111,26 @@ FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
 check-floorplan:
 	CHECK_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The same check must fail on a copy with one macro moved into the keep-out
+# Run the check on a damaged copy of the constraints, which must fail on the
+# named port: $(1) case, $(2) mode file, $(3) command added to it, $(4) port
+define floorplan_sdc_fault
+	FAULT_SDC_DIR=$(FLOW_WORK)/fault/$(1) FAULT_SDC_MODE=$(2) FAULT_SDC_COMMAND='$(3)' \
+		$(OPENROAD) scripts/check_floorplan_fault.tcl
+	if CHECK_ODB=$(FLOORPLAN_ODB) CHECK_SDC_DIR=$(FLOW_WORK)/fault/$(1) $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(FLOW_WORK)/fault/$(1).log 2>&1; then \
+		tail -n 3 $(FLOW_WORK)/fault/$(1).log; \
+		echo "check-floorplan-fault: the constraints without a delay on $(4) passed"; exit 1; \
+	elif ! grep -F 'check_floorplan: FAIL delays' $(FLOW_WORK)/fault/$(1).log | grep -q -F ' $(4) has no '; then \
+		grep -F 'check_floorplan: FAIL' $(FLOW_WORK)/fault/$(1).log; \
+		echo "check-floorplan-fault: the constraints without a delay on $(4) failed, but not on that port"; exit 1; \
+	else \
+		grep -F 'check_floorplan: FAIL delays' $(FLOW_WORK)/fault/$(1).log; \
+		echo "check-floorplan-fault: the constraints without a delay on $(4) failed as expected"; \
+	fi
+endef
+
+# The same check must fail on a copy with one macro moved into the keep-out,
+# and on copies of the constraints that lose one output delay or one input delay
 check-floorplan-fault:
 	mkdir -p $(FLOW_WORK)/fault
 	CHECK_ODB=$(FLOORPLAN_ODB) FAULT_ODB=$(FLOW_WORK)/fault/3_place.odb \
@@ -121,6 +140,8 @@ check-floorplan-fault:
 	else \
 		echo "check-floorplan-fault: the damaged database failed as expected"; \
 	fi
+	$(call floorplan_sdc_fault,output_delay,sgm_engine_shift.sdc,unset_output_delay -clock clk_core [get_ports {scan_out[3]}],scan_out[3])
+	$(call floorplan_sdc_fault,input_delay,sgm_engine_func.sdc,unset_input_delay -clock clk_core [get_ports cam_l_tvalid],cam_l_tvalid)
 
 # Constraints and taps of the placed database
 early: place

@@ -25,12 +25,34 @@ proc ports {args} {
     return $names
 }
 
-# Place pins along one edge from a start point at a fixed pitch
+# Nearest track of a layer's grid across its preferred direction, in um
+proc on_track {layer_name position} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "Pins: no track grid on $layer_name"
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    set track [expr {round(($position * $dbu - $origin) / double($step))}]
+    set track [expr {max(0, min($count - 1, $track))}]
+    return [expr {($origin + $track * $step) / double($dbu)}]
+}
+
+# Place pins along one edge from a start point at a fixed pitch, each on a
+# track of its layer, because the router can't read back the jogs that it
+# leaves at an off-track pin
 proc edge_pins {names edge start pitch} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set position $start
     foreach name $names {
+        set position [on_track [expr {$edge in {west east} ? "Metal3" : "Metal2"}] $position]
         switch $edge {
             west  { set layer Metal3; set size {1.0 0.3}; set location [list 0 $position] }
             east  { set layer Metal3; set size {1.0 0.3}; set location [list [expr {[$die xMax] / double($dbu)}] $position] }

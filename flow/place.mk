@@ -13,8 +13,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 
-# Repair slew and load with a fifth in hand at placement and global routing,
-# because sign-off's slow corner takes 12% more wire capacitance than the
-# flow's nominal rules, and routed nets run longer than their estimates
-export SLEW_MARGIN = 20
+# Repair slew to 70% of the limit and load to 80% at placement and global
+# routing. Sign-off's slow corner takes 12% more wire capacitance than the
+# flow's nominal rules, routed nets ran up to 1.6 times their estimates in
+# run 09, and the later ECO holds data nets to 0.75 ns.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
