@@ -11,7 +11,8 @@ OWN_RUN = taskset -c $(OWN_CPUS)
 OWN_OPENROAD = $(OWN_RUN) openroad -no_init -threads $(OWN_THREADS) -exit
 
 .PHONY: own-checks own-checks-fault scan-shift four-state hold-share utilization \
-	fault-scan-skip fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area fault-unreadable
+	fault-scan-skip fault-scan-order fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area \
+	fault-unreadable
 
 # Shift a pattern through the eight chains
 scan-shift:
@@ -50,7 +51,7 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 # Run every check on its damaged input and count the faults caught
-OWN_FAULTS := fault-scan-skip fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area fault-unreadable
+OWN_FAULTS := fault-scan-skip fault-scan-order fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area fault-unreadable
 own-checks-fault:
 	@mkdir -p $(OWN_OUT)/fault
 	@passed=0; failed=0; \
@@ -66,7 +67,8 @@ own-checks-fault:
 	echo "own-checks-fault: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Run a check that must fail with its own FAIL line: $(1) name, $(2) command
+# Run a check that must fail with its own FAIL line: $(1) name, $(2) command,
+# and $(3) if given, text that the FAIL line must hold
 define own_expect_fail
 	@echo "$(1): running the check on a damaged input, log $(OWN_OUT)/fault/$(1).log"
 	@if ( $(2) ) > $(OWN_OUT)/fault/$(1).log 2>&1; then \
@@ -75,6 +77,9 @@ define own_expect_fail
 	elif ! tail -n 1 $(OWN_OUT)/fault/$(1).log | grep -q -E '^[a-z-]+ FAIL '; then \
 		tail -n 5 $(OWN_OUT)/fault/$(1).log; \
 		echo "$(1): the check stopped without its FAIL line"; exit 1; \
+	elif ! tail -n 1 $(OWN_OUT)/fault/$(1).log | grep -q -F '$(3)'; then \
+		tail -n 1 $(OWN_OUT)/fault/$(1).log; \
+		echo "$(1): the check failed, but not with '$(3)'"; exit 1; \
 	else \
 		tail -n 1 $(OWN_OUT)/fault/$(1).log; \
 		echo "$(1): the check failed as it must"; \
@@ -88,6 +93,15 @@ fault-scan-skip:
 	@mkdir -p $(OWN_OUT)/fault
 	$(OWN_RUN) python3 scripts/own_faults.py scan-skip --odb $(OWN_ODB) --out $(OWN_OUT)/fault/scan_skip.v
 	$(call own_expect_fail,$@,$(SCAN_SKIP_CHECK))
+
+# Swap two neighbouring flops of chain 3 in a copy of the chain listing, which
+# keeps every length, so only the flop-by-flop comparison can see it
+SCAN_ORDER_CHECK = $(OWN_RUN) python3 scripts/scan_shift.py --odb $(OWN_ODB) --chains $(OWN_OUT)/fault/scan_order.tsv --out $(OWN_OUT)/fault/scan_shift_order
+SCAN_ORDER_MISS = chain 3 position 10 (
+fault-scan-order:
+	@mkdir -p $(OWN_OUT)/fault
+	$(OWN_RUN) python3 scripts/own_faults.py scan-order --chains $(OWN_CHAINS) --out $(OWN_OUT)/fault/scan_order.tsv
+	$(call own_expect_fail,$@,$(SCAN_ORDER_CHECK),$(SCAN_ORDER_MISS))
 
 # Take the lockup latch out of chain 7, which only the run with clk_core late can see
 LOCKUP_BYPASS_CHECK = $(OWN_RUN) python3 scripts/scan_shift.py --netlist $(OWN_OUT)/fault/lockup_bypass.v --chains $(OWN_CHAINS) --out $(OWN_OUT)/fault/scan_shift_lockup

@@ -488,6 +488,123 @@ if {$max_layer > 0 && [[$tech findRoutingLayer $max_layer] getName] ne "Metal5"}
 result layers [expr {$layers_ok && [llength $bad_grid] == 0 && [llength $bad_pins] == 0 && "TopMetal2" ni $grid_layers}] \
     "signal routing to Metal5 in the flow: [expr {$layers_ok ? yes : no}], grid on [join [lsort $grid_layers] {, }], pins on [join [lsort $pin_layers] {, }]"
 
+# Port delays in each mode
+# Every port but the clocks needs a clocked input or output delay, max and min
+# on both edges. The constraints are read back through write_sdc, because
+# OpenSTA's unconstrained-endpoint check stays silent on an output whose delay
+# was removed.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set sdc_dir [file normalize [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$root/constraints"}]]
+set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
+set problems {}
+set checked {}
+
+# Load the slow libraries, which the driving cells name
+foreach library [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib] {
+    if {![file readable $library] || [catch {read_liberty $library} message]} {
+        lappend problems "cannot read [file tail $library]"
+    }
+}
+
+# Read each mode and write it back
+close [file tempfile written .sdc]
+cd $root
+set modes [expr {[llength $problems] ? {} : {func sgm_engine_func.sdc shift sgm_engine_shift.sdc implementation sgm_engine_impl.sdc}}]
+foreach {mode file} $modes {
+    set_mode $mode
+    if {![file readable $sdc_dir/$file]} {
+        lappend problems "$mode: no $sdc_dir/$file"
+        continue
+    }
+
+    # Count a warning while reading as a fault, since OpenSTA only warns
+    # about a missing clock or a delay on a port of the wrong direction
+    sta::redirect_string_begin
+    set stopped [catch {source $sdc_dir/$file} message]
+    set warnings [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {WARNING|ERROR}]
+    if {$stopped} {
+        lappend problems "$mode: $file stopped with '[lindex [split $message \n] 0]'"
+        continue
+    }
+    if {[llength $warnings]} {
+        lappend problems "$mode: [llength $warnings] warnings reading $file, first: [lindex $warnings 0]"
+    }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach pin [get_property $clock sources] {
+            lappend clock_ports [get_full_name $pin]
+        }
+    }
+    write_sdc -no_timestamp $written
+    set handle [open $written]
+    set text [string map [list "\\\n" ""] [read $handle]]
+    close $handle
+
+    # Collect max and min, rise and fall, for each port
+    set covered [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} {
+            continue
+        }
+        if {![regexp {^set_(input|output)_delay -?[0-9.]+ (.*)\[get_ports \{([^\}]+)\}\]$} $line -> kind options ports]} {
+            lappend problems "$mode: cannot read '$line'"
+            continue
+        }
+        set clocked [regsub {\-clock \[get_clocks \{[^\}]+\}\] } $options "" options]
+        regsub {\-reference_pin \[get_pins \{[^\}]+\}\] } $options "" options
+        set sides {max min}
+        set edges {rise fall}
+        foreach option $options {
+            switch -- $option {
+                -max - -min { set sides [string range $option 1 end] }
+                -rise - -fall { set edges [string range $option 1 end] }
+                -add_delay - -clock_fall - -network_latency_included - -source_latency_included {}
+                default { lappend problems "$mode: unknown option $option in '$line'" }
+            }
+        }
+        if {!$clocked} {
+            continue
+        }
+        foreach port $ports {
+            foreach side $sides {
+                foreach edge $edges {
+                    dict set covered $port $kind $side $edge 1
+                }
+            }
+        }
+    }
+
+    # Compare with the ports of the database
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $port in $clock_ports} {
+            continue
+        }
+        set kind [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+        set missing {}
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                if {![dict exists $covered $port $kind $side $edge]} {
+                    lappend missing "$side $edge"
+                }
+            }
+        }
+        if {[llength $missing] == 4} {
+            lappend problems "$mode: $port has no $kind delay"
+        } elseif {[llength $missing]} {
+            lappend problems "$mode: $port lacks the $kind delay for [join $missing {, }]"
+        }
+        incr ports
+    }
+    lappend checked "$mode $ports"
+}
+file delete $written
+result delays [expr {[llength $problems] == 0 && [llength $checked] == 3}] \
+    [expr {[llength $problems] ? "[llength $problems] problems, first: [lindex $problems 0]" : "ports with delays in $sdc_dir, by mode: [join $checked {, }]"}]
+
 if {$failures} {
     puts "check_floorplan: FAIL ($failures checks)"
     exit 1

@@ -73,6 +73,25 @@ def bypass_lockup(text, listing):
     return text
 
 
+def swap_flops(listing, chain, position):
+    """Swap two neighbouring flops of a chain in the listing, which leaves every length as it was."""
+    if not listing.is_file():
+        raise CheckError(f"cannot read {listing}")
+    lines = listing.read_text().splitlines(keepends=True)
+    rows = {}
+    for number, line in enumerate(lines[1:], start=1):
+        fields = line.split("\t")
+        if fields[0] == str(chain) and fields[1] in (str(position), str(position + 1)):
+            rows[int(fields[1])] = (number, fields)
+    if sorted(rows) != [position, position + 1]:
+        raise CheckError(f"chain {chain} has no positions {position} and {position + 1} in {listing}")
+    (first, ahead), (second, behind) = rows[position], rows[position + 1]
+    ahead[2], behind[2] = behind[2], ahead[2]
+    lines[first], lines[second] = "\t".join(ahead), "\t".join(behind)
+    print(f"{NAME}: chain {chain} lists {ahead[2]} at position {position} and {behind[2]} at {position + 1}")
+    return "".join(lines)
+
+
 def cut_reset(text, port):
     """Tie every load of a reset port high, so that the reset never reaches the logic."""
     text, count = re.subn(r"(\.\w+\(\s*)" + re.escape(port) + r"(\s*\))", r"\g<1>1'b1\2", text)
@@ -83,9 +102,9 @@ def cut_reset(text, port):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a damaged netlist")
-    parser.add_argument("kind", choices=["scan-skip", "lockup-bypass", "reset-cut"])
-    parser.add_argument("--odb", required=True)
+    parser = argparse.ArgumentParser(description="Write a damaged netlist or chain listing")
+    parser.add_argument("kind", choices=["scan-skip", "lockup-bypass", "reset-cut", "scan-order"])
+    parser.add_argument("--odb")
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", help="chain listing, by default scan_chains.tsv beside the database")
     parser.add_argument("--chain", type=int, default=3)
@@ -96,9 +115,15 @@ def main():
     out.parent.mkdir(parents=True, exist_ok=True)
 
     try:
+        if not options.odb and not (options.kind == "scan-order" and options.chains):
+            raise CheckError("no --odb, which only scan-order with --chains can do without")
+        listing = pathlib.Path(options.chains or pathlib.Path(options.odb).parent / "scan_chains.tsv")
+        if options.kind == "scan-order":
+            out.write_text(swap_flops(listing, options.chain, options.position))
+            print(f"{NAME}: wrote {out}")
+            return
         netlist = write_netlist(NAME, options.odb, out.with_name(out.stem + "_intact.v"))
         text = netlist.read_text()
-        listing = pathlib.Path(options.chains or pathlib.Path(options.odb).parent / "scan_chains.tsv")
         if options.kind == "scan-skip":
             text = skip_flop(text, listing, options.chain, options.position)
         elif options.kind == "lockup-bypass":
@@ -107,7 +132,7 @@ def main():
             text = cut_reset(text, options.port)
         out.write_text(text)
     except CheckError as error:
-        print(f"{NAME}: cannot damage the netlist: {error}")
+        print(f"{NAME}: cannot write the damaged copy: {error}")
         sys.exit(1)
     print(f"{NAME}: wrote {out}")
 

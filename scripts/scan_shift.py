@@ -14,11 +14,11 @@ CHAINS = 8
 WINDOW = 512
 
 
-def chain_lengths(path):
-    """Count the flops of each chain in the stitching report."""
+def read_chains(path):
+    """Read each chain's flops in shift order from the stitching report."""
     if not path.is_file():
         raise CheckError(f"cannot read the chain listing {path}")
-    lengths = collections.Counter()
+    chains = collections.defaultdict(dict)
     lines = path.read_text().splitlines()
     if not lines or lines[0].split("\t")[:2] != ["chain", "position"]:
         raise CheckError(f"{path} has no chain/position header")
@@ -31,10 +31,47 @@ def chain_lengths(path):
             continue
         if not fields[1].isdigit():
             raise CheckError(f"{path} line {number} has position {fields[1]!r}")
-        lengths[int(fields[0])] += 1
-    if sorted(lengths) != list(range(CHAINS)):
-        raise CheckError(f"{path} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
-    return [lengths[chain] for chain in range(CHAINS)]
+        chain, position = int(fields[0]), int(fields[1])
+        if position in chains[chain]:
+            raise CheckError(f"{path} line {number} repeats position {position} of chain {chain}")
+        chains[chain][position] = fields[2]
+    if sorted(chains) != list(range(CHAINS)):
+        raise CheckError(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    ordered = []
+    for chain in range(CHAINS):
+        if sorted(chains[chain]) != list(range(len(chains[chain]))):
+            raise CheckError(f"{path} skips a position in chain {chain}")
+        ordered.append([chains[chain][position] for position in range(len(chains[chain]))])
+    return ordered
+
+
+def verilog_name(name):
+    """Spell a database instance name as the netlist does."""
+    name = name.replace("\\[", "[").replace("\\]", "]")
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_probes(chains, netlist, out):
+    """Write the testbench's probe vectors, one Q pin a listed flop."""
+    instances = set(re.findall(r"^\s*sg13g2_\w+\s+(\\\S+ |[A-Za-z_][\w$]*)\s*\(", netlist.read_text(), flags=re.M))
+    missing = [name for chain in chains for name in chain if verilog_name(name) not in instances]
+    if missing:
+        raise CheckError(f"{len(missing)} listed flops are not in the netlist, first {missing[0]}")
+    longest = max(len(chain) for chain in chains)
+    lines = [f"localparam int LONGEST = {longest};",
+             "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(chain)) for chain in chains) + "};",
+             "wire [LONGEST-1:0] probe [CHAINS];"]
+    for number, chain in enumerate(chains):
+        pins = [f"dut.{verilog_name(name)}.Q" for name in reversed(chain)]
+        if len(chain) < longest:
+            pins.insert(0, f"{longest - len(chain)}'d0")
+        lines.append(f"assign probe[{number}] = {{\n    " + ",\n    ".join(pins) + "};")
+    path = out / "scan_probes.svh"
+    path.write_text("\n".join(lines) + "\n")
+    say(NAME, f"{sum(map(len, chains))} flop probes in {path}")
+    return path
 
 
 def cell_models(out):
@@ -64,14 +101,15 @@ def main():
     start = time.monotonic()
 
     try:
-        # Read the expected lengths
+        # Read the chain order
         if options.chains:
             listing = pathlib.Path(options.chains)
         elif options.netlist:
             listing = RESULTS / "scan_chains.tsv"
         else:
             listing = pathlib.Path(options.odb).parent / "scan_chains.tsv"
-        expected = chain_lengths(listing)
+        chains = read_chains(listing)
+        expected = [len(chain) for chain in chains]
         say(NAME, f"chain lengths from {listing}: {' '.join(map(str, expected))}")
 
         # Take the netlist and the models
@@ -84,6 +122,7 @@ def main():
             netlist = write_netlist(NAME, options.odb, out / "sgm_engine.v")
             say(NAME, f"gate-level netlist written from {options.odb}")
         models = cell_models(out)
+        write_probes(chains, netlist, out)
 
         # Build the simulation
         binary = out / "obj" / "Vscan_shift_tb"
@@ -91,31 +130,35 @@ def main():
             binary.unlink()
         run(NAME, ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--top-module", "scan_shift_tb",
-                   "-Mdir", str(out / "obj"), "-j", THREADS, "--build-jobs", THREADS,
+                   "-Mdir", str(out / "obj"), "-j", THREADS, "--build-jobs", THREADS, f"+incdir+{out}",
                    str(ROOT / "scripts/scan_shift_tb.sv"), str(ROOT / "scripts/scan_shift_cells.v"),
                    str(models), str(netlist)],
             out / "verilator.log", 1800)
         if not binary.is_file():
             raise CheckError("Verilator built no simulation")
 
-        # Shift long enough to see every lag up to twice the longest chain.
-        # The second run puts clk_core 1 ns behind clk_ctrl. With zero-delay
-        # cells any lag is a hold race where chain 7 crosses to clk_core,
-        # which only its lockup latch absorbs.
+        # Shift long enough to see every lag up to twice the longest chain,
+        # then load position codes. The second run puts clk_core 1 ns behind
+        # clk_ctrl. With zero-delay cells any lag is a hold race where chain 7
+        # crosses to clk_core, which only its lockup latch absorbs.
         max_lag = 2 * max(expected) + 16
         cycles = max_lag + WINDOW
         runs = {"same edges": 0, "clk_core 1 ns late": 1000}
         measured = {}
+        ordered = {}
         for label, core_lag in runs.items():
             log = run(NAME, [str(binary), f"+cycles={cycles}", f"+max_lag={max_lag}", f"+core_lag_ps={core_lag}"],
                       out / f"simulation_{core_lag}ps.log", 900)
             for line in log.splitlines():
-                if line.startswith("scan-shift tb:") and "matches" not in line:
+                if line.startswith("scan-shift tb:") and not re.search(r" (matches|order) ", line):
                     print(line, flush=True)
             if "scan-shift tb: done" not in log:
                 raise CheckError(f"the testbench stopped before its last line ({label})")
             found = re.findall(r"scan-shift tb: chain (\d+) matches (\d+) lag (-?\d+)", log)
             measured[label] = {int(chain): (int(matches), int(lag)) for chain, matches, lag in found}
+            found = re.findall(r"scan-shift tb: chain (\d+) order (\d+) flops probe misses (\d+) first (-?\d+) "
+                               r"unload misses (\d+) first (-?\d+)", log)
+            ordered[label] = {int(fields[0]): tuple(map(int, fields[1:])) for fields in found}
 
         # Compare each measured length with the listing
         say(NAME, "chain  listed  " + "  ".join(f"{label:>18}" for label in runs))
@@ -139,7 +182,30 @@ def main():
                     if lag != expected[chain]:
                         problems.append(f"chain {chain} shifts through {lag} flops, not {expected[chain]} ({label})")
             say(NAME, f"{chain:5d}  {expected[chain]:6d}  " + "  ".join(f"{text:>18}" for text in shown))
-        say(NAME, f"{cycles} shift cycles a run, lags up to {max_lag} searched, {time.monotonic() - start:.1f} s")
+
+        # Compare every flop with its listed position, and the unload order
+        say(NAME, "misses of each flop against its listed position, and of the unloaded bits")
+        say(NAME, "chain  listed  " + "  ".join(f"{label:>18}" for label in runs))
+        for chain in range(CHAINS):
+            shown = []
+            for label in runs:
+                if chain not in ordered[label]:
+                    shown.append("no result")
+                    problems.append(f"chain {chain} has no order result ({label})")
+                    continue
+                length, probe_misses, first_probe, unload_misses, first_unload = ordered[label][chain]
+                shown.append(f"{probe_misses} / {unload_misses}")
+                if length != expected[chain]:
+                    problems.append(f"chain {chain} was probed at {length} flops, not {expected[chain]} ({label})")
+                if probe_misses:
+                    problems.append(f"chain {chain} position {first_probe} ({chains[chain][first_probe]}) holds "
+                                    f"another position's bits, {probe_misses} probe misses ({label})")
+                if unload_misses:
+                    problems.append(f"chain {chain} unloads {unload_misses} bits out of order from cycle "
+                                    f"{first_unload} ({label})")
+            say(NAME, f"{chain:5d}  {expected[chain]:6d}  " + "  ".join(f"{text:>18}" for text in shown))
+        say(NAME, f"{cycles} shift cycles a run, lags up to {max_lag} searched, then {max(expected)} cycles "
+                  f"for each position code, {time.monotonic() - start:.1f} s")
         if problems:
             raise CheckError("; ".join(problems))
     except CheckError as error:

@@ -18,6 +18,10 @@ module scan_shift_tb;
     int max_lag;
     int core_lag_ps = 0;
 
+    // Chain order from the stitching report: LONGEST, LENGTH and one probe
+    // vector a chain, bit i on the Q pin of the flop at position i
+    `include "scan_probes.svh"
+
     // Hold shift mode with the resets released
     sgm_engine dut (
         .clk_core     (clk_core),
@@ -130,8 +134,79 @@ module scan_shift_tb;
             end
             $display("scan-shift tb: chain %0d matches %0d lag %0d", chain, hits, found);
         end
+
+        check_order();
         $display("scan-shift tb: done");
         $finish;
     end
+
+    // Give every position of a chain its own code, one bit a round, so that
+    // two swapped flops differ in at least one round. The chain number
+    // scrambles the code, and a last round passes it through a hash.
+    localparam int BITS = $clog2(LONGEST);
+    localparam int ROUNDS = BITS + 1;
+
+    function automatic logic code_bit(int chain, int round, int position);
+        logic [31:0] value;
+        value = 32'(position) ^ (32'(chain) * 32'd341);
+        if (round == BITS) begin
+            value = value * 32'h9E37_79B1;
+            return value[16];
+        end
+        return value[round];
+    endfunction
+
+    // Load the codes by shift, read every flop back and unload in order
+    task automatic check_order();
+        int probe_misses [CHAINS];
+        int first_probe [CHAINS];
+        int unload_misses [CHAINS];
+        int first_unload [CHAINS];
+
+        $display("scan-shift tb: loading %0d position codes of %0d cycles into every chain", ROUNDS, LONGEST);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            probe_misses[chain] = 0;
+            first_probe[chain] = -1;
+            unload_misses[chain] = 0;
+            first_unload[chain] = -1;
+        end
+
+        for (int round = 0; round <= ROUNDS; round++) begin
+            for (int cycle = 0; cycle < LONGEST; cycle++) begin
+                for (int chain = 0; chain < CHAINS; chain++) begin
+
+                    // Compare each flop with its listed position
+                    if (round > 0 && cycle == 0) begin
+                        for (int position = 0; position < LENGTH[chain]; position++) begin
+                            if (probe[chain][position] !== code_bit(chain, round - 1, position)) begin
+                                probe_misses[chain]++;
+                                if (first_probe[chain] < 0) first_probe[chain] = position;
+                            end
+                        end
+                    end
+
+                    // Expect the last position first at scan_out
+                    if (round > 0 && cycle < LENGTH[chain]) begin
+                        if (scan_out[chain] !== code_bit(chain, round - 1, LENGTH[chain] - 1 - cycle)) begin
+                            unload_misses[chain]++;
+                            if (first_unload[chain] < 0) first_unload[chain] = cycle;
+                        end
+                    end
+
+                    scan_in[chain] = round < ROUNDS ? code_bit(chain, round, LONGEST - 1 - cycle) : 1'b0;
+                end
+                @(negedge clk_core);
+            end
+            if (round > 0) begin
+                $display("scan-shift tb: round %0d of %0d read back", round, ROUNDS);
+            end
+        end
+
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            $display("scan-shift tb: chain %0d order %0d flops probe misses %0d first %0d unload misses %0d first %0d",
+                     chain, LENGTH[chain], probe_misses[chain], first_probe[chain],
+                     unload_misses[chain], first_unload[chain]);
+        end
+    endtask
 
 endmodule

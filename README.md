@@ -120,10 +120,9 @@ Open, each with its reason:
   frame more than the other, and if it also cuts the running frame short,
   that frame is not abandoned. Fixing it needs a new signal from the
   ingress unit to the scheduler.
-- The placement gate does not catch an output whose delay is removed with
-  `unset_output_delay`.
-- The scan-shift check tests shift only, with zero delays and stubbed SRAMs,
-  and it checks chain lengths, not the order of the flops in a chain.
+- The scan-shift check compares every flop with its place in the stitching
+  report, but it simulates shift only, with zero cell and wire delays and
+  stubbed SRAMs, so it sees neither the shift timing nor capture.
 - The cell count is 42,256 against the planned 30,000, mostly in the census
   and cost units, at the smaller accepted disparity range.
 - No locked limit was found to misstate the requirements.
