@@ -59,7 +59,7 @@
       "+test=widths",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=overrun",
+      "+test=overrun +then=ring_slot",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=reset_sweep",

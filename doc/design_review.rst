@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements for faults in ordinary
 operation, at limits, on errors and on mode changes, and against its budgets.
-A second review of the plan added the cases R1 to R5. Each row gives the
-failing case, its severity, the fix now in the specification, and the test
-or run that covers it. Bench runs are named by their plusargs.
+A second review of the plan added the cases R1 to R5, and R6 comes from a
+directed bench case. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs are
+named by their plusargs.
 
 Findings
 --------
@@ -111,7 +112,9 @@ Findings
        units drop input until their next start of frame, and the next frame
        pairs both cameras. The short output frame is specified.
      - ``test=overrun``: a stall long enough to overrun, the short frame and
-       the next frame checked against the model.
+       the next frame checked against the model; a frame that the other
+       camera's overrun drops and that starts with a row of one beat, after
+       which the ring is filled to its last free slot.
    * - R3
      - high
      - Asynchronous reset assertion could clear the ``u_ofs`` address or an
@@ -137,3 +140,96 @@ Findings
        the POSITION register gives the current frame and row.
      - ``test=config``: four frames with different offsets in every row,
        refilled behind POSITION.ROW; ``test=min_period``: two frames.
+   * - R6
+     - high
+     - A start of frame that finds no free ring slot drops the new frame on
+       both cameras, but the camera that sent it also skips its following
+       frame, so the next frame never starts. If the same start of frame cuts
+       the running frame short, that frame is not abandoned. It runs on with
+       rows that never arrive until the other camera overruns (13 of 48 rows
+       in the bench), and both OVERRUN bits are set.
+     - The ingress unit holds the base of a frame that finds no slot for a
+       cycle, so its own flush removes it there and only the other camera
+       skips that frame. A start of frame that also cuts a frame short flags
+       the cut frame first, which abandons a running frame, and the new frame
+       a cycle later at the position behind it.
+     - ``test=overrun +then=ring_slot``: each camera fills the ring to its
+       last slot with a whole frame and with one cut after 24 of 48 rows. The
+       RTL of run 09 fails it.
+
+Mutants that survived run 09
+----------------------------
+
+The sign-off draws its mutants from the RTL text, so the numbers below hold
+for the default seed. The bench catches 27 of 30 mutants and 19 of 20 in
+control logic.
+
+======  =====================================================  ==========================================
+mutant  change                                                 outcome
+======  =====================================================  ==========================================
+15      ``skip == 2'd0`` stuck at 1 in ``frame_start`` of      caught by ``test=overrun +then=ring_slot``
+        ``u_ingress_l``
+29      ``ring_request`` inverted in the memory enable of      equivalent at the ports
+        ``u_cen_r``
+90      ``step_next < act_height`` stuck at 1 before the row   equivalent at the ports
+        window update in ``sgm_coord``
+8       ``test_mode`` inverted in the ``rst_n`` select of      no port shows it
+        ``u_rst_core``
+11      ``test_mode`` inverted at ``SCE`` of the               equivalent at the ports in ``func``; no
+        ``u_resample_r`` clock gate                            RTL port shows it in test mode
+======  =====================================================  ==========================================
+
+Mutant 15 lets a frame that the ingress unit skips open its data path at the
+start of frame. That only matters when the first row of the skipped frame is
+one beat long, because the beat then also ends the row and the ring count
+advances for a row that is never stored. The overrun test drops a frame on
+one camera through the other camera's overrun, starts it with such a row,
+and then fills the ring to its last free slot. The extra ring position
+overruns that slot, so the next frame is lost.
+
+Mutant 29 moves the census ring access of a slot from the cycle after the
+pixel column to the S - 1 run cycles that follow it. Address, write enable
+and data are registers clocked only at pixel columns, so the repeated access
+reads or writes the same word with the same data. A read then reaches the
+capture register one cycle later, which is still before the next pixel
+column loads it into its queue, because S is at least 4. The extra read at
+column 0 of a word and the repeated access between rows touch no word that a
+queue loads. Before the first pixel column after reset the registers have no
+reset value, so one arbitrary word can be written, but every ring row that a
+step reads is written earlier in the same frame, and rows above the frame
+are masked.
+
+Mutant 90 lets the flush steps H to H + 2 load ``row_offset``, ``span`` and
+the need counters. ``row_offset`` is 112 for every step from 7 on, and the
+need counters have reached row H - 1 by step H - 10, because H is at least 16.
+Only ``span`` changes, and with it the vertical weight and the row swap of
+rectified rows H to H + 2. Those steps issue no gather read, and the census
+sets no bit for a neighbour below the frame, in this frame and in the next
+frame's first steps, which read the same census ring slots.
+
+Mutant 8 releases the core's asynchronous reset straight from ``rst_core_n``
+in ``func``, two edges before the synchronizer would, and holds it two edges
+longer in test mode. Camera beats are held off by ``tready``, which takes the
+synchronously released reset, and ``CTRL.ENABLE`` is 0 after a core reset.
+The only port effect is on a register write that was waiting in the core
+when ``rst_core_n`` fell, with a control reset arriving within the same two
+edges. Such a write can then be made where it was dropped before, and the
+interface allows either outcome. What the synchronizer prevents is metastability, which RTL simulation
+does not model. The synchronizer structure is held by the sign-off reset
+crossing check.
+
+Mutant 11 keeps the clock of ``u_resample_r`` running through stalls. The
+resampler's inputs come from registers stopped by the stall, so its state
+settles on the frozen neighbourhood. Run falls only after a push into the
+full output buffer, and pushes come at one phase of the slot, so the last run
+edge before a stall always ends phase 2 of the ``u_coord`` slot counter
+(measured in ``test=stalls``). The neighbourhood registered on that edge is
+the one that the census takes for the next pixel, so the census takes the
+same value. ``rect_first`` of the right resampler feeds only an assertion. A
+bench run with the mutant applied by hand stops at that assertion
+(``sgm_engine: resamplers out of step``), which the mutant count does not
+use. In test mode
+every clock gate is open, so the stream has no specified value, and the RTL
+has no scan chain (``scan_out`` is tied low until insertion). Only the
+gate-level scan shift check can see this mutant, once a chain runs through
+the resampler.

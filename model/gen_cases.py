@@ -213,6 +213,12 @@ def case_overrun(rng):
     return frames
 
 
+def case_ring_slot(rng):
+    # a frame that fills the ring to its last slot, one cut after 24 of 48 rows,
+    # then the frame whose start finds no slot and the one that must pair again
+    return [scene_frame(rng, 64, 24), scene_frame(rng, 64, 48), scene_frame(rng, 64, 16), scene_frame(rng, 64, 16)]
+
+
 def case_resets(rng):
     return [scene_frame(rng, 64, 16) for _ in range(10)]
 
@@ -287,6 +293,7 @@ CASE_BUILDERS = {
     "widths": (case_widths, 13),
     "stalls": (case_stalls, 14),
     "overrun": (case_overrun, 15),
+    "ring_slot": (case_ring_slot, 21),
     "resets": (case_resets, 16),
     "reset_sweep": (case_reset_sweep, 17),
     "config": (case_config, 18),

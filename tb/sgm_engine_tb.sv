@@ -132,6 +132,7 @@ module sgm_engine_tb;
 
     // reporting
     string test_name = "workload";
+    string next_test = "";
     int seed = 1;
 
     // vectors
@@ -1454,6 +1455,112 @@ module sgm_engine_tb;
             note("overrun flags 11 cleared");
         endtask
 
+        // The other camera overruns in frame `skipped` while the engine, held
+        // by a low disp_tready, still needs row 0 of `first`, so `skipper` must
+        // drop `skipped`, which it starts with a row of one beat (TUSER and
+        // TLAST together). It then sends `next` slowly, and the stall ends just
+        // before its row 7, which takes the last free ring slot. A dropped
+        // frame that took a slot for its short row would overrun there.
+        static task automatic skipped_short_row(input int first, input int skipped, input int next, input int skipper);
+            string names [2] = '{"left", "right"};
+            int other;
+            int base;
+            int period;
+            int slow_period;
+            bit released;
+            logic [31:0] status;
+            logic [31:0] position;
+            logic [2:0] expected;
+            longint limit;
+            int frames_before;
+
+            other = 1 - skipper;
+            period = 400;
+            slow_period = 2000;
+            wait_idle();
+            configure_frame(first, 1'b0);
+            fill_offsets(first, 0);
+            register_write(ADDR_STATUS, 32'h7);
+            register_read(ADDR_POSITION, position);
+            frames_before = int'(position[31:16]);
+            base = monitor_done;
+            expect_frame(first, MODE_WHOLE);
+            expect_frame(next, MODE_WHOLE);
+            set_cameras(period, PACE_SPREAD, 0);
+            released = 1'b0;
+            ready_hold = 1'b1;
+            note($sformatf("cameras start frame %0d with disp_tready low, the %s camera overruns in frame %0d",
+                           first, names[other], skipped));
+            fork
+                begin
+                    send_one(other, first);
+                    mark_row[other] = 8;
+                    send_one(other, skipped);
+                    mark_row[other] = -1;
+
+                    // This camera's ring is full, so start `next` only once the
+                    // engine has run on and freed a slot.
+                    while (!released)
+                        @(posedge clk_core);
+                    repeat (slow_period) @(posedge clk_core);
+                    send_one(other, next);
+                end
+                begin
+                    send_one(skipper, first);
+
+                    // wait for the overrun, then one beat of the dropped frame
+                    limit = core_cycle + 60000;
+                    while (irq !== 1'b1) begin
+                        if (core_cycle > limit) begin
+                            fail("no overrun interrupt");
+                            break;
+                        end
+                        @(posedge clk_core);
+                    end
+                    if (mark_cycle[other] < 0 || core_cycle - mark_cycle[other] > 12)
+                        fail($sformatf("overrun at cycle %0d, not at row 8 of frame %0d on the %s camera (cycle %0d)",
+                                       core_cycle, skipped, names[other], mark_cycle[other]));
+                    note($sformatf("the %s camera sends frame %0d as one row of one beat", names[skipper], skipped));
+                    extra_beats[skipper] = 1 - frame_width(skipped) / 2;
+                    frame_rows[skipper] = 1;
+                    send_one(skipper, skipped);
+                    extra_beats[skipper] = 0;
+                    frame_rows[skipper] = 0;
+
+                    row_period[skipper] = slow_period;
+                    mark_row[skipper] = 6;
+                    send_one(skipper, next);
+                    mark_row[skipper] = -1;
+                end
+                begin
+                    // release the stall 200 cycles before row 7 of `next`
+                    while (mark_cycle[skipper] < 0)
+                        @(posedge clk_core);
+                    wait_until_cycle(mark_cycle[skipper] + slow_period - 200);
+                    ready_hold = 1'b0;
+                    released = 1'b1;
+                    note($sformatf("disp_tready high again before row 7 of frame %0d", next));
+
+                    // registers and offsets of `next` once `first` is out
+                    wait_output(base + 1, 40000, $sformatf("frame %0d after the stall", first));
+                    configure_frame(next, 1'b0, 1'b0);
+                    fill_offsets(next, 0);
+                end
+            join
+            wait_output(base + 2, 100000, $sformatf("frames %0d and %0d around the dropped frame", first, next));
+            expected = 3'b001 | (other == 0 ? 3'b010 : 3'b100);
+            status_read(status);
+            if (status[2:0] !== expected)
+                fail($sformatf("STATUS %h after the %s camera dropped frame %0d, expected FRAME_DONE and OVERRUN bits %b",
+                               status, names[skipper], skipped, expected));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != (frames_before + 2) % 65536)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d over frames %0d and %0d and the dropped frame %0d",
+                               frames_before, position[31:16], first, next, skipped));
+            register_write(ADDR_STATUS, 32'h7);
+            expect_irq(1'b0, 16, "overrun cleared");
+        endtask
+
         static task automatic test_overrun();
             load_case("overrun");
             watchdog_cycles = 800000;
@@ -1471,6 +1578,149 @@ module sgm_engine_tb;
             overrun_case(6, 7, 2'b11);
             overrun_across(1, 3, 5, 1, 1'b1);
             overrun_across(9, 1, 3, 0, 1'b0);
+
+            // a dropped frame that starts with a one-beat row
+            skipped_short_row(1, 3, 5, 0);
+            skipped_short_row(1, 3, 5, 1);
+        endtask
+
+        // The fast camera sends 24 rows of `first` while the slow one starts 9
+        // rows late, so the engine stays before step 8 and the start of frame of
+        // `dropped` finds no ring slot. With `cut` that start of frame also ends
+        // `first` after 24 of its 48 rows. `dropped` must be lost on both
+        // cameras, `first` must come out whole, or short when cut, and `next`
+        // must pair both cameras again.
+        static task automatic ring_slot_case(input int first, input int dropped, input int next, input int fast,
+                                             input bit cut);
+            string names [2] = '{"left", "right"};
+            int slow;
+            int base;
+            int period;
+            bit resume;
+            logic [31:0] status;
+            logic [31:0] position;
+            logic [2:0] expected;
+            longint limit;
+            longint flagged;
+            int rows;
+            int rows_allowed;
+            int frames_before;
+
+            slow = 1 - fast;
+            period = 400;
+            wait_idle();
+            configure_frame(first, 1'b0);
+            fill_offsets(first, 0);
+            register_write(ADDR_STATUS, 32'h7);
+            register_read(ADDR_POSITION, position);
+            frames_before = int'(position[31:16]);
+            base = monitor_done;
+            expect_frame(first, cut ? MODE_SHORT : MODE_WHOLE);
+            expect_frame(next, MODE_WHOLE);
+            set_cameras(period, PACE_SPREAD, 0);
+            start_delay[slow] = 9 * period;
+            if (cut)
+                frame_rows[fast] = 24;
+            resume = 1'b0;
+            note($sformatf("cameras start frame %0d, the %s camera %s 24 rows ahead, then starts frame %0d with no free ring slot",
+                           first, names[fast], cut ? string'("cuts it short") : string'("sends it whole"), dropped));
+            fork
+                begin
+                    send_one(fast, first);
+                    frame_rows[fast] = 0;
+                    mark_row[fast] = 0;
+                    send_one(fast, dropped);
+                    mark_row[fast] = -1;
+                    while (!resume)
+                        @(posedge clk_core);
+                    send_one(fast, next);
+                end
+                begin
+                    mark_row[slow] = 0;
+                    send_one(slow, first);
+                    mark_row[slow] = -1;
+                    start_delay[slow] = 0;
+                    send_one(slow, dropped);
+                    while (!resume)
+                        @(posedge clk_core);
+                    send_one(slow, next);
+                end
+                begin
+                    limit = core_cycle + 60000;
+                    while (irq !== 1'b1) begin
+                        if (core_cycle > limit) begin
+                            fail("no overrun interrupt");
+                            break;
+                        end
+                        @(posedge clk_core);
+                    end
+                    flagged = core_cycle;
+                    if (mark_cycle[fast] < 0 || flagged - mark_cycle[fast] > 12)
+                        fail($sformatf("overrun flagged at cycle %0d, not at the start of frame %0d (cycle %0d)", flagged,
+                                       dropped, mark_cycle[fast]));
+                    note($sformatf("start of frame %0d on the %s camera at cycle %0d, overrun flagged at cycle %0d", dropped,
+                                   names[fast], mark_cycle[fast], flagged));
+
+                    // The engine cannot be past the step that the slow camera's rows
+                    // allow, counting its row under way as done, and a cut frame
+                    // ends with that step or the next one.
+                    if (cut) begin
+                        rows_allowed = int'((flagged - mark_cycle[slow] + period - 1) / period) - 11;
+                        wait_status(32'h1, 40000, $sformatf("FRAME_DONE of frame %0d, abandoned when the %s camera cut it", first,
+                                                            names[fast]));
+                        rows = close_short_frame();
+                        if (rows > rows_allowed)
+                            fail($sformatf("frame %0d ran on to %0d rows after the %s camera cut it, but the step under way at the overrun allows at most %0d",
+                                           first, rows, names[fast], rows_allowed));
+                    end else begin
+                        wait_output(base + 1, 40000, $sformatf("frame %0d, whole before the overrun", first));
+                    end
+
+                    // registers and offsets of `next` once both cameras are between frames
+                    while (camera_busy != 2'b00)
+                        @(posedge clk_core);
+                    configure_frame(next, 1'b0);
+                    fill_offsets(next, 0);
+                    note($sformatf("cameras start frame %0d", next));
+                    resume = 1'b1;
+                end
+            join
+
+            // both cameras must start `next` as one frame
+            limit = core_cycle + 40000;
+            while (monitor_done < base + 2 && core_cycle <= limit)
+                @(posedge clk_core);
+            if (monitor_done < base + 2) begin
+                status_read(status);
+                register_read(ADDR_POSITION, position);
+                fail($sformatf("frame %0d did not come out within 40000 cycles of both cameras starting it (STATUS %h, POSITION %h)",
+                               next, status, position));
+            end
+            expected = 3'b001 | (fast == 0 ? 3'b010 : 3'b100);
+            status_read(status);
+            if (status[2:0] !== expected)
+                fail($sformatf("STATUS %h after the start of frame with no ring slot, expected FRAME_DONE and OVERRUN bits %b",
+                               status, expected));
+
+            // the dropped frame is not counted
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != (frames_before + 2) % 65536)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d over frames %0d and %0d and the dropped frame %0d",
+                               frames_before, position[31:16], first, next, dropped));
+            register_write(ADDR_STATUS, 32'h7);
+            expect_irq(1'b0, 16, "overrun cleared");
+            note($sformatf("frame %0d paired both cameras after the overrun", next));
+        endtask
+
+        static task automatic test_ring_slot();
+            load_case("ring_slot");
+            watchdog_cycles = core_cycle + 400000;
+            start_engine(0);
+            register_write(ADDR_IRQ_EN, 32'h6);
+            ring_slot_case(0, 2, 3, 0, 1'b0);
+            ring_slot_case(0, 2, 3, 1, 1'b0);
+            ring_slot_case(1, 2, 3, 0, 1'b1);
+            ring_slot_case(1, 2, 3, 1, 1'b1);
         endtask
 
         // frame `frame` with a reset of the given kind at output row `row`
@@ -2112,6 +2362,23 @@ module sgm_engine_tb;
             agent_stop();
         endtask
 
+        static task automatic run_test(input string name);
+            case (name)
+                "workload": test_workload();
+                "min_period": test_min_period();
+                "widths": test_widths();
+                "stalls": test_stalls();
+                "overrun": test_overrun();
+                "ring_slot": test_ring_slot();
+                "resets": test_resets();
+                "reset_sweep": test_reset_sweep();
+                "config": test_config();
+                "registers": test_registers();
+                "borders": test_borders();
+                default: fail($sformatf("unknown test %s", name));
+            endcase
+        endtask
+
     endclass
 
     // Inputs change a tenth of a period after the edge. Verilator runs a
@@ -2451,6 +2718,7 @@ module sgm_engine_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("then=%s", next_test));
         void'($urandom(seed));
         Bench::reset_register_shadow();
         for (int entry = 0; entry < 512; entry++) begin
@@ -2474,19 +2742,12 @@ module sgm_engine_tb;
             Bench::agent_loop();
         join_none
 
-        case (test_name)
-            "workload": Bench::test_workload();
-            "min_period": Bench::test_min_period();
-            "widths": Bench::test_widths();
-            "stalls": Bench::test_stalls();
-            "overrun": Bench::test_overrun();
-            "resets": Bench::test_resets();
-            "reset_sweep": Bench::test_reset_sweep();
-            "config": Bench::test_config();
-            "registers": Bench::test_registers();
-            "borders": Bench::test_borders();
-            default: Bench::fail($sformatf("unknown test %s", test_name));
-        endcase
+        Bench::run_test(test_name);
+        if (next_test != "") begin
+            test_name = next_test;
+            Bench::note($sformatf("test %s", test_name));
+            Bench::run_test(test_name);
+        end
 
         // nothing left over
         Bench::agent_stop();
