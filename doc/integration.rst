@@ -1,9 +1,37 @@
 Integration notes
 =================
 
-These notes give what the chip must provide around ``sgm_engine`` and what it
-can expect from the block. The ports and registers are in the interface
-specification.
+``sgm_engine`` is handed to the chip as a hard block of 3122.88 x 2086.56 um
+with a 350 x 350 um keep-out for the chip's PLL at its north-east corner.
+Its signals are routed on Metal1 to Metal5, its supply pins are vertical
+TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
+the chip must provide around the block and what it can expect from it. The
+ports and registers are described in the interface specification.
+
+Figures marked (run 09) were measured on the closure database of run 09, which
+is not signed off (its sign-off missed setup by 4 ps on one endpoint, the slew
+limit on 30 pins and the load limit on 3 outputs). They will be replaced by
+the figures of the run that is handed off.
+
+Revisions and steppings
+-----------------------
+
+Two revisions of the block are handed off, and each chip stepping must be
+built with its own views. Every view of a revision is written by
+``make views`` into ``build/views/<variant>/``.
+
+========  ========================  ============  ================  ==========================
+stepping  database                  flow variant  hold uncertainty  max transition, data nets
+========  ========================  ============  ================  ==========================
+A         base, with closure ECO    ``closure``   40 ps             1.0 ns
+B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
+========  ========================  ============  ================  ==========================
+
+Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
+tree, macros, flops and pins as they are, so the pin map and supply pins
+below hold for both. The insertion delays must be read again from the B
+views, which are not written yet, because the ECO database has not been
+built.
 
 Clocks
 ------
@@ -13,54 +41,176 @@ to every second rising edge of ``clk_core``. The block times the paths
 between the two clocks as synchronous paths, so the chip must keep the skew
 between the two clock ports within 100 ps in either direction. The block's
 constraints add those 100 ps to the uncertainty between the clocks for setup
-and hold, on top of the 255 ps and 40 ps of the specification.
+and hold, on top of the 255 ps and 40 ps of the specification (60 ps in the
+B stepping).
 
-The clock pins are on the north edge just west of the PLL keep-out. The clock
-tree inside the block runs from there to the south-west corner, so its
-insertion delay at the slow corner is large (about 3 ns by estimate before
-the tree is built). The chip must balance the block's clock ports against
-that figure. The measured insertion delay is given in the run record of the
-clock tree.
+The clock pins are on the north edge just west of the keep-out, and the tree
+runs from there to the south-west corner, so the insertion delay is large.
+The chip's clock tree must balance the block's clock ports against the
+figures below. They are measured from the clock port with an ideal edge,
+midway between the early and late arrival, and match the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
+models.
+
+============  =======  ============================  ====================  =====================
+clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  mean with driver (ns)
+============  =======  ============================  ====================  =====================
+``clk_core``  slow     2.632 / 2.972 / 3.597         1.976 to 3.153        3.206
+``clk_core``  typical  1.704 / 1.913 / 2.416         1.292 to 2.036        2.042
+``clk_core``  fast     1.130 / 1.281 / 1.638         0.879 to 1.384        1.385
+``clk_ctrl``  slow     3.508 / 3.531 / 3.571                               3.576
+``clk_ctrl``  typical  2.309 / 2.323 / 2.348                               2.350
+``clk_ctrl``  fast     1.584 / 1.593 / 1.606                               1.659
+============  =======  ============================  ====================  =====================
+
+All figures are from run 09. ``clk_core`` reaches 8,028 flops and the 16
+SRAMs, ``clk_ctrl`` reaches 115 flops. The last column is sign-off's mean
+register arrival, which includes the ``sg13g2_buf_4`` that the constraints
+put on every input. Note that ``clk_ctrl`` arrives about 0.56 ns after the
+mean of ``clk_core`` at the slow corner. The block times that difference
+itself, so the chip only has to hold the two ports within 100 ps.
 
 Resets
 ------
 
 Both resets are active low and asserted asynchronously. Each must be held low
-for at least 16 ``clk_core`` cycles with both clocks running. The two resets
-can be applied separately or together in any order. The offset table keeps
-its contents through either reset and is undefined after power-up, so
-software must write every entry that a frame uses.
+for at least 16 ``clk_core`` cycles (8 ``clk_ctrl`` cycles) with both clocks
+running. The two resets can be applied separately or together in any order.
+The offset table keeps its contents through either reset and is undefined
+after power-up, so software must write every entry that a frame uses.
+
+The release of each reset is timed as a recovery path into the block's
+two-stage synchronizer, with half a period of its clock outside the block
+and one period inside. In ``test_mode`` the synchronizers pass the raw
+reset, and the tester drives both resets.
 
 Port timing
 -----------
 
-=================  ============  ======================  ===================
-interface          clock         input delay (max/min)   output delay (max)
-=================  ============  ======================  ===================
-``cam_l_*``        ``clk_core``  3.0 / 0.0 ns            3.0 ns
-``cam_r_*``        ``clk_core``  3.0 / 0.0 ns            3.0 ns
-``disp_*``         ``clk_core``  4.3 / 0.0 ns            4.3 ns
-``axil_*``         ``clk_ctrl``  7.7 / 0.0 ns            7.7 ns
-``irq``            ``clk_ctrl``                          8.51 ns
-test and scan      own clock     50% of the period       50% of the period
-=================  ============  ======================  ===================
+Port delays count from the mean clock arrival at the block's registers, and
+every port register sits within 300 ps of that mean (297 ps in run 09). The
+budgets below are the functional mode's. In scan shift both clocks run at
+40 ns and every port has half the period outside the block.
 
-Port delays count from the mean clock arrival at the block's registers. The
-block assumes a ``sg13g2_buf_4`` driver and a 10 fF load on every port.
+==============================================  ============  ======================  ===================
+ports                                           clock         input delay (max/min)   output delay (max)
+==============================================  ============  ======================  ===================
+``cam_l_*``, ``cam_r_*``                        ``clk_core``  3.0 / 0.0 ns            3.0 ns
+``disp_*``                                      ``clk_core``  4.3 / 0.0 ns            4.3 ns
+``axil_*``                                      ``clk_ctrl``  7.7 / 0.0 ns            7.7 ns
+``irq``                                         ``clk_ctrl``                          8.51 ns
+``rst_ctrl_n``, ``scan_in[7]``                  ``clk_ctrl``  8.51 / 0.0 ns
+``rst_core_n``, ``test_mode``, ``scan_en``      ``clk_core``  4.255 / 0.0 ns
+``scan_in[6:0]``                                ``clk_core``  4.255 / 0.0 ns
+``scan_out[7:0]``                               ``clk_core``                          4.255 ns
+==============================================  ============  ======================  ===================
+
+The block assumes an ``sg13g2_buf_4`` driver and a 10 fF load on every port,
+and every output minimum delay is 0.0 ns. ``test_mode`` and ``scan_en`` are
+static in both timed modes (0 in functional mode, 1 in shift).
+
+Pins
+----
+
+Signal pins are 1.0 x 0.3 um on Metal3 along the west and east edges, and
+0.3 x 1.0 um on Metal2 along the north and south edges. Positions are the pin
+centres in the block's coordinates (run 09).
+
+=====  ==========================================================  ======  =====================  ========
+edge   ports                                                       layer   span (um)              pitch
+=====  ==========================================================  ======  =====================  ========
+west   ``cam_l_*``                                                 Metal3  y 1785.84 to 1849.68   3.36 um
+west   ``cam_r_*``                                                 Metal3  y 236.88 to 300.72     3.36 um
+north  ``clk_core``, ``clk_ctrl``                                  Metal2  x 2758.08 and 2762.88  4.8 um
+east   ``disp_*``                                                  Metal3  y 1652.70 to 1716.54   3.36 um
+south  ``axil_*``, ``irq``                                         Metal2  x 2095.68 to 2604.48   4.8 um
+south  ``rst_core_n``, ``rst_ctrl_n``, ``test_mode``, ``scan_en``  Metal2  x 2041.44 to 2055.84   4.8 um
+south  ``scan_in[7:0]``, ``scan_out[7:0]``                         Metal2  x 204.00 to 2923.68    4.8 um
+=====  ==========================================================  ======  =====================  ========
+
+The disparity pins end 20 um below the keep-out. Each chain's scan pair sits
+at the foot of its chain's stripe of the core, moved clear of the AXI4-Lite
+pins.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps. TopMetal2 and the
-350 x 350 um keep-out at the north-east corner belong to the chip. The
-static drop inside the block is held to its share of the 3% per rail, and
-the chip's own drop adds to it.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are
+vertical TopMetal1 straps, 3.0 um wide at a pitch of 90 um for each net.
+The strap centres are at x = 30.08 um plus multiples of 90 um for ``VSS``
+(35 straps) and x = 75.08 um plus multiples of 90 um for ``VDD`` (34 straps),
+in run 09. They run from y = 7.34 um to 2079.22 um, except the eight straps
+under the keep-out, which stop at y = 1735.65 um. Both nets also have a few
+short TopMetal1 pieces among their pin shapes.
+
+You must join the straps from TopMetal2, crossing every strap of both nets
+with TopVia2 at least every 200 um along its length. The strap sizing
+assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
+``VDD`` inside the block.
+
+The static drop is limited to 3% per rail (36 mV), and the block takes 1%
+(12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
+block's TopMetal1 straps. In run 09 the block's own drop was 1.67 mV (0.14%)
+on ``VDD`` and 1.50 mV (0.12%) on ``VSS`` at 64.5 mW, with every TopMetal1
+pin shape taken as an ideal source.
+
+Keep-out
+--------
+
+The keep-out spans (2772.88, 1736.56) to (3122.88, 2086.56) um in the block's
+coordinates. It holds no cell, macro, signal wire or grid metal of the block.
+The block's outline includes it, so the PLL lies inside the outline of the
+block, and your placement check must allow that overlap. The abstract leaves
+the keep-out open on every layer.
+
+Antennas
+--------
+
+The block passed OpenROAD's antenna check with no net over a rule (run 09),
+and its diodes are in the netlist. The abstract has no antenna figures (no
+gate or diffusion area on any pin), so a chip-level antenna check cannot see
+the gates behind the block's inputs, and only 2 of its 118 input pins
+(``scan_in[3]`` and ``scan_in[7]``) have a diode on the port net. Before
+global routing, place an ``sg13g2_antennanp`` beside each input pin of the
+block, and beside each chip gate that a block output drives. Then check the
+chip's GDS with the kit's antenna deck, because the router's check reads only
+the abstract.
 
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF at each
-corner and the SDC of each mode) come from the routed database. Two revisions
-are handed off: the base database at 40 ps hold uncertainty and 1.0 ns
-maximum transition, and the ECO database at 60 ps and 0.75 ns. Neither is
-built yet; the README lists the stage that the layout has reached.
+``make views`` writes the views of the closure and ECO databases, and fails
+if either database or any view is missing or empty. Give
+``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
+and ``VIEW_THREADS``) and took about 2 minutes for one revision (run 09).
+
+=================================  ==============================================================
+file                               contents
+=================================  ==============================================================
+``sgm_engine.gds``                 the layout, SRAMs merged
+``sgm_engine.lef``                 abstract with the pins and supply straps, Metal1 to TopMetal1
+                                   blocked over the block except the keep-out, TopMetal2 free
+``sgm_engine.v``                   netlist without fill and decap cells, antenna diodes kept
+``sgm_engine_<corner>.spef``       parasitics at each corner, wire capacitance x 1.12 slow,
+                                   x 1.0 typical and x 0.88 fast
+``sgm_engine_<corner>.lib``        functional-mode timing model at each corner
+``sgm_engine_<mode>.sdc``          the constraints of each mode (``func`` and ``shift``) as
+                                   sign-off reads them, in one file
+=================================  ==============================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the SRAMs' fast view is the kit's
+``fast_1p32V_m55C``. Each model is written in an OpenROAD session that loads
+only its own corner, because with several corners loaded the fast model
+takes the slow clock-to-output and hides hold misses at the chip level. The
+models are written from the functional constraints without port drivers
+and loads, so that no driving cell is counted into their arcs. They carry
+neither the block's uncertainty nor its derates, so the chip's own apply.
+The SPEF is extracted with the platform's rules and agrees with sign-off's
+own extraction (run 09).
+
+Each mode's SDC still sources the sign-off command's helper for the mean
+clock arrival, so it needs that command installed. Read it after the netlist
+and the SPEF of a corner, with the Tcl variable ``clock_tree_built`` set to
+1, or the port delays count from the ideal clock edge. The models have only
+functional-mode arcs.
