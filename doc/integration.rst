@@ -209,8 +209,11 @@ neither the block's uncertainty nor its derates, so the chip's own apply.
 The SPEF is extracted with the platform's rules and agrees with sign-off's
 own extraction (run 09).
 
-Each mode's SDC still sources the sign-off command's helper for the mean
-clock arrival, so it needs that command installed. Read it after the netlist
-and the SPEF of a corner, with the Tcl variable ``clock_tree_built`` set to
-1, or the port delays count from the ideal clock edge. The models have only
-functional-mode arcs.
+Each mode's SDC is written by OpenROAD after it reads the constraints on the
+final database with the typical SPEF, so it holds plain numbers and sources
+no file. Every port delay counts from one register's clock pin
+(``-reference_pin``) near the mean clock arrival, so it follows the tree at
+any corner. The reset recovery bounds (``set_max_delay`` from ``rst_core_n``
+and ``rst_ctrl_n``) hold the typical mean arrival, which makes them about
+1.2 ns pessimistic at the slow corner and 0.7 ns optimistic at the fast
+corner. The models have only functional-mode arcs.

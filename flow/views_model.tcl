@@ -19,10 +19,8 @@ puts "Views: $corner reading $::env(VIEW_ODB)"
 read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_DIR)/sgm_engine_$corner.spef
 
-# Read the constraints after the parasitics, since the port delays count
-# from the mean register arrival of the built tree
-set ::clock_tree_built 1
-source $::env(VIEW_SDC)
+# Read the resolved functional constraints
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

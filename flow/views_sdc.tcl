@@ -1,35 +1,29 @@
-# Inline a mode's constraints
+# Resolved constraints of one mode
 
-# Copy the file with every source of a relative path replaced by that file's
-# lines, so that the SDC reads the same from any folder. Sources of an
-# absolute path, such as the sign-off command's own helper, stay as they are.
-proc inline {path depth} {
-    if {$depth > 8} {
-        error "views_sdc: sources nested too deep at $path"
-    }
-    set file [open $path]
-    set lines [split [read $file] \n]
-    close $file
-    if {[lindex $lines end] eq ""} {
-        set lines [lrange $lines 0 end-1]
-    }
-    set result {}
-    foreach line $lines {
-        if {[regexp {^\s*source\s+(\S+)\s*$} $line -> included] && [file pathtype $included] eq "relative"} {
-            if {![file readable $included]} {
-                error "views_sdc: $path sources $included, which cannot be read"
-            }
-            lappend result "# from $included" {*}[inline $included [expr {$depth + 1}]]
-        } else {
-            lappend result $line
-        }
-    }
-    return $result
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set mode $::env(VIEW_MODE)
+
+# Load the typical corner
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_liberty $srams/${macro}_typ_1p20V_25C.lib
 }
+puts "Views: $mode constraints, reading $::env(VIEW_ODB)"
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_DIR)/sgm_engine_typ_1p20V_25C.spef
 
-lassign $argv input output
-set lines [inline $input 0]
-set file [open $output w]
-puts $file [join $lines \n]
+# Read the constraints after the parasitics and with the tree marked built.
+# The sign-off helper then picks each clock's reference register and the mean
+# arrival in the reset bounds from this corner's own timing.
+set ::clock_tree_built 1
+puts "Views: $mode reading $::env(VIEW_CONSTRAINTS)"
+read_sdc $::env(VIEW_CONSTRAINTS)
+
+# Write plain numbers
+set output $::env(VIEW_DIR)/sgm_engine_$mode.sdc
+write_sdc -no_timestamp $output
+set file [open $output]
+set lines [llength [split [string trimright [read $file] \n] \n]]
 close $file
-puts "views_sdc: $input inlined into $output, [llength $lines] lines"
+puts "Views: $mode constraints written, $lines lines"

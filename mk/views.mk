@@ -50,12 +50,22 @@ views-variant:
 	@echo "views: $(VIEW_VARIANT) GDS"
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/sgm_engine.gds
 
+	@echo "views: $(VIEW_VARIANT) netlist, abstract and parasitics"
+	@start=$$(date +%s); \
+	VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+		$(VIEW_OPENROAD) -log $(VIEW_WORK)/layout.log flow/views_layout.tcl || exit 1; \
+	echo "views: $(VIEW_VARIANT) layout views in $$(($$(date +%s) - start)) s"
+
+	@# Resolve each mode's constraints against the typical SPEF, so that the
+	@# SDC needs neither the sign-off helper nor the Tcl variables it reads
 	@echo "views: $(VIEW_VARIANT) constraints from $(VIEW_CONSTRAINTS)/"
 	@for mode in $(VIEW_MODES); do \
-		tclsh flow/views_sdc.tcl $(VIEW_CONSTRAINTS)/sgm_engine_$$mode.sdc $(VIEW_DIR)/sgm_engine_$$mode.sdc || exit 1; \
-		if ! grep -q '^create_clock' $(VIEW_DIR)/sgm_engine_$$mode.sdc; then \
-			echo "views: FAIL the $$mode constraints have no clock"; exit 1; \
-		fi; \
+		start=$$(date +%s); \
+		VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode \
+		VIEW_CONSTRAINTS=$(VIEW_CONSTRAINTS)/sgm_engine_$$mode.sdc \
+			$(VIEW_OPENROAD) -log $(VIEW_WORK)/sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
+		taskset -c $(VIEW_CPUS) tclsh flow/views_sdc_check.tcl $(VIEW_DIR)/sgm_engine_$$mode.sdc $(VIEW_DIR)/sgm_engine.v || exit 1; \
+		echo "views: $(VIEW_VARIANT) $$mode constraints in $$(($$(date +%s) - start)) s"; \
 	done
 
 	@# Drop the port drivers and loads from the model's constraints, because
@@ -67,12 +77,6 @@ views-variant:
 	@if grep -n '^[^#]*\(set_driving_cell\|set_load\)' $(VIEW_WORK)/sgm_engine_func_model.sdc; then \
 		echo "views: FAIL a driver or load is left in the model constraints"; exit 1; \
 	fi
-
-	@echo "views: $(VIEW_VARIANT) netlist, abstract and parasitics"
-	@start=$$(date +%s); \
-	VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
-		$(VIEW_OPENROAD) -log $(VIEW_WORK)/layout.log flow/views_layout.tcl || exit 1; \
-	echo "views: $(VIEW_VARIANT) layout views in $$(($$(date +%s) - start)) s"
 
 	@# One session a corner
 	@for corner in $(VIEW_CORNERS); do \
