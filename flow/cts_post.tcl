@@ -397,6 +397,41 @@ foreach round {1 2 3} {
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
+# Where the nearest tap still leads by more than the goal, put delay buffers
+# ahead of the SRAM's own clock buffer, about 0.1 ns each at the slow corner
+foreach round {1 2} {
+    lassign [register_spread clk_core slow] core_mean
+    set delays 0
+    foreach name $::sram_clock_pins {
+        set achieved [expr {$core_mean - [clock_arrival [sta::find_pin "$name/A_CLK"] clk_core slow]}]
+        set count [expr {int(floor(($achieved - [dict get $goal $name]) / 0.1 + 0.3))}]
+        set buffer "sram_clock_buffer_[lsearch $::sram_clock_pins $name]"
+        set box [[$block findInst $buffer] getBBox]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -load_pins [list [sta::find_pin "$buffer/A"]] -buffer_cell sg13g2_buf_2 \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name sram_clock_delay_$::clock_delays -net_name sram_clock_delay_net_$::clock_delays
+            incr ::clock_delays
+            incr delays
+        }
+    }
+    if {!$delays} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [register_spread clk_core slow] core_mean
+    set leads {}
+    foreach name $::sram_clock_pins {
+        set achieved [expr {$core_mean - [clock_arrival [sta::find_pin "$name/A_CLK"] clk_core slow]}]
+        lappend leads $achieved
+        puts [format "Clock: lead round %d, %s lead %.3f ns (goal %.3f)" $round $name $achieved [dict get $goal $name]]
+    }
+    puts [format "Clock: lead round %d, %d delay buffers, SRAM lead at slow from %.3f to %.3f ns" $round $delays \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
 # Delay the clk_ctrl root until its registers meet clk_core's mean, because
 # the two clocks leave the chip's divider edge-aligned and their registers
 # exchange data every cycle
