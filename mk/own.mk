@@ -3,7 +3,7 @@
 # Every check reads the routed database unless OWN_ODB names another, for
 # example OWN_ODB=$(FLOW_RESULTS)/3_place.odb before routing.
 OWN_ODB ?= $(ECO_RESULTS)/6_final.odb
-OWN_OUT := build/own
+OWN_OUT ?= build/own
 OWN_CPUS ?= 12-14
 OWN_THREADS ?= 3
 export OWN_THREADS

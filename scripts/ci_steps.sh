@@ -43,7 +43,7 @@ step check-floorplan make --no-print-directory check-floorplan FLOORPLAN_ODB=$gp
 step check-floorplan-fault make --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$gp_odb
 
 # own sign-off checks, each seen failing on a damaged copy of the placement
-step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb
+step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb OWN_CPUS=0-13 OWN_THREADS=12
 
 # constraints and taps of the placed database
 step early signoff run signoff/sgm_engine.toml --early $gp_odb --out build/signoff/ci-early
