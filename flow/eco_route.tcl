@@ -1,6 +1,7 @@
 # Incremental routing for ECOs on a routed database
 
-# Remove the wire of one net, by name as the router prints it
+# Remove the wire of one net, by its name in the database or as the router
+# prints it
 proc eco_unroute {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -15,18 +16,56 @@ proc eco_unroute {name} {
     return [$net getName]
 }
 
-# Route the nets given, keeping every other wire. The router cannot read
-# back some of its own jogs to off-grid SRAM pins (DRT-1010, a
-# non-orthogonal wire), so each net that it names in an error loses its
-# wire and is routed again. The router names only part of them in each
-# attempt, so it may take many. Returns the nets routed.
+# Nets whose wire has a pin extension. The router cannot read some of these
+# back (DRT-1010, a non-orthogonal wire: it joins the extended pin point to
+# the next jog at an off-grid SRAM pin), and names only about a hundred in
+# each attempt, so all of them are routed again.
+proc eco_unreadable_nets {} {
+    set names {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $decoder begin $wire
+        for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+            if {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# Signal nets with two or more pins and no wire
+proc eco_open_nets {} {
+    set open 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr open
+        }
+    }
+    return $open
+}
+
+# Route the nets given, with the unreadable ones, and keep every other
+# wire. Where the router still stops on nets that it names, those lose their
+# wires and are routed again, up to 20 times. Returns the nets routed.
 proc eco_detailed_route {names route_args} {
-    if {![llength $names]} {
+    set routed {}
+    foreach name $names {
+        lappend routed [eco_unroute $name]
+    }
+    if {![llength $routed] && ![eco_open_nets]} {
         puts "ECO: no net to route"
         return {}
     }
-    set routed {}
-    foreach name $names {
+    set unreadable [eco_unreadable_nets]
+    puts "ECO: routing [llength $routed] nets, and [llength $unreadable] with pin extensions"
+    foreach name $unreadable {
         lappend routed [eco_unroute $name]
     }
     for {set attempt 1} {$attempt <= 20} {incr attempt} {
