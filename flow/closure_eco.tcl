@@ -88,30 +88,38 @@ global_route -start_incremental
 # Repair slew to 70% of the limit and load to 80%, as the flow does
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
-# Repair setup and hold at both corners, then legalize only what moved
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -verbose
+# Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand,
+# because routing every net again moves the slack, then legalize only what
+# moved
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
 
-# Route again only the nets whose pins or cells changed
+# Route every signal net again on the guides
 source [file join [file dirname [info script]] eco_route.tcl]
 set touched [changed_nets $before]
 puts "ECO: [llength $touched] nets touched by repair"
+eco_unroute_every_net
+set routed $touched
 global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_REPORTS)/${pass}_route_drc.rpt -verbose 0]
-set routed [eco_detailed_route $touched $route_args]
+set routed [eco_route $routed $route_args]
 
 # Repair antennas on the new wires, as the routing stage does
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     set before [net_shapes]
+    global_route -start_incremental
     repair_antennas
-    lappend routed {*}[eco_detailed_route [changed_nets $before] $route_args]
+    lappend routed {*}[changed_nets $before]
+    eco_unroute_every_net
+    global_route -end_incremental
+    eco_route $routed $route_args
 }
 set routed [lsort -unique $routed]
-set listing [open $::env(ECO_REPORTS)/${pass}_rerouted.txt w]
+set listing [open $::env(ECO_REPORTS)/${pass}_repaired_nets.txt w]
 puts $listing [join $routed \n]
 close $listing
-puts "ECO: [llength $routed] nets routed again, [llength $touched] of them touched by repair"
+puts "ECO: [llength $touched] nets touched by repair, every signal net routed again"
 
 # Fill the rows again and join every new cell to the supplies
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -51,22 +51,33 @@ proc eco_open_nets {} {
     return $open
 }
 
-# Route the nets given, with the unreadable ones, and keep every other
-# wire. Where the router still stops on nets that it names, those lose their
-# wires and are routed again, up to 20 times. Returns the nets routed.
-proc eco_detailed_route {names route_args} {
+# Remove the wires of the nets given and of the unreadable ones. Call it
+# ahead of global_route -end_incremental, so that the guides are written for
+# the unrouted nets; removed after it, 6,184 of 6,227 nets in run 12 came
+# out of the router unconnected (DRT-0206). Returns the nets unrouted.
+proc eco_unroute_all {names} {
     set routed {}
     foreach name $names {
         lappend routed [eco_unroute $name]
     }
     if {![llength $routed] && ![eco_open_nets]} {
-        puts "ECO: no net to route"
         return {}
     }
     set unreadable [eco_unreadable_nets]
-    puts "ECO: routing [llength $routed] nets, and [llength $unreadable] with pin extensions"
+    puts "ECO: routing [llength $routed] nets again, and [llength $unreadable] with pin extensions"
     foreach name $unreadable {
         lappend routed [eco_unroute $name]
+    }
+    return [lsort -unique $routed]
+}
+
+# Route every unrouted net and keep every other wire. Where the router stops
+# on nets that it names, those lose their wires and are routed again, up to
+# 20 times. Returns the nets routed, those given included.
+proc eco_route {routed route_args} {
+    if {![llength $routed] && ![eco_open_nets]} {
+        puts "ECO: no net to route"
+        return {}
     }
     for {set attempt 1} {$attempt <= 20} {incr attempt} {
         utl::teeStringBegin
@@ -76,7 +87,7 @@ proc eco_detailed_route {names route_args} {
             return [lsort -unique $routed]
         }
         set named {}
-        foreach {line name} [regexp -all -inline -line {\[ERROR DRT-\d+\].* on net (\S+)$} $text] {
+        foreach {line name} [regexp -all -inline -line {(?:\[ERROR DRT-\d+\].* on net|checkConnectivity break, net) (\S+)$} $text] {
             lappend named $name
         }
         if {![llength $named]} {
@@ -89,4 +100,26 @@ proc eco_detailed_route {names route_args} {
         }
     }
     error "ECO: detailed routing still stops after 20 attempts"
+}
+
+# Remove the wire of every signal net, clock nets included. Routing only
+# the changed and unreadable nets left 6,184 of 6,227 of them unconnected in
+# run 12 (DRT-0206), whether their wires went before or after
+# global_route -end_incremental, while routing every net on the guides
+# works. Returns the nets unrouted.
+proc eco_unroute_every_net {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend names [$net getName]
+        }
+    }
+    puts "ECO: routing every signal net again, [llength $names] nets"
+    return $names
+}
+
+# Both steps at once, for a caller that has ended incremental global routing
+proc eco_detailed_route {names route_args} {
+    return [eco_route [eco_unroute_all $names] $route_args]
 }
