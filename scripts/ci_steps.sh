@@ -36,14 +36,14 @@ step bench signoff run signoff/sgm_engine.toml --only lock,design,bench --out bu
 step mutants signoff run signoff/sgm_engine.toml --only mutants,coverage --out build/signoff/ci-mutants
 
 # flow through global placement, with its gate
-step global-place make --no-print-directory global-place FLOW_CPUS=0-7
+step global-place make --no-print-directory global-place FLOW_CPUS=${CI_CPUS:-0-7}
 
 # floorplan and scan targets, and the check seen failing on a damaged copy
 step check-floorplan make --no-print-directory check-floorplan FLOORPLAN_ODB=$gp_odb
 step check-floorplan-fault make --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$gp_odb
 
 # own sign-off checks, each seen failing on a damaged copy of the placement
-step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb OWN_CPUS=0-13 OWN_THREADS=12
+step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb OWN_CPUS=${CI_OWN_CPUS:-0-13} OWN_THREADS=12
 
 # constraints and taps of the placed database
 step early signoff run signoff/sgm_engine.toml --early $gp_odb --out build/signoff/ci-early
