@@ -1,0 +1,141 @@
+Hold-and-transition ECO
+=======================
+
+The B stepping of the chip tightens two rules that came after netlist freeze:
+hold uncertainty rises from 40 ps to 60 ps, and the transition limit on data
+nets falls from 1.0 ns to 0.75 ns. A-stepping samples use the base database,
+so both revisions ship. The ECO is a scripted stage on the base's final
+routed database (the flow variant ``closure``) and writes the flow variant
+``eco``. The frozen design's RTL, constraints and flow scripts are not
+changed by it, so ``make`` still rebuilds the base database, and everything
+that belongs to the ECO lives in ``eco/``.
+
+Constraints
+-----------
+
+The B-stepping constraints are overlays. Each one sources the base file of
+its mode and then ``eco/constraints/sgm_engine_b.sdc``, which tightens it.
+
+================================================  ========  ========
+rule                                              base (A)  ECO (B)
+================================================  ========  ========
+hold uncertainty within a clock                   40 ps     60 ps
+hold uncertainty between the clocks (with skew)   140 ps    160 ps
+max transition, data nets                         1.0 ns    0.75 ns
+max transition, clock paths                       0.75 ns   0.75 ns
+================================================  ========  ========
+
+The skew is the 100 ps that the chip may leave between the two clock ports.
+Setup uncertainty, periods and port budgets are those of the base.
+
+============================================  ==================================
+overlay                                       base file it reads
+============================================  ==================================
+``eco/constraints/sgm_engine_func.sdc``       ``constraints/sgm_engine_func.sdc``
+``eco/constraints/sgm_engine_shift.sdc``      ``constraints/sgm_engine_shift.sdc``
+``eco/constraints/sgm_engine_impl.sdc``       ``constraints/sgm_engine_impl.sdc``
+============================================  ==================================
+
+Sign-off reads the functional and shift overlays, and the ECO stage reads the
+implementation overlay. The ECO has its own limits file with every limit of
+the base, the die-area goal included, except the hold uncertainty (0.06 ns)
+and ``max_slew_ns`` (0.75). The base limits cannot be included and tightened,
+because sign-off refuses a limit that is set twice.
+
+Frozen set
+----------
+
+==========================  ==========================================================
+kept as in the base         changes allowed
+==========================  ==========================================================
+clock tree                  buffers and delay cells added, at most 3% of the base's cells
+macros                      data cells resized within their function
+registers and latches       antenna diodes added
+clock gates                 existing cells moved only to legalize, at most 5 um each
+ports, pins and outline
+==========================  ==========================================================
+
+No clock cell may be added, resized or moved. The base's cells are counted
+without fill cells (62,967 on the run-09 database, so 3% is 1,889 cells).
+
+The ECO must keep setup at or above zero in every mode and corner, hold at or
+above zero at every corner with 60 ps, and every data pin at or under
+0.75 ns. Hold buffers must stay under 10% of the standard-cell area.
+
+Running it
+----------
+
+``make eco`` runs the stage on ``closure/6_final.odb`` and finishes it like
+the closure stage (final report, final database and GDS in
+``build/flow/results/ihp-sg13g2/sgm_engine/eco/``). The stage is skipped when
+neither the closure database nor the ECO's inputs have changed. It runs on
+``FLOW_CPUS`` with ``ECO_THREADS`` threads (8), and you should keep that count,
+because the router's result depends on it.
+
+``make eco-checks`` measures the figures of the ECO database against the base
+and fails on any limit above. ``make eco-checks-fault`` shows that each check
+fails on a damaged copy of the base (a moved register, a resized clock
+buffer, 4% of added buffers, a cell moved by 6 um, a NAND gate turned into a
+NOR gate, a removed buffer, delay cells over 12% of the area, and a truncated
+database), after all of them pass on the base against itself.
+
+``make signoff`` builds both revisions and runs ``signoff run
+signoff/sgm_engine_eco.toml`` beside the base's sign-off, then the ECO
+figures and the own checks on the ECO database. The configuration's
+``[frozen]`` table starts from the closure database and keeps the clock tree,
+ports, pins, pin order, outline and logic. ``equiv`` and ``rtl`` must pass on
+it, because the ECO changes no function.
+
+Method
+------
+
+The stage reads the slow, typical and fast corners, extracts the routed
+database with the flow's rules (wire capacitance times 1.12 at slow and 0.88
+at fast, as sign-off does) and reads the implementation overlay on the built
+tree. Registers, latches and clock gates get no other size to change to, and
+every other cell on a clock net is set dont_touch. Macros have no other size.
+The stage then works in these steps:
+
+#. ``repair_design`` with 15% margin on slew and load, then ``repair_timing``
+   for setup and hold at every corner with 0.1 ns and 0.05 ns in hand,
+   without pin swaps, gate cloning or buffer removal.
+#. Resized cells are legalized first, each from its place within six sites
+   and one row, with every other cell locked. A resized cell that finds no
+   room keeps its old master. New cells are legalized next, again with every
+   other cell locked.
+#. Every signal net is routed again, and antennas are repaired with every
+   cell locked. Only the diodes' nets are routed again after that, unless
+   the router fails on them.
+#. Fill cells are placed again, and the result is extracted and reported.
+
+The nets that repair touched are listed in
+``build/flow/reports/ihp-sg13g2/sgm_engine/eco/eco_touched_nets.txt``, and the
+stage's log is ``build/flow/logs/ihp-sg13g2/sgm_engine/eco/6_1_eco.log``.
+
+Routing
+-------
+
+The requirement is to route only the nets that the ECO touched, and the
+stage does not meet it yet, because the router cannot work incrementally on
+the closure database:
+
+* It cannot read back some of its own wire ends that have no extension
+  (``DRT-1010``, a non-orthogonal wire), mostly at off-grid SRAM pins, and
+  names only about a hundred of them an attempt. Routing every net with such
+  an end again (5,220 nets on the run-09 database) clears that.
+* With the touched nets and those 5,220 routed again, it broke 6,109 other
+  nets whose wires it had been given (``DRT-0206``, checkConnectivity). It
+  first reported for the same nets that their guides miss a pin
+  (``pin not visited``). The closure database keeps guides that are out of
+  step with its wires, and ``global_route`` on the routed database leaves
+  them as they are.
+
+The stage therefore routes every signal net again, as the closure ECO does,
+and repairs with more in hand because that moves the slack. The router now
+saves its guides with the wires, so a later ECO on the result can try to
+route only its own nets.
+
+Trial figures
+-------------
+
+TRIAL

@@ -1,0 +1,303 @@
+# B stepping hold and transition ECO
+
+# Read the three corners and the base's routed database
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set reports $::env(ECO_REPORTS)
+define_corners slow typ fast
+foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
+                               fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+        read_liberty -corner $corner $srams/${macro}_$macros.lib
+    }
+}
+read_db $::env(ECO_START)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extract at nominal for the typical corner, and scale the wire capacitance
+# by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does
+proc extract {label} {
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+    set stem $::env(ECO_REPORTS)/$label
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef ${stem}_typ.spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef ${stem}_slow.spef
+    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef ${stem}_fast.spef
+    foreach corner {slow typ fast} {
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract start
+
+# Read the B stepping constraints on the built tree, then the parasitics
+# again, because port loads set after a SPEF are timed wrongly until it is
+# read once more
+set ::clock_tree_built 1
+source eco/constraints/sgm_engine_impl.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $reports/start_$corner.spef
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Report slack at each corner, and slew and load misses
+proc report_state {label} {
+    foreach corner {slow typ fast} {
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
+        puts [format "ECO: %s %s setup WNS %.3f ns, hold WNS %.3f ns" $label $corner $setup $hold]
+    }
+    puts [format "ECO: %s %d setup and %d hold endpoints miss, %d slew and %d load misses" $label \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/misses_[string map {" " _} $label].rpt
+}
+report_state before
+
+# Note every cell's master and place, fill aside
+proc cell_table {} {
+    set table [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+    }
+    return $table
+}
+set start [cell_table]
+
+# Freeze the clock tree, registers, latches, clock gates and macros
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set frozen {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller] && ([$master isBlock] || [$master isSequential] || [on_clock $inst])} {
+        lappend frozen $inst
+    }
+}
+puts "ECO: [llength $frozen] clock tree cells, registers and macros are frozen"
+
+# Give registers, latches and clock gates no size to change to, and set only
+# the tree's buffers dont_touch, because a dont_touch cell takes no buffer
+# ahead of its data pins (RSZ-3006)
+set sequential {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend sequential [$master getName]
+        }
+    }
+}
+set_dont_use $sequential
+foreach inst $frozen {
+    if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Lock every placed cell but those named, and return the locked ones
+proc lock_all_but {names} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Signal nets of the cells given, by name
+proc signal_nets {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Repair with the fillers out of the way
+source flow/fastroute.tcl
+source flow/eco_route.tcl
+remove_fillers
+set previous [cell_table]
+global_route -start_incremental
+
+# Repair slew and load with 15% in hand, then setup and hold at every corner
+# by buffering and sizing only, so that no cell is removed, cloned or has its
+# pins swapped. Setup and hold keep 0.1 ns and 0.05 ns in hand, because
+# routing every net again moves the slack.
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 2 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+
+# Sort the changes, and stop on a removed cell or a changed frozen one
+set added {}
+set sized [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    if {![dict exists $previous $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $previous $name] 0] ne [[$inst getMaster] getName]} {
+        dict set sized $name $inst
+    }
+}
+set removed [expr {[dict size $previous] + [llength $added] - [dict size [cell_table]]}]
+if {$removed} {
+    error "ECO: repair removed $removed cells"
+}
+foreach inst $frozen {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $start [$inst getName]] 0]} {
+        error "ECO: repair resized the frozen cell [$inst getName]"
+    }
+}
+puts "ECO: repair added [llength $added] cells and resized [dict size $sized]"
+
+# Legalize the resized cells first, each within six sites and one row of its
+# place, which keeps every move under 5 um. A resized cell with no room that
+# near takes back its master and place.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set locked [lock_all_but $sized]
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement {3 4}} message]
+    set text [utl::teeStringEnd]
+    unlock $locked
+    if {!$failed} {
+        break
+    }
+    set refused [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $text]
+    if {![llength $refused]} {
+        error "ECO: legalization stopped without naming a cell: $message"
+    }
+    foreach {line name} $refused {
+        lassign [dict get $previous $name] master x y
+        set inst [dict get $sized $name]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation $x $y
+        dict unset sized $name
+        puts "ECO: $name has no room for its new size within 5 um and keeps $master"
+    }
+    dict for {name inst} $sized {
+        $inst setLocation {*}[lrange [dict get $previous $name] 1 2]
+    }
+}
+if {$failed} {
+    error "ECO: the resized cells could not be legalized in three attempts"
+}
+
+# Then legalize the new cells with every other cell locked
+set fresh [dict create]
+foreach inst $added {
+    dict set fresh [$inst getName] $inst
+}
+set locked [lock_all_but $fresh]
+detailed_placement
+unlock $locked
+check_placement
+
+# Route every signal net again. The closure database's guides are out of
+# step with its wires, and the router broke about 6,100 nets that the ECO
+# did not touch (DRT-0206) when it was given only the touched ones. It then
+# saves its guides with the wires, so that the antenna passes can route
+# only their own nets.
+set touched [signal_nets [concat $added [dict values $sized]]]
+puts "ECO: [dict size $touched] nets touched by repair"
+set route_args [list -output_drc $reports/eco_route_drc.rpt -save_guide_updates -verbose 0]
+set routed [eco_unroute_every_net]
+global_route -end_incremental
+eco_route $routed $route_args
+
+# Repair antennas on the new wires with every other cell locked, and route
+# the diodes' nets, or every net where that fails
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    set existing [cell_table]
+    global_route -start_incremental
+    set locked [lock_all_but {}]
+    repair_antennas
+    unlock $locked
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller] && ![dict exists $existing [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
+    puts "ECO: antenna pass $pass added [llength $diodes] diodes"
+    set unrouted [eco_unroute_all [dict keys [signal_nets $diodes]]]
+    global_route -end_incremental
+    if {[catch {eco_route $unrouted $route_args} message]} {
+        puts "ECO: routing the diodes' nets failed ($message), routing every net again"
+        eco_route [eco_unroute_every_net] $route_args
+    }
+}
+
+# Extract the routed result again and report it
+extract routed
+report_state after
+
+# Undo the marks
+foreach inst $frozen {
+    $inst setDoNotTouch 0
+}
+
+# List the nets that repair touched, every signal net having been routed again
+set listing [open $reports/eco_touched_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] \n]
+close $listing
+puts "ECO: [llength $routed] nets routed again, the [dict size $touched] touched by repair listed in $reports/eco_touched_nets.txt"
+
+# Count the changes against the base
+set added 0
+set resized 0
+set moved 0
+set largest 0.0
+dict for {name place} [cell_table] {
+    if {![dict exists $start $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start $name] master x y
+    lassign $place new_master new_x new_y
+    if {$new_master ne $master} {
+        incr resized
+    }
+    set distance [expr {hypot($new_x - $x, $new_y - $y) / $dbu}]
+    if {$distance > 0} {
+        incr moved
+        set largest [expr {max($largest, $distance)}]
+    }
+}
+puts [format "ECO: %d cells added, %d resized, %d moved, the largest move %.2f um" $added $resized $moved $largest]
+
+# Fill the rows again and join every new cell to the supplies
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+write_db $::env(ECO_OUT_ODB)
+write_sdc -no_timestamp $::env(ECO_OUT_SDC)

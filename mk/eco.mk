@@ -1,0 +1,89 @@
+# Hold-and-transition ECO
+
+# The B stepping's ECO runs on the closure database and is finished as the
+# flow variant "eco", which its own sign-off configuration reads. Its thread
+# count is fixed, because the router's result depends on it.
+ECO_VARIANT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/eco
+ECO_VARIANT_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/eco
+ECO_VARIANT_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/sgm_engine/eco
+ECO_THREADS ?= 8
+ECO_INPUTS = eco/eco.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
+	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc flow/fastroute.tcl flow/eco_route.tcl
+
+.PHONY: eco eco-stage eco-checks eco-checks-fault
+
+eco-stage: closure-finish
+	@mkdir -p $(ECO_VARIANT_RESULTS) $(ECO_VARIANT_REPORTS) $(ECO_VARIANT_LOGS)
+	@flow/stage.sh eco $(ECO_VARIANT_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.inputs.sha256 $(ECO_INPUTS) -- \
+		env ECO_START=$(ECO_RESULTS)/6_final.odb ECO_REPORTS=$(ECO_VARIANT_REPORTS) \
+		ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_VARIANT_RESULTS)/6_1_fill.sdc \
+		taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit \
+		-log $(ECO_VARIANT_LOGS)/6_1_eco.log eco/eco.tcl
+	@cp $(ECO_VARIANT_RESULTS)/6_1_fill.sdc $(ECO_VARIANT_RESULTS)/5_route.sdc
+	@cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_VARIANT_RESULTS)/scan_chains.tsv
+
+# Final database, reports and GDS of the ECO
+eco: eco-stage
+	@flow/stage.sh eco-finish $(ECO_VARIANT_RESULTS)/6_final.gds $(ECO_VARIANT_RESULTS)/6_1_fill.inputs.sha256 -- \
+		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# ECO figures against the base: cells added, resized and moved, the frozen
+# set and the hold-buffer share
+ECO_CHECK_BASE ?= $(ECO_RESULTS)/6_final.odb
+ECO_CHECK_ODB ?= $(ECO_VARIANT_RESULTS)/6_final.odb
+ECO_CHECK_OUT := build/eco_checks
+ECO_CHECK_CPUS ?= $(FLOW_CPUS)
+ECO_CHECK_OPENROAD = taskset -c $(ECO_CHECK_CPUS) openroad -no_init -no_splash -threads 1 -exit
+eco_figures = ECO_FIGURES_BASE=$(1) ECO_FIGURES_ODB=$(2) ECO_FIGURES_CHECKS="$(3)" \
+	$(ECO_CHECK_OPENROAD) scripts/eco_figures.tcl
+
+eco-checks:
+	@mkdir -p $(ECO_CHECK_OUT)
+	@{ $(call eco_figures,$(ECO_CHECK_BASE),$(ECO_CHECK_ODB),); echo $$? > $(ECO_CHECK_OUT)/eco_figures.status; } 2>&1 \
+		| tee $(ECO_CHECK_OUT)/eco_figures.log; \
+	status=$$(cat $(ECO_CHECK_OUT)/eco_figures.status); \
+	if [ $$status -ne 0 ] && ! tail -n 1 $(ECO_CHECK_OUT)/eco_figures.log | grep -q '^eco-figures FAIL '; then \
+		echo "eco-figures FAIL openroad stopped with status $$status"; \
+	fi; \
+	exit $$status
+
+# Each check must fail on a copy of the base with one fault of its kind, and
+# every check must pass on the base against itself first. The database needs
+# a clock tree, and ECO_FAULT_ODB names another one.
+ECO_FAULT_ODB ?= $(ECO_RESULTS)/6_final.odb
+ECO_FAULTS := added:added removed:added resized:resized moved:moved \
+	frozen-flop:frozen frozen-clock:frozen hold-share:hold-share
+eco-checks-fault:
+	@mkdir -p $(ECO_CHECK_OUT)/fault
+	@passed=0; failed=0; \
+	if $(call eco_figures,$(ECO_FAULT_ODB),$(ECO_FAULT_ODB),) > $(ECO_CHECK_OUT)/fault/clean.log 2>&1; then \
+		echo "eco-checks-fault: every check passes on the base against itself"; \
+	else \
+		tail -n 3 $(ECO_CHECK_OUT)/fault/clean.log; \
+		echo "eco-checks-fault: the checks fail on the undamaged base, so no fault can be judged"; exit 1; \
+	fi; \
+	for entry in $(ECO_FAULTS) unreadable:added; do \
+		fault=$${entry%%:*}; check=$${entry##*:}; \
+		copy=$(ECO_CHECK_OUT)/fault/$$fault.odb; log=$(ECO_CHECK_OUT)/fault/$$fault.log; \
+		echo "eco-checks-fault: $$fault, log $$log"; \
+		if [ $$fault = unreadable ]; then \
+			head -c 1000000 $(ECO_FAULT_ODB) > $$copy; \
+		elif ! FAULT_ODB=$(ECO_FAULT_ODB) FAULT_OUT=$$copy FAULT_KIND=$$fault \
+				$(ECO_CHECK_OPENROAD) scripts/eco_faults.tcl > $$log.build 2>&1; then \
+			tail -n 3 $$log.build; \
+			echo "eco-checks-fault: $$fault MISSED, the damaged copy was not built"; \
+			failed=$$((failed + 1)); continue; \
+		fi; \
+		if $(call eco_figures,$(ECO_FAULT_ODB),$$copy,$$check) > $$log 2>&1; then \
+			verdict="MISSED, the check passed"; \
+		elif tail -n 1 $$log | grep -q "^eco-figures FAIL "; then \
+			verdict=caught; \
+		else \
+			verdict="MISSED, the check stopped without its FAIL line"; \
+		fi; \
+		tail -n 1 $$log; \
+		echo "eco-checks-fault: $$fault $$verdict"; \
+		if [ "$$verdict" = caught ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco-checks-fault: $$passed caught, $$failed missed"; \
+	[ $$failed -eq 0 ]
