@@ -20,4 +20,7 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 07   clock trees                        clock tree       -0.056      -0.11      +0.048               not run     not run    1,022,110
 08   routing and first sign-off         sign-off         -0.081      -0.25      -0.100               0           0          1,039,746
 09   clean rebuild and closure ECO      sign-off         -0.004      -0.004     +0.033               0           0          1,035,282
+10   clock tree built whole (trial)     clock tree       not read    not read   not read             not run     not run    not read
+11   rebuild with the ingress fix       global routing   -0.332      -1.9       +0.036 (estimated)   not read    not run    not read
+12   closure by class, sign-off         sign-off         -0.199      -0.72      HOLDX                0           DRCX       1,043,848
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -9,37 +9,40 @@ It is hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns), with 16 SRAM
 macros, AXI4-Stream camera and disparity ports and an AXI4-Lite control
 port. `DISPARITIES` is 24.
 
-![Routed sgm_engine, run 09](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, run 12](doc/img/sgm_engine_routed.png)
 
 The block is routed, closed by a scripted ECO and has a GDS. It is **not
-signed off**: the whole sign-off run of run 09 passed 27 checks and failed
-two, slack (one endpoint 4 ps short of setup) and electrical (30 pins over
-the slew limit and 3 SRAM outputs over their load), which stand in
-`signoff/pending`; with them listed, those two checks read OPEN.
+signed off**. The figures below come from run 12 (commits 691dc15 to
+729f335), the rebuild with the ring-slot fix in the ingress unit; its whole
+sign-off run failed slack (setup), electrical (slew), antenna and routing
+(Min_Area), and each miss stands in `signoff/pending`. The picture is run
+12's closure database, fill left out. The hold-and-transition ECO of the B
+stepping has scripts but no finished database, so release 1.0 is not made.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" means `signoff run signoff/sgm_engine.toml` on the closure
-database of run 09, with extracted parasitics, unless the row says
-otherwise.
+database of run 12, with extracted parasitics, unless the row says
+otherwise. Run 09 is given where run 12 is worse, for comparison.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | -0.004 ns setup slack, 1 of 17,511 endpoints short | sign-off, run 09 |
-| hold | 40 ps uncertainty, slow and fast corners | +0.033 ns worst hold slack (fast corner), both modes | sign-off, run 09 |
-| max transition | 1.0 ns data, 0.75 ns clocks | 30 data pins over 1.0 ns (worst 1.336 ns); clock pins at most 132.5 ps at the typical corner | sign-off, run 09 |
-| hold buffers | at most 10% of cell area | 1.01% (`make own-checks`) | run 09 |
-| utilization | 54% | 53.4% of the core less the keep-out (`make own-checks`); 52.4% by sign-off's count | run 09 |
-| outline | about 3:2, 350 x 350 um keep-out at the north-east | core 3102.72 x 2071.44 um, keep-out empty and blocked | run 09 |
-| static IR drop | 3% per rail | 0.14% (1.67 mV) at 64.5 mW | sign-off, run 09 |
-| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sign-off, run 09 |
-| DRC, LVS, antennas | none | 0 DRC markers (main and extra rules; density rules not run), LVS clean, no antenna violation | sign-off, run 09 |
-| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | bench run `test=workload` |
-| size | about 30,000 cells | 42,256 logic cells, 8,211 flops (45,022 with ABC's buffers) | sign-off, run 09 |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | sign-off, run 09 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control | sign-off, run 09 |
-| scan | 8 chains, balanced | 8 chains of 1,017 to 1,018 flops; a pattern shifts through every chain (`make own-checks`) | run 09 |
+| clock | 8.51 ns, setup at the slow corner | -0.199 ns setup slack, 9 of 17,515 endpoints short (run 09: -0.004 ns, 1 endpoint; run 12 before the closure ECO: -0.082 ns, 2 endpoints) | sign-off, run 12 |
+| hold | 40 ps uncertainty, slow and fast corners | HOLD12 | sign-off, run 12 |
+| max transition | 1.0 ns data, 0.75 ns clocks | 31 pins over their limit at the slow corner, worst an SRAM data input of `u_td2` at 1.471 ns against 0.595 ns; 81 pins over 0.75 ns (run 09: 175); no clock-tree pin over 0.75 ns | sign-off and `flow/slew_report.tcl`, run 12 |
+| SRAM output load | 64 fF | no pin over | sign-off, run 12 |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.25 ns at slow (0.40 as built), branch means within 0.24 ns (0.33 as built); largest register clock-pin slew 0.138 ns | `4_clock_tree.txt`, run 12 |
+| hold buffers | at most 10% of cell area | 1.08% (`make own-checks`) | run 12 |
+| utilization | 54% | 53.5% of the core less the keep-out (`make own-checks`) | run 12 |
+| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,100 um2), keep-out empty and blocked | sign-off `goals`, run 12 |
+| static IR drop | 3% per rail | IRDROP | sign-off, run 12 |
+| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sign-off, run 12 |
+| DRC, LVS, antennas | none | DRCLVS; 2 nets over the antenna ratio (253.8 and 248.9 against 200); 9,797 Min_Area markers in sign-off's routing check | sign-off, run 12 |
+| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | bench run `test=workload`, run 12 |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | sign-off, run 12 |
+| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors are argued in the review table | sign-off, run 12 |
+| scan | 8 chains, balanced | 8 chains of 1,018 flops; every flop holds its place in the stitching report (`make own-checks`, with four-state reset in Icarus) | run 12 |
 
 ## Using the repository
 
@@ -55,20 +58,24 @@ the placed database to the floorplan and scan targets, shows that check
 failing on a damaged copy, and runs `signoff run --early` on the placed
 database. It also shows each of the project's own sign-off scripts failing
 on a damaged copy of that database. It ends with a line `ci: N passed, N failed`
-and takes about 15 minutes on 8 cores.
+and took 12 minutes on 4 cores in its last dry run.
 
-`make signoff` builds the block to GDS, runs the closure ECO, then runs
-`signoff run signoff/sgm_engine.toml`, the own checks (`make own-checks`:
-scan shift through every chain, four-state reset in Icarus, hold-buffer
-share, utilization without the keep-out) and draws the routed layout. Run it
-in a clean checkout to rebuild everything from source. It takes about two
-and a half hours on 8 cores, most of it in detailed routing, the ECO's
-rerouting and the sign-off DRC.
+`make signoff` builds the block to GDS with the closure ECO, builds the
+B stepping's hold-and-transition ECO on it (`make eco`), runs
+`signoff run` on both revisions (`signoff/sgm_engine.toml` and
+`signoff/sgm_engine_eco.toml`) side by side, the own checks on both
+databases (`make own-checks`: scan shift through every chain with each
+flop checked against the stitching report, four-state reset in Icarus,
+hold-buffer share, utilization without the keep-out), the ECO's own figures
+(`make eco-checks`), the hand-off views (`make views`) and draws the routed
+layout. Run it in a clean checkout to rebuild everything from source. The
+ECO stage does not finish yet (see below), so `make signoff` stops there.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make finish`, `make closure`,
 `make closure-finish` (each reruns only when the content of its inputs
-changes), `make placed-timing`, `make layout-image`, `make own-checks-fault`,
+changes), `make views VIEW_VARIANTS=closure`, `make placed-timing`,
+`make layout-image`, `make own-checks-fault`, `make eco-checks-fault`,
 `make model` (regenerates `tests/cases` from the reference model),
 `make bench` and `make mutants`.
 
@@ -94,35 +101,42 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL, frozen at
-run 09; the reference model and the twelve-run testbench; the constraints
-by mode; the flow from synthesis through scan, clock trees with SRAM leads,
-routing, the closure ECO and the GDS; the own sign-off scripts.
+run 09 and changed once since, for the ring-slot fault that the new
+`ring_slot` bench case showed (a start of frame that finds no free ring
+slot now drops that frame on both cameras once, and a frame that it cuts
+short is abandoned); the reference model and the testbench; the
+constraints by mode; the flow from synthesis through scan, the clock tree
+built whole in its own stage (clock gates among their registers, gated
+branches balanced, long clock-pin wires buffered, SRAM leads held to their
+goal), SRAM read data buffered at the macro, routing, the closure ECO and
+the GDS; the own sign-off scripts, each seen failing on a damaged copy;
+the placement gate, which now fails a port without a delay; the hand-off
+views of the base revision and the integration notes.
 
 Open, each with its reason:
 
-- Setup misses by 4 ps on one endpoint, 30 pins exceed the slew limit
-  (most in the top-down path) and three SRAM outputs of `u_td1` drive more
-  than their 64 fF. The closure ECO repairs them, but the router then
-  refuses to read back some of its own wires (DRT-1010) and the ECO has to
-  route every net again, which moves the repaired slack. The next step is
-  to make that routing incremental, and to buffer the SRAM read data at the
-  macro edge.
-- The clock tree spreads 0.66 ns across the `clk_core` registers at the
-  slow corner, because the tree builder does not balance the gated branches
-  against the ungated one. Sign-off's clock checks pass.
-- The hold-and-transition ECO (60 ps, 0.75 ns) is not started.
-- Three mutants survive the bench: the left ingress unit's frame start after
-  a skipped frame, the right census ring's memory enable, and the row window
-  of the flush steps in the scheduler (possibly equivalent at the ports, not
-  proved). Two more, on `test_mode` pins, change no functional output.
-- A weakness found while writing the overrun test and not yet tested: a
-  start of frame that finds no free ring slot makes that camera drop one
-  frame more than the other, and if it also cuts the running frame short,
-  that frame is not abandoned. Fixing it needs a new signal from the
-  ingress unit to the scheduler.
-- The scan-shift check compares every flop with its place in the stitching
-  report, but it simulates shift only, with zero cell and wire delays and
-  stubbed SRAMs, so it sees neither the shift timing nor capture.
+- Setup misses by 0.199 ns on 9 endpoints, 31 pins exceed their slew limit
+  (most SRAM data inputs and long nets of the top-down path), 2 nets break
+  the antenna ratio and sign-off finds 9,797 Min_Area markers, all on the
+  closure database of run 12 and listed in `signoff/pending`. Routing only
+  the nets that an ECO changed leaves them unconnected in the router
+  (DRT-0206, run 12's record 11), so the closure ECO routes every signal net
+  again, which moves what it repaired. The top-down path's logic is not
+  placed next to column C.
+- The hold-and-transition ECO (`eco/`, `make eco`, its sign-off
+  configuration and figure checks) is written, but its routing stops on the
+  same router fault, so there is no B-stepping database, no sign-off of it
+  and no release 1.0.
+- The `clk_core` registers still spread 0.62 ns from least to greatest at
+  the slow corner: the latest, in the north-west corner farthest from the
+  root, are beyond the reach of delay buffers.
+- Three mutants survive: the right census ring's memory enable and the
+  flush steps' row window (argued equivalent at the ports in the review
+  table), and a `test_mode` mutant whose equivalence rests on a stall
+  phase measured only in `test=stalls`. One more `test_mode` mutant can't
+  be seen at any port. No formal proof was run.
+- The scan-shift check simulates shift only, with zero cell and wire delays
+  and stubbed SRAMs, so it sees neither the shift timing nor capture.
 - The cell count is 42,256 against the planned 30,000, mostly in the census
   and cost units, at the smaller accepted disparity range.
 - No locked limit was found to misstate the requirements.
