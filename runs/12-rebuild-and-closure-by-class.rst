@@ -104,10 +104,18 @@ slack       open: setup -0.199 ns on 9 endpoints; hold passes
 electrical  fail: 31 pins over their slew limit at the slow corner
 antenna     fail: 2 nets over the Metal2 ratio (253.8 and 248.9)
 routing     fail: Min_Area on Metal2 (8,586), Metal3 (814), Metal4 (397)
+drc         fail: 53,641 markers, minimum area on Metal2 to Metal4 and 18
+            width and space markers on Metal2 at SRAM pin rows
+goals       fail: die 6,518,080 um2 against at most 6,516,100 um2
+lvs, rtl    pass; 22 checks pass in all
 others      see the table in the README
 ==========  ===============================================================
 
-Each miss stands in ``signoff/pending``. Compared with run 09, run 12 has
+The verdict was ``SIGNOFF FAIL sgm_engine (not signed off): 22 passed;
+failed: routing, antenna, drc, electrical, goals; open: slack``. Each miss
+stands in ``signoff/pending``. The die grew by one site because the
+ring-slot fix added cells and the outline script derives the core from the
+cell area; it now holds the core at the size frozen at RTL freeze. Compared with run 09, run 12 has
 the functional fix and no load misses, but worse setup and new routing and
 antenna misses from the closure ECO's full rerouting. The routed base of
 run 12 before the ECO was checked for slack and electrical only.

@@ -14,8 +14,8 @@ port. `DISPARITIES` is 24.
 The block is routed, closed by a scripted ECO and has a GDS. It is **not
 signed off**. The figures below come from run 12 (commits 691dc15 to
 729f335), the rebuild with the ring-slot fix in the ingress unit; its whole
-sign-off run failed slack (setup), electrical (slew), antenna and routing
-(Min_Area), and each miss stands in `signoff/pending`. The picture is run
+sign-off run failed slack (setup), electrical (slew), antenna, routing and
+DRC (minimum area) and the die-area goal, and each miss stands in `signoff/pending`. The picture is run
 12's closure database, fill left out. The hold-and-transition ECO of the B
 stepping has scripts but no finished database, so release 1.0 is not made.
 
@@ -29,16 +29,16 @@ otherwise. Run 09 is given where run 12 is worse, for comparison.
 | target | required | measured | source |
 |---|---|---|---|
 | clock | 8.51 ns, setup at the slow corner | -0.199 ns setup slack, 9 of 17,515 endpoints short (run 09: -0.004 ns, 1 endpoint; run 12 before the closure ECO: -0.082 ns, 2 endpoints) | sign-off, run 12 |
-| hold | 40 ps uncertainty, slow and fast corners | HOLD12 | sign-off, run 12 |
+| hold | 40 ps uncertainty, slow and fast corners | +0.040 ns worst hold slack, both modes | sign-off, run 12 |
 | max transition | 1.0 ns data, 0.75 ns clocks | 31 pins over their limit at the slow corner, worst an SRAM data input of `u_td2` at 1.471 ns against 0.595 ns; 81 pins over 0.75 ns (run 09: 175); no clock-tree pin over 0.75 ns | sign-off and `flow/slew_report.tcl`, run 12 |
 | SRAM output load | 64 fF | no pin over | sign-off, run 12 |
 | clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.25 ns at slow (0.40 as built), branch means within 0.24 ns (0.33 as built); largest register clock-pin slew 0.138 ns | `4_clock_tree.txt`, run 12 |
 | hold buffers | at most 10% of cell area | 1.08% (`make own-checks`) | run 12 |
 | utilization | 54% | 53.5% of the core less the keep-out (`make own-checks`) | run 12 |
-| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,100 um2), keep-out empty and blocked | sign-off `goals`, run 12 |
-| static IR drop | 3% per rail | IRDROP | sign-off, run 12 |
+| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3123.84 x 2086.56 um (6,518,080 um2), one site wider than the held outline; keep-out empty and blocked | sign-off `goals`, run 12 |
+| static IR drop | 3% per rail | 0.14% (1.72 mV) at 64.6 mW | sign-off, run 12 |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sign-off, run 12 |
-| DRC, LVS, antennas | none | DRCLVS; 2 nets over the antenna ratio (253.8 and 248.9 against 200); 9,797 Min_Area markers in sign-off's routing check | sign-off, run 12 |
+| DRC, LVS, antennas | none | 53,641 DRC markers, nearly all minimum-area ones on Metal2 to Metal4, and 18 width and space markers on Metal2 (run 09: 0); LVS clean; 2 nets over the antenna ratio (253.8 and 248.9 against 200); 9,797 Min_Area markers in sign-off's routing check | sign-off, run 12 |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | bench run `test=workload`, run 12 |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | sign-off, run 12 |
 | mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors are argued in the review table | sign-off, run 12 |
@@ -118,11 +118,15 @@ Open, each with its reason:
 - Setup misses by 0.199 ns on 9 endpoints, 31 pins exceed their slew limit
   (most SRAM data inputs and long nets of the top-down path), 2 nets break
   the antenna ratio and sign-off finds 9,797 Min_Area markers, all on the
-  closure database of run 12 and listed in `signoff/pending`. Routing only
+  closure database of run 12 and listed in `signoff/pending`, with the
+  53,641 DRC markers that the same rerouting leaves. Routing only
   the nets that an ECO changed leaves them unconnected in the router
   (DRT-0206, run 12's record 11), so the closure ECO routes every signal net
   again, which moves what it repaired. The top-down path's logic is not
   placed next to column C.
+- The die of run 12 is one site wider than the outline held at RTL freeze,
+  because the ring-slot fix added cells. The outline script now caps the
+  core at the held size; no run has been made with it yet.
 - The hold-and-transition ECO (`eco/`, `make eco`, its sign-off
   configuration and figure checks) is written, but its routing stops on the
   same router fault, so there is no B-stepping database, no sign-off of it
