@@ -1,9 +1,10 @@
-# B stepping hold and transition ECO
+# B stepping hold and transition ECO, one pass
 
-# Read the three corners and the base's routed database
+# Read the three corners and the pass's starting database
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set reports $::env(ECO_REPORTS)
+set pass $::env(ECO_PASS)
 define_corners slow typ fast
 foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
                                fast fast_1p32V_m40C fast_1p32V_m55C} {
@@ -17,32 +18,38 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extract at nominal for the typical corner, and scale the wire capacitance
-# by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does
-proc extract {label} {
-    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    set stem $::env(ECO_REPORTS)/$label
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef ${stem}_typ.spef
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef ${stem}_slow.spef
-    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-    write_spef ${stem}_fast.spef
-    foreach corner {slow typ fast} {
-        read_spef -corner $corner ${stem}_$corner.spef
+# Note every cell's master and place, fill aside
+proc cell_table {block} {
+    set table [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
     }
+    return $table
 }
-define_process_corner -ext_model_index 0 X
-extract start
 
-# Read the B stepping constraints on the built tree, then the parasitics
-# again, because port loads set after a SPEF are timed wrongly until it is
-# read once more
+# Take the cells of the base, against which sizes and moves count
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set start [cell_table [[$base_db getChip] getBlock]]
+odb::dbDatabase_destroy $base_db
+
+# Read the B stepping constraints on the built tree between two reads of the
+# parasitics, because port loads set after a SPEF are timed wrongly until it
+# is read once more. The SPEF comes from a session of its own, because
+# extraction drops the router's patches from the database in memory. The
+# estimate from placement comes first, so that repair estimates each net
+# that it changes, which would otherwise have no wire load.
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+}
 set ::clock_tree_built 1
 source eco/constraints/sgm_engine_impl.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow typ fast} {
-    read_spef -corner $corner $reports/start_$corner.spef
+    read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -56,21 +63,9 @@ proc report_state {label} {
     puts [format "ECO: %s %d setup and %d hold endpoints miss, %d slew and %d load misses" $label \
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/misses_[string map {" " _} $label].rpt
+    report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/[string map {" " _} $label]_misses.rpt
 }
-report_state before
-
-# Note every cell's master and place, fill aside
-proc cell_table {} {
-    set table [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isFiller]} {
-            dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        }
-    }
-    return $table
-}
-set start [cell_table]
+report_state "$pass before"
 
 # Freeze the clock tree, registers, latches, clock gates and macros
 proc on_clock {inst} {
@@ -144,16 +139,15 @@ proc signal_nets {insts} {
 source flow/fastroute.tcl
 source flow/eco_route.tcl
 remove_fillers
-set previous [cell_table]
+set previous [cell_table $block]
 global_route -start_incremental
 
 # Repair slew and load with 15% in hand, then setup and hold at every corner
 # by buffering and sizing only, so that no cell is removed, cloned or has its
-# pins swapped. Setup and hold keep 0.1 ns and 0.05 ns in hand, because
-# routing every net again moves the slack.
+# pins swapped
 repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 2 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
 # Sort the changes, and stop on a removed cell or a changed frozen one
 set added {}
@@ -169,7 +163,7 @@ foreach inst [$block getInsts] {
         dict set sized $name $inst
     }
 }
-set removed [expr {[dict size $previous] + [llength $added] - [dict size [cell_table]]}]
+set removed [expr {[dict size $previous] + [llength $added] - [dict size [cell_table $block]]}]
 if {$removed} {
     error "ECO: repair removed $removed cells"
 }
@@ -178,12 +172,17 @@ foreach inst $frozen {
         error "ECO: repair resized the frozen cell [$inst getName]"
     }
 }
-puts "ECO: repair added [llength $added] cells and resized [dict size $sized]"
+puts "ECO: $pass repair added [llength $added] cells and resized [dict size $sized]"
 
 # Legalize the resized cells first, each within six sites and one row of its
-# place, which keeps every move under 5 um. A resized cell with no room that
-# near takes back its master and place.
+# place in the base, which keeps every move under 5 um. A resized cell with
+# no room that near takes back its master and place.
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    dict for {name inst} $sized {
+        if {[dict exists $start $name]} {
+            $inst setLocation {*}[lrange [dict get $start $name] 1 2]
+        }
+    }
     set locked [lock_all_but $sized]
     utl::teeStringBegin
     set failed [catch {detailed_placement -max_displacement {3 4}} message]
@@ -204,9 +203,6 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         dict unset sized $name
         puts "ECO: $name has no room for its new size within 5 um and keeps $master"
     }
-    dict for {name inst} $sized {
-        $inst setLocation {*}[lrange [dict get $previous $name] 1 2]
-    }
 }
 if {$failed} {
     error "ECO: the resized cells could not be legalized in three attempts"
@@ -222,22 +218,18 @@ detailed_placement
 unlock $locked
 check_placement
 
-# Route every signal net again. The closure database's guides are out of
-# step with its wires, and the router broke about 6,100 nets that the ECO
-# did not touch (DRT-0206) when it was given only the touched ones. It then
-# saves its guides with the wires, so that the antenna passes can route
-# only their own nets.
+# Route again only the nets of new and resized cells, and keep every other
+# wire
 set touched [signal_nets [concat $added [dict values $sized]]]
-puts "ECO: [dict size $touched] nets touched by repair"
-set route_args [list -output_drc $reports/eco_route_drc.rpt -save_guide_updates -verbose 0]
-set routed [eco_unroute_every_net]
+puts "ECO: $pass touched [dict size $touched] nets"
+set route_args [list -output_drc $reports/${pass}_route_drc.rpt -verbose 0]
+set unrouted [eco_unroute_all [dict keys $touched]]
 global_route -end_incremental
-eco_route $routed $route_args
+set routed [eco_route $unrouted $route_args]
 
-# Repair antennas on the new wires with every other cell locked, and route
-# the diodes' nets, or every net where that fails
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-    set existing [cell_table]
+# Repair antennas on the new wires with every other cell locked
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    set existing [cell_table $block]
     global_route -start_incremental
     set locked [lock_all_but {}]
     repair_antennas
@@ -248,36 +240,36 @@ for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
             lappend diodes $inst
         }
     }
-    puts "ECO: antenna pass $pass added [llength $diodes] diodes"
+    puts "ECO: $pass antenna round $round added [llength $diodes] diodes"
     set unrouted [eco_unroute_all [dict keys [signal_nets $diodes]]]
     global_route -end_incremental
-    if {[catch {eco_route $unrouted $route_args} message]} {
-        puts "ECO: routing the diodes' nets failed ($message), routing every net again"
-        eco_route [eco_unroute_every_net] $route_args
-    }
+    lappend routed {*}[eco_route $unrouted $route_args]
 }
 
-# Extract the routed result again and report it
-extract routed
-report_state after
+# List the nets routed again
+set routed [lsort -unique $routed]
+set listing [open $reports/${pass}_rerouted.txt w]
+puts $listing [join $routed \n]
+close $listing
+puts "ECO: $pass routed [llength $routed] nets again, [dict size $touched] of them touched by repair"
 
-# Undo the marks
+# Fill the rows again, join every new cell to the supplies, and write the
+# result before extraction drops the router's patches
 foreach inst $frozen {
     $inst setDoNotTouch 0
 }
-
-# List the nets that repair touched, every signal net having been routed again
-set listing [open $reports/eco_touched_nets.txt w]
-puts $listing [join [lsort [dict keys $touched]] \n]
-close $listing
-puts "ECO: [llength $routed] nets routed again, the [dict size $touched] touched by repair listed in $reports/eco_touched_nets.txt"
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+write_db $::env(ECO_OUT_ODB)
+write_sdc -no_timestamp $::env(ECO_OUT_SDC)
 
 # Count the changes against the base
 set added 0
 set resized 0
 set moved 0
 set largest 0.0
-dict for {name place} [cell_table] {
+dict for {name place} [cell_table $block] {
     if {![dict exists $start $name]} {
         incr added
         continue
@@ -293,11 +285,16 @@ dict for {name place} [cell_table] {
         set largest [expr {max($largest, $distance)}]
     }
 }
-puts [format "ECO: %d cells added, %d resized, %d moved, the largest move %.2f um" $added $resized $moved $largest]
+puts [format "ECO: %s against the base, %d cells added, %d resized, %d moved, the largest move %.2f um" \
+    $pass $added $resized $moved $largest]
 
-# Fill the rows again and join every new cell to the supplies
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-check_placement
-write_db $::env(ECO_OUT_ODB)
-write_sdc -no_timestamp $::env(ECO_OUT_SDC)
+# Extract the routed result and report it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach {corner scale} {typ 1.0 slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $reports/${pass}_routed_$corner.spef
+    read_spef -corner $corner $reports/${pass}_routed_$corner.spef
+    adjust_rc -cc_factor [expr {1.0 / $scale}] -gndc_factor [expr {1.0 / $scale}]
+}
+report_state "$pass after"

@@ -15,36 +15,42 @@ read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract with the flow's nominal rules, and scale the wire capacitance by
-# 1.12 for the slow corner and 0.88 for the fast one, as sign-off does with
-# these rules. At nominal the first pass of run 09 read setup 0.6 ns better
-# than sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set pass [file rootname [file tail $::env(ECO_OUT_ODB)]]
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(ECO_REPORTS)/${pass}_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(ECO_REPORTS)/${pass}_fast.spef
-read_spef -corner slow $::env(ECO_REPORTS)/${pass}_slow.spef
-read_spef -corner fast $::env(ECO_REPORTS)/${pass}_fast.spef
+# Read the parasitics that flow/extract.tcl wrote from this database in a
+# session of its own (extraction here would drop the router's patches).
+# Estimate from placement first, so that repair estimates each net that it
+# changes. Without that, new nets had no wire load: in the first try on
+# run 12's base, a fanout buffer (buf_1) was left driving 0.232 pF at
+# 1.46 ns, and setup fell from -0.082 to -1.029 ns once routed.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Report setup and hold at both corners
 proc report_state {label} {
-    puts [format "ECO: %s setup WNS %.3f ns TNS %.2f ns (%d endpoints), hold WNS %.3f ns TNS %.2f ns (%d endpoints)" $label \
+    puts [format "ECO: %s setup WNS %.3f ns TNS %.2f ns (%d endpoints), hold WNS %.3f ns TNS %.2f ns (%d endpoints), %d slew and %d load misses" $label \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::endpoint_violation_count max] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
-        [sta::endpoint_violation_count min]]
+        [sta::endpoint_violation_count min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-report_state "before:"
+# ECO_REPORT_ONLY names a finished pass, which is only reported
+if {[info exists ::env(ECO_REPORT_ONLY)]} {
+    report_state "$::env(ECO_REPORT_ONLY):"
+} else {
+    report_state "before:"
+}
 foreach check {max min} {
     foreach path_end [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
         puts [format "ECO: %s %7.3f %s -> %s" $check [get_property $path_end slack] \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     }
 }
+
+if {[info exists ::env(ECO_REPORT_ONLY)]} {
+    exit
+}
+set pass [file rootname [file tail $::env(ECO_OUT_ODB)]]
 
 # Note each net's pins and the places of their cells, to find the nets that repair touches
 set block [ord::get_db_block]
@@ -83,57 +89,55 @@ set before [net_shapes]
 # Repair with the fillers out of the way
 source [file join [file dirname [info script]] fastroute.tcl]
 remove_fillers
-global_route -start_incremental
 
 # Repair slew to 70% of the limit and load to 80%, as the flow does
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
-# Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand,
-# because routing every net again moves the slack, then legalize only what
-# moved
+# Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand
+# for the routing of the changed nets, then legalize only what moved
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
+report_state "after repair, estimated:"
 
-# Route every signal net again on the guides
+# Route again only the nets that repair touched. Incremental global routing
+# starts only now, because during repair it stopped on nets that it was
+# asked to estimate (GRT-0703, no segment reaches the pin). Each touched net
+# is joined to its pins once more so that it routes them, and loses its wire
+# ahead of global_route -end_incremental, so that guides are written for it.
 source [file join [file dirname [info script]] eco_route.tcl]
 set touched [changed_nets $before]
 puts "ECO: [llength $touched] nets touched by repair"
-eco_unroute_every_net
-set routed $touched
+global_route -start_incremental
+eco_reconnect $touched
+set routed [eco_unroute_all $touched]
 global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_REPORTS)/${pass}_route_drc.rpt -verbose 0]
 set routed [eco_route $routed $route_args]
 
-# Repair antennas on the new wires, as the routing stage does
+# Repair antennas on the new wires, as the routing stage does, and route
+# again the nets that the diodes join
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     set before [net_shapes]
     global_route -start_incremental
     repair_antennas
-    lappend routed {*}[changed_nets $before]
-    eco_unroute_every_net
+    set changed [changed_nets $before]
+    puts "ECO: antenna round [expr {$round + 1}] changed [llength $changed] nets"
+    set unrouted [eco_unroute_all $changed]
     global_route -end_incremental
-    eco_route $routed $route_args
+    lappend routed {*}[eco_route $unrouted $route_args]
 }
 set routed [lsort -unique $routed]
 set listing [open $::env(ECO_REPORTS)/${pass}_repaired_nets.txt w]
 puts $listing [join $routed \n]
 close $listing
-puts "ECO: [llength $touched] nets touched by repair, every signal net routed again"
+puts "ECO: [llength $touched] nets touched by repair, [llength $routed] nets routed again"
 
-# Fill the rows again and join every new cell to the supplies
+# Fill the rows again, join every new cell to the supplies, and write the
+# result; flow/extract.tcl extracts it in a session of its own, and this
+# script with ECO_REPORT_ONLY set reports it
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
-
-# Extract the routed result again and report it
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(ECO_REPORTS)/${pass}_routed_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(ECO_REPORTS)/${pass}_routed_fast.spef
-read_spef -corner slow $::env(ECO_REPORTS)/${pass}_routed_slow.spef
-read_spef -corner fast $::env(ECO_REPORTS)/${pass}_routed_fast.spef
-report_state "after routing:"
 write_db $::env(ECO_OUT_ODB)
 write_sdc -no_timestamp $::env(ECO_OUT_SDC)

@@ -16,27 +16,24 @@ proc eco_unroute {name} {
     return [$net getName]
 }
 
-# Nets whose wire has a pin extension. The router cannot read some of these
-# back (DRT-1010, a non-orthogonal wire: it joins the extended pin point to
-# the next jog at an off-grid SRAM pin), and names only about a hundred in
-# each attempt, so all of them are routed again.
-proc eco_unreadable_nets {} {
-    set names {}
-    set decoder [odb::dbWireDecoder]
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        $decoder begin $wire
-        for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-            if {$op == $odb::dbWireDecoder_POINT_EXT} {
-                lappend names [$net getName]
+# Join each net's first pin again, so that incremental global routing,
+# started after the nets changed, counts them as changed
+proc eco_reconnect {names} {
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        set iterms [$net getITerms]
+        if {[llength $iterms]} {
+            set iterm [lindex $iterms 0]
+            $iterm disconnect
+            $iterm connect $net
+        } else {
+            foreach bterm [$net getBTerms] {
+                $bterm disconnect
+                $bterm connect $net
                 break
             }
         }
     }
-    return $names
 }
 
 # Signal nets with two or more pins and no wire
@@ -51,23 +48,15 @@ proc eco_open_nets {} {
     return $open
 }
 
-# Remove the wires of the nets given and of the unreadable ones. Call it
-# ahead of global_route -end_incremental, so that the guides are written for
-# the unrouted nets; removed after it, 6,184 of 6,227 nets in run 12 came
-# out of the router unconnected (DRT-0206). Returns the nets unrouted.
+# Remove the wires of the nets given. Call it ahead of
+# global_route -end_incremental, so that the guides are written for the
+# unrouted nets. Returns the nets unrouted.
 proc eco_unroute_all {names} {
     set routed {}
     foreach name $names {
         lappend routed [eco_unroute $name]
     }
-    if {![llength $routed] && ![eco_open_nets]} {
-        return {}
-    }
-    set unreadable [eco_unreadable_nets]
-    puts "ECO: routing [llength $routed] nets again, and [llength $unreadable] with pin extensions"
-    foreach name $unreadable {
-        lappend routed [eco_unroute $name]
-    }
+    puts "ECO: routing [llength $routed] nets again"
     return [lsort -unique $routed]
 }
 
@@ -100,26 +89,4 @@ proc eco_route {routed route_args} {
         }
     }
     error "ECO: detailed routing still stops after 20 attempts"
-}
-
-# Remove the wire of every signal net, clock nets included. Routing only
-# the changed and unreadable nets left 6,184 of 6,227 of them unconnected in
-# run 12 (DRT-0206), whether their wires went before or after
-# global_route -end_incremental, while routing every net on the guides
-# works. Returns the nets unrouted.
-proc eco_unroute_every_net {} {
-    set names {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend names [$net getName]
-        }
-    }
-    puts "ECO: routing every signal net again, [llength $names] nets"
-    return $names
-}
-
-# Both steps at once, for a caller that has ended incremental global routing
-proc eco_detailed_route {names route_args} {
-    return [eco_route [eco_unroute_all $names] $route_args]
 }

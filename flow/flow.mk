@@ -64,18 +64,26 @@ finish: route
 # Timing closure ECO on the routed database, finished as the flow variant
 # "closure", which sign-off reads. A second pass on the first one's routing
 # repairs the nets that the first pass added, whose load it could not see.
+# Each pass reads parasitics that flow/extract.tcl wrote in a session of its
+# own, and a last session reports the result on its own extraction.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/closure
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/closure
+# Extract database $(1) into the SPEF stem $(2)
+closure_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_REPORTS)/$(2) $(OPENROAD) flow/extract.tcl
+# Repair database $(1) on the SPEF stem $(2) into the database stem $(3)
+closure_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc $(OPENROAD) flow/closure_eco.tcl
 closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
-		flow/closure_eco.tcl flow/eco_route.tcl flow/fastroute.tcl -- \
-		sh -c 'env ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_REPORTS=$(ECO_REPORTS) \
-		ECO_OUT_ODB=$(ECO_RESULTS)/6_1_eco1.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_eco1.sdc \
-		$(OPENROAD) flow/closure_eco.tcl && \
-		env ECO_ODB=$(ECO_RESULTS)/6_1_eco1.odb ECO_SDC=$(ECO_RESULTS)/6_1_eco1.sdc ECO_REPORTS=$(ECO_REPORTS) \
-		ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-		$(OPENROAD) flow/closure_eco.tcl' 
+		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl -- \
+		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
+		$(call closure_pass,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
+		$(call closure_extract,$(ECO_RESULTS)/6_1_eco1.odb,6_1_eco1) && \
+		$(call closure_pass,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_fill) && \
+		$(call closure_extract,$(ECO_RESULTS)/6_1_fill.odb,6_1_fill) && \
+		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+		ECO_SPEF=$(ECO_REPORTS)/6_1_fill $(OPENROAD) flow/closure_eco.tcl'
 	@cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	@cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 

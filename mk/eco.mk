@@ -1,24 +1,41 @@
 # Hold-and-transition ECO
 
-# The B stepping's ECO runs on the closure database and is finished as the
-# flow variant "eco", which its own sign-off configuration reads. Its thread
-# count is fixed, because the router's result depends on it.
+# The B stepping's ECO runs on the closure database in two passes and is
+# finished as the flow variant "eco", which its own sign-off configuration
+# reads. Each pass routes again only the nets that it touches, on
+# parasitics extracted in a session of their own. The
+# thread count is fixed, because the router's result depends on it.
 ECO_VARIANT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/sgm_engine/eco
 ECO_THREADS ?= 8
-ECO_INPUTS = eco/eco.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
+ECO_INPUTS = eco/eco.tcl flow/extract.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
 	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc flow/fastroute.tcl flow/eco_route.tcl
+ECO_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+
+# Extract $(1) into the SPEF stem $(2)
+eco_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_VARIANT_REPORTS)/$(2) \
+	$(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(2)_extract.log flow/extract.tcl
+
+# Run pass $(1) from $(2) on the SPEF stem $(3), with setup and hold
+# margins $(5) and $(6), into the database stem $(7)
+eco_pass = env ECO_PASS=$(1) ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_START=$(2) \
+	ECO_SPEF=$(ECO_VARIANT_REPORTS)/$(3) ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) \
+	ECO_REPORTS=$(ECO_VARIANT_REPORTS) ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb \
+	ECO_OUT_SDC=$(ECO_VARIANT_RESULTS)/$(7).sdc $(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1).log eco/eco.tcl
 
 .PHONY: eco eco-stage eco-checks eco-checks-fault
 
+# The first pass keeps 0.1 ns of setup and 0.05 ns of hold in hand for the
+# routing of its new nets, and the second repairs what is left on their
+# extracted wires
 eco-stage: closure-finish
 	@mkdir -p $(ECO_VARIANT_RESULTS) $(ECO_VARIANT_REPORTS) $(ECO_VARIANT_LOGS)
 	@flow/stage.sh eco $(ECO_VARIANT_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.inputs.sha256 $(ECO_INPUTS) -- \
-		env ECO_START=$(ECO_RESULTS)/6_final.odb ECO_REPORTS=$(ECO_VARIANT_REPORTS) \
-		ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_VARIANT_RESULTS)/6_1_fill.sdc \
-		taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit \
-		-log $(ECO_VARIANT_LOGS)/6_1_eco.log eco/eco.tcl
+		sh -c '$(call eco_extract,$(ECO_RESULTS)/6_final.odb,start) && \
+		$(call eco_pass,eco1,$(ECO_RESULTS)/6_final.odb,start,,0.1,0.05,6_1_eco1) && \
+		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1) && \
+		$(call eco_pass,eco2,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1,,0.03,0.03,6_1_fill)'
 	@cp $(ECO_VARIANT_RESULTS)/6_1_fill.sdc $(ECO_VARIANT_RESULTS)/5_route.sdc
 	@cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_VARIANT_RESULTS)/scan_chains.tsv
 
