@@ -89,51 +89,63 @@ it, because the ECO changes no function.
 Method
 ------
 
-The stage reads the slow, typical and fast corners, extracts the routed
-database with the flow's rules (wire capacitance times 1.12 at slow and 0.88
-at fast, as sign-off does) and reads the implementation overlay on the built
-tree. Registers, latches and clock gates get no other size to change to, and
-every other cell on a clock net is set dont_touch. Macros have no other size.
-The stage then works in these steps:
+The stage runs two passes of ``eco/eco.tcl``. Each pass reads the slow,
+typical and fast corners, the implementation overlay on the built tree, and
+parasitics that ``flow/extract.tcl`` extracted from its starting database in
+a session of its own, because extraction drops the router's min-area patches
+from the database in memory. Nets that repair changes are estimated from
+placement. The wire capacitance is scaled by 1.12 at slow and 0.88
+at fast, as sign-off does. Registers, latches and clock gates get no other
+size to change to, and every other cell on a clock net is set dont_touch.
+Macros have no other size. A pass then works in these steps:
 
 #. ``repair_design`` with 15% margin on slew and load, then ``repair_timing``
-   for setup and hold at every corner with 0.1 ns and 0.05 ns in hand,
-   without pin swaps, gate cloning or buffer removal.
-#. Resized cells are legalized first, each from its place within six sites
-   and one row, with every other cell locked. A resized cell that finds no
-   room keeps its old master. New cells are legalized next, again with every
-   other cell locked.
-#. Every signal net is routed again, and antennas are repaired with every
-   cell locked. Only the diodes' nets are routed again after that, unless
-   the router fails on them.
-#. Fill cells are placed again, and the result is extracted and reported.
+   for setup and hold at every corner, without pin swaps, gate cloning or
+   buffer removal.
+#. Resized cells are legalized first, each from its place in the base within
+   six sites and one row, with every other cell locked. A resized cell that
+   finds no room keeps its old master. New cells are legalized next, again
+   with every other cell locked.
+#. The nets of new and resized cells are routed again (see below), and
+   antennas are repaired with every cell locked, after which only the
+   diodes' nets are routed again.
+#. Fill cells are placed again, and the database is written before the
+   result is extracted and reported.
 
-The nets that repair touched are listed in
-``build/flow/reports/ihp-sg13g2/sgm_engine/eco/eco_touched_nets.txt``, and the
-stage's log is ``build/flow/logs/ihp-sg13g2/sgm_engine/eco/6_1_eco.log``.
+==========  ====================  ==============
+pass        starts from           margins
+==========  ====================  ==============
+``eco1``    ``closure`` database  0.1 / 0.05 ns
+``eco2``    ``6_1_eco1.odb``      0.03 / 0.03 ns
+==========  ====================  ==============
+
+The margins are for setup and hold. The first pass keeps more in hand for
+the routing of its new nets, and the second pass repairs what is left on
+their extracted wires. Each pass lists the nets it routed again in
+``build/flow/reports/ihp-sg13g2/sgm_engine/eco/<pass>_rerouted.txt``, and its
+log is ``build/flow/logs/ihp-sg13g2/sgm_engine/eco/6_1_<pass>.log``.
 
 Routing
 -------
 
-The requirement is to route only the nets that the ECO touched, and the
-stage does not meet it yet, because the router cannot work incrementally on
-the closure database:
+Only the nets that the ECO touched are routed again, with every other wire
+kept. The closure ECO routes the same way, with the procedures of
+``flow/eco_route.tcl``:
 
-* It cannot read back some of its own wire ends that have no extension
-  (``DRT-1010``, a non-orthogonal wire), mostly at off-grid SRAM pins, and
-  names only about a hundred of them an attempt. Routing every net with such
-  an end again (5,220 nets on the run-09 database) clears that.
-* With the touched nets and those 5,220 routed again, it broke 6,109 other
-  nets whose wires it had been given (``DRT-0206``, checkConnectivity). It
-  first reported for the same nets that their guides miss a pin
-  (``pin not visited``). The closure database keeps guides that are out of
-  step with its wires, and ``global_route`` on the routed database leaves
-  them as they are.
+#. Incremental global routing starts after repair and legalization. Each
+   touched net that it knows is joined to its first pin again so that it
+   counts as changed, and each net that repair created is built again under
+   its own name, because a net without a guide is otherwise ignored.
+#. The touched nets lose their wires ahead of
+   ``global_route -end_incremental``, which writes their guides.
+#. ``detailed_route`` routes them. Where it stops on nets that it names,
+   those lose their wires and are routed again, up to 20 times, and the
+   step fails if any net with two or more pins is left without a wire.
 
-The stage therefore routes every signal net again, as the closure ECO does,
-and repairs with more in hand because that moves the slack. The router now
-saves its guides with the wires, so a later ECO on the result can try to
-route only its own nets.
+The routing failures of earlier tries (``DRT-1010`` on wires at SRAM pins,
+and ``DRT-0206`` with thousands of untouched nets left unconnected) came
+from extraction in the session that routed. With the parasitics extracted
+in a session of their own, neither came back.
 
 Trial figures
 -------------

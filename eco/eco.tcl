@@ -40,8 +40,12 @@ odb::dbDatabase_destroy $base_db
 # is read once more. The SPEF comes from a session of its own, because
 # extraction drops the router's patches from the database in memory. The
 # estimate from placement comes first, so that repair estimates each net
-# that it changes, which would otherwise have no wire load.
-estimate_parasitics -placement
+# that it changes, which would otherwise have no wire load. The second pass
+# skips it (ECO_NO_ESTIMATE), as in the closure ECO, because repair stops
+# with EST-0104 after it on a database that this script wrote.
+if {![info exists ::env(ECO_NO_ESTIMATE)]} {
+    estimate_parasitics -placement
+}
 foreach corner {slow typ fast} {
     read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
 }
@@ -140,7 +144,6 @@ source flow/fastroute.tcl
 source flow/eco_route.tcl
 remove_fillers
 set previous [cell_table $block]
-global_route -start_incremental
 
 # Repair slew and load with 15% in hand, then setup and hold at every corner
 # by buffering and sizing only, so that no cell is removed, cloned or has its
@@ -219,10 +222,13 @@ unlock $locked
 check_placement
 
 # Route again only the nets of new and resized cells, and keep every other
-# wire
+# wire. Incremental global routing starts only now, as in the closure ECO,
+# and the touched nets are joined again so that it routes them.
 set touched [signal_nets [concat $added [dict values $sized]]]
 puts "ECO: $pass touched [dict size $touched] nets"
 set route_args [list -output_drc $reports/${pass}_route_drc.rpt -verbose 0]
+global_route -start_incremental
+eco_reconnect [dict keys $touched]
 set unrouted [eco_unroute_all [dict keys $touched]]
 global_route -end_incremental
 set routed [eco_route $unrouted $route_args]

@@ -20,8 +20,13 @@ set_propagated_clock [all_clocks]
 # Estimate from placement first, so that repair estimates each net that it
 # changes. Without that, new nets had no wire load: in the first try on
 # run 12's base, a fanout buffer (buf_1) was left driving 0.232 pF at
-# 1.46 ns, and setup fell from -0.082 to -1.029 ns once routed.
-estimate_parasitics -placement
+# 1.46 ns, and setup fell from -0.082 to -1.029 ns once routed. On a
+# database that this script wrote, repair stops with EST-0104 (inconsistent
+# parasitics state) after that estimate, so the second pass, with
+# ECO_NO_ESTIMATE set, repairs on the extracted parasitics alone.
+if {![info exists ::env(ECO_NO_ESTIMATE)]} {
+    estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -16,24 +16,43 @@ proc eco_unroute {name} {
     return [$net getName]
 }
 
-# Join each net's first pin again, so that incremental global routing,
-# started after the nets changed, counts them as changed
+# Make incremental global routing, started after the nets changed, route
+# them. A net that it already knows is joined to its first pin again. A net
+# that repair created has no guide, and incremental global routing ignores
+# it (136 such nets were left open in run 13's first try), so it is built
+# again under the same name, with the same pins.
 proc eco_reconnect {names} {
+    set block [ord::get_db_block]
+    set rebuilt 0
     foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
+        set net [$block findNet $name]
         set iterms [$net getITerms]
-        if {[llength $iterms]} {
-            set iterm [lindex $iterms 0]
-            $iterm disconnect
-            $iterm connect $net
-        } else {
-            foreach bterm [$net getBTerms] {
+        set bterms [$net getBTerms]
+        if {[llength [$net getGuides]] || [llength $bterms]} {
+            if {[llength $iterms]} {
+                set iterm [lindex $iterms 0]
+                $iterm disconnect
+                $iterm connect $net
+            } else {
+                set bterm [lindex $bterms 0]
                 $bterm disconnect
                 $bterm connect $net
-                break
             }
+            continue
         }
+        set type [$net getSigType]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        incr rebuilt
     }
+    puts "ECO: $rebuilt new nets built again for global routing"
 }
 
 # Signal nets with two or more pins and no wire
@@ -73,6 +92,10 @@ proc eco_route {routed route_args} {
         set failed [catch {detailed_route {*}$route_args} message]
         set text [utl::teeStringEnd]
         if {!$failed} {
+            set open [eco_open_nets]
+            if {$open} {
+                error "ECO: $open nets are left without a wire after detailed routing"
+            }
             return [lsort -unique $routed]
         }
         set named {}
