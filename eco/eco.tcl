@@ -40,12 +40,11 @@ odb::dbDatabase_destroy $base_db
 # is read once more. The SPEF comes from a session of its own, because
 # extraction drops the router's patches from the database in memory. The
 # estimate from placement comes first, so that repair estimates each net
-# that it changes, which would otherwise have no wire load. The second pass
-# skips it (ECO_NO_ESTIMATE), as in the closure ECO, because repair stops
-# with EST-0104 after it on a database that this script wrote.
-if {![info exists ::env(ECO_NO_ESTIMATE)]} {
-    estimate_parasitics -placement
-}
+# that it changes, which would otherwise have no wire load. The fillers go
+# first, because removed after the estimate, on a database that this script
+# wrote, repair stopped with EST-0104 (inconsistent parasitics state).
+remove_fillers
+estimate_parasitics -placement
 foreach corner {slow typ fast} {
     read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
 }
@@ -142,7 +141,6 @@ proc signal_nets {insts} {
 # Repair with the fillers out of the way
 source flow/fastroute.tcl
 source flow/eco_route.tcl
-remove_fillers
 set previous [cell_table $block]
 
 # Repair slew and load with 15% in hand, then setup and hold at every corner

@@ -20,13 +20,11 @@ set_propagated_clock [all_clocks]
 # Estimate from placement first, so that repair estimates each net that it
 # changes. Without that, new nets had no wire load: in the first try on
 # run 12's base, a fanout buffer (buf_1) was left driving 0.232 pF at
-# 1.46 ns, and setup fell from -0.082 to -1.029 ns once routed. On a
-# database that this script wrote, repair stops with EST-0104 (inconsistent
-# parasitics state) after that estimate, so the second pass, with
-# ECO_NO_ESTIMATE set, repairs on the extracted parasitics alone.
-if {![info exists ::env(ECO_NO_ESTIMATE)]} {
-    estimate_parasitics -placement
-}
+# 1.46 ns, and setup fell from -0.082 to -1.029 ns once routed. The fillers
+# go first, because removed after the estimate, on a database that this
+# script wrote, repair stopped with EST-0104 (inconsistent parasitics state).
+remove_fillers
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -91,12 +89,42 @@ proc changed_nets {before} {
 }
 set before [net_shapes]
 
-# Repair with the fillers out of the way
 source [file join [file dirname [info script]] fastroute.tcl]
-remove_fillers
 
 # Repair slew to 70% of the limit and load to 80%, as the flow does
 repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# Buffer each SRAM input whose slew passes 0.45 ns, three quarters of its
+# limit at the slow corner, beside the macro. Repair estimates these nets
+# by their shortest tree, while the routed wires detour along the macros'
+# pin rows: run 13's first pass left ten SRAM inputs over the limit, up to
+# 0.807 ns, on nets that drive two macros.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set below [expr {[$inst getOrient] eq "R0"}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] < 0.45} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set y [expr {$below ? [$box yMin] / double($dbu) - 8.0 : [$box yMax] / double($dbu) + 8.0}]
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+            -buffer_name sram_input_buffer_${pass}_$sram_buffers -net_name sram_input_net_${pass}_$sram_buffers
+        incr sram_buffers
+    }
+}
+puts "ECO: $sram_buffers SRAM inputs buffered beside the macro"
 
 # Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand
 # for the routing of the changed nets, then legalize only what moved

@@ -80,7 +80,7 @@ closure: finish
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
 		$(call closure_pass,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_eco1.odb,6_1_eco1) && \
-		env ECO_NO_ESTIMATE=1 $(call closure_pass,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_fill) && \
+		$(call closure_pass,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_fill) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_fill.odb,6_1_fill) && \
 		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 		ECO_SPEF=$(ECO_REPORTS)/6_1_fill $(OPENROAD) flow/closure_eco.tcl'

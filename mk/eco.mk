@@ -35,7 +35,7 @@ eco-stage: closure-finish
 		sh -c '$(call eco_extract,$(ECO_RESULTS)/6_final.odb,start) && \
 		$(call eco_pass,eco1,$(ECO_RESULTS)/6_final.odb,start,,0.1,0.05,6_1_eco1) && \
 		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1) && \
-		env ECO_NO_ESTIMATE=1 $(call eco_pass,eco2,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1,,0.03,0.03,6_1_fill)'
+		$(call eco_pass,eco2,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1,,0.03,0.03,6_1_fill)'
 	@cp $(ECO_VARIANT_RESULTS)/6_1_fill.sdc $(ECO_VARIANT_RESULTS)/5_route.sdc
 	@cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_VARIANT_RESULTS)/scan_chains.tsv
 
