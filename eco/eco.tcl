@@ -143,10 +143,12 @@ source flow/fastroute.tcl
 source flow/eco_route.tcl
 set previous [cell_table $block]
 
-# Repair slew and load with 15% in hand, then setup and hold at every corner
-# by buffering and sizing only, so that no cell is removed, cloned or has its
-# pins swapped
-repair_design -slew_margin 15 -cap_margin 15 -verbose
+# Repair slew with 30% in hand and load with 15%, then setup and hold at
+# every corner by buffering and sizing only, so that no cell is removed,
+# cloned or has its pins swapped. Repair judges a net by its shortest tree,
+# and with 15% on slew, run 13's first ECO left 61 pins over 0.75 ns on
+# routed wires, up to 0.93 ns.
+repair_design -slew_margin 30 -cap_margin 15 -verbose
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
