@@ -149,6 +149,36 @@ set previous [cell_table $block]
 # and with 15% on slew, run 13's first ECO left 61 pins over 0.75 ns on
 # routed wires, up to 0.93 ns.
 repair_design -slew_margin 30 -cap_margin 15 -verbose
+
+# Buffer each driver that is still over the slew limit on its extracted
+# wires, beside the driver. Repair saw these nets under the limit by its
+# own estimate: with 30% on slew, run 13's second ECO still left 42 pins
+# over 0.75 ns, most on nets of register outputs in u_path_td.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set misses [sta::redirect_string_end]
+set drivers {}
+foreach line [split $misses \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL" && [get_property $pin direction] eq "output"} {
+            lappend drivers $name
+        }
+    }
+}
+set slew_buffers 0
+foreach name [lsort -unique $drivers] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getInst] getDoNotTouch]} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set loads [get_pins -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction == input"]
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_buffer_${pass}_$slew_buffers -net_name eco_slew_net_${pass}_$slew_buffers
+    incr slew_buffers
+}
+puts "ECO: $pass buffered [llength [lsort -unique $drivers]] drivers over the slew limit, $slew_buffers of them"
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
