@@ -169,7 +169,7 @@ foreach line [split $misses \n] {
 set slew_buffers 0
 foreach name [lsort -unique $drivers] {
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getInst] getDoNotTouch]} {
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getInst] isDoNotTouch]} {
         continue
     }
     lassign [[$iterm getInst] getLocation] x y
