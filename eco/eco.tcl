@@ -23,7 +23,7 @@ proc cell_table {block} {
     set table [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isFiller]} {
-            dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         }
     }
     return $table
@@ -209,10 +209,13 @@ puts "ECO: $pass repair added [llength $added] cells and resized [dict size $siz
 
 # Legalize the resized cells first, each within six sites and one row of its
 # place in the base, which keeps every move under 5 um. A resized cell with
-# no room that near takes back its master and place.
+# no room that near takes back its master, place and orientation. Put back
+# without its orientation, a cell that legalization had flipped lost its
+# supply (PSM-0069 on u_path_td/place25972 in run 13's third ECO).
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
     dict for {name inst} $sized {
         if {[dict exists $start $name]} {
+            $inst setOrient [lindex [dict get $start $name] 3]
             $inst setLocation {*}[lrange [dict get $start $name] 1 2]
         }
     }
@@ -229,9 +232,10 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         error "ECO: legalization stopped without naming a cell: $message"
     }
     foreach {line name} $refused {
-        lassign [dict get $previous $name] master x y
+        lassign [dict get $previous $name] master x y orient
         set inst [dict get $sized $name]
         $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
         $inst setLocation $x $y
         dict unset sized $name
         puts "ECO: $name has no room for its new size within 5 um and keeps $master"
