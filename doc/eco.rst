@@ -147,7 +147,42 @@ and ``DRT-0206`` with thousands of untouched nets left unconnected) came
 from extraction in the session that routed. With the parasitics extracted
 in a session of their own, neither came back.
 
-Trial figures
--------------
+Figures
+-------
 
-TRIAL
+The ECO ran three times on the closure database of run 13, each time with
+two passes, on its own extraction at the slow, typical and fast corners
+with the B-stepping constraints. The base has 64,037 standard cells
+without fill, so 3% is 1,921.
+
+=====================================  ==========  ==========  ==========
+figure                                 try 1       try 2       try 3
+=====================================  ==========  ==========  ==========
+slew margin in repair                  15%         30%         30%
+drivers buffered on extracted slew     no          no          yes
+cells added                            117         not read    300
+cells resized                          51          not read    216
+cells moved, largest move (um)         18, 4.04    not read    71, 4.75
+nets routed again, pass 1 / pass 2     290 / 22    979 / 52    991 / 47
+setup WNS, slow (ns)                   +0.046      +0.048      +0.037
+hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011
+pins over 0.75 ns                      70          42          21
+=====================================  ==========  ==========  ==========
+
+Try 2 was stopped during its second pass once its first pass had shown
+42 pins over the limit, so its figures are those of the first pass. Before
+the ECO the base had 63 pins over 0.75 ns on the same extraction.
+
+The pins left over 0.75 ns are all in ``u_path_td``:
+loads far along nets whose drivers are within the limit (worst
+``wire30977/A``, 0.94 ns), and two fanout buffers that had no room for a
+larger size within 5 um. Repair judges such nets by their shortest tree
+and sees them under the limit, and a buffer beside the driver does not
+help a load whose slew comes from the wire. Three tries have missed this
+target, so it stands in ``signoff/pending`` with the figure of try 3.
+
+Try 3 stopped in its final report (``PSM-0069``): a cell that had taken
+back its master and place after a refused resize kept the orientation that
+a legalization attempt had flipped, so its VDD pin lay on a VSS rail. The
+stage now puts the orientation back too, and has not been run since. No
+sign-off run of the ECO has been made.

@@ -33,14 +33,14 @@ Run 12's closure database failed sign-off with 53,641 DRC markers, nearly
 all minimum area on Metal2 to Metal4. Decoding every wire of the databases
 gave the cause:
 
-==============================  ==============================
-database                        RECT wire segments (patches)
-==============================  ==============================
-run 12 ``base/5_2_route.odb``   91,801 in 38,908 nets
-run 12 ``closure/6_1_eco1.odb`` 0
-run 12 ``closure/6_final.odb``  0
-ECO trial of run 09             90,371 in 38,593 nets
-==============================  ==============================
+==================================  ==============================
+database                            RECT wire segments (patches)
+==================================  ==============================
+run 12 ``base/5_2_route.odb``       91,801 in 38,908 nets
+run 12 ``closure/6_1_eco1.odb``     0
+run 12 ``closure/6_final.odb``      0
+ECO trial of run 09                 90,371 in 38,593 nets
+==================================  ==============================
 
 The router writes its min-area patches into each wire as RECT segments,
 and ``extract_parasitics`` drops them from the database in memory. The
@@ -157,6 +157,34 @@ failed under those rows, and was stopped so that the rows could be
 removed. The own checks (``make own-checks``) pass on the same database:
 scan shift, four-state reset, hold-buffer share 1.14% and utilization
 53.59%. ``make views VIEW_VARIANTS=closure`` wrote all 11 views.
+
+B-stepping ECO
+--------------
+
+The ECO ran three times on run 13's closure database with the same
+incremental routing. Setup and hold at 60 ps held in every try, but
+pins over 0.75 ns fell only from 63 to 70, 42 and 21:
+
+=====================================  ==========  ==========  ==========
+figure                                 try 1       try 2       try 3
+=====================================  ==========  ==========  ==========
+slew margin in repair                  15%         30%         30%
+drivers buffered on extracted slew     no          no          yes
+cells added                            117         277         300
+pins over 0.75 ns                      70          42          21
+hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011
+=====================================  ==========  ==========  ==========
+
+Try 3 then stopped in its final report::
+
+   [WARNING PSM-0039] Unconnected instance u_path_td/place25972/VDD at location (2331.820um, 1285.691um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Try 2 was stopped in its second pass, so its figures are its first
+pass's. The cell had taken back its master and place after a refused resize but
+kept the MX orientation of a legalization attempt (R0 in the base). The
+stage now puts the orientation back; that fix has not been run. The ECO
+has no sign-off run, and ``doc/eco.rst`` gives its figures.
 
 What failed or went unchecked
 -----------------------------

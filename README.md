@@ -120,10 +120,14 @@ markers) and routes only the nets that it touched, in two passes (record
 Open, each with its reason:
 
 - The hold-and-transition ECO of the B stepping (`eco/`, `make eco`) runs
-  and routes incrementally, but its first two tries left pins over the
-  0.75 ns transition limit (70 and 42), and it has no sign-off run yet, so
-  there is no signed-off B database and no release 1.0. Record 13 gives
-  the tries.
+  and routes only what it touched, and keeps setup (+0.037 ns) and hold
+  at 60 ps (+0.011 ns at the fast corner), adding 300 cells (0.47%). Three
+  tries left 70, 42 and 21 pins over the 0.75 ns transition limit, all in
+  `u_path_td`, on loads far along nets that repair judges by their
+  shortest tree; that miss stands in `signoff/pending`. The third try also
+  stopped in its final report on a cell put back with the wrong
+  orientation, now fixed but not yet run. There is no B database, no
+  sign-off run of it and no release 1.0 (`doc/eco.rst`, record 13).
 - `make signoff` has not been run whole from a clean checkout.
 - The integration notes still give run 09's clock and supply figures.
 - The `clk_core` registers spread 0.58 ns from least to greatest at the
