@@ -8,10 +8,11 @@ TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
 the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
-Figures marked (run 09) were measured on the closure database of run 09, which
-is not signed off (its sign-off missed setup by 4 ps on one endpoint, the slew
-limit on 30 pins and the load limit on 3 outputs). They will be replaced by
-the figures of the run that is handed off.
+The clock and IR-drop figures come from the closure database of run 13,
+which is signed off. Figures marked (run 09) were measured on the closure
+database of run 09, which had the same outline, and have not been measured
+again on run 13; the pin positions may have moved by less than a track since
+``flow/pins.tcl`` snaps each pin to its layer's track grid.
 
 Revisions and steppings
 -----------------------
@@ -52,23 +53,24 @@ midway between the early and late arrival, and match the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models.
 
-============  =======  ============================  ====================  =====================
-clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  mean with driver (ns)
-============  =======  ============================  ====================  =====================
-``clk_core``  slow     2.632 / 2.972 / 3.597         1.976 to 3.153        3.206
-``clk_core``  typical  1.704 / 1.913 / 2.416         1.292 to 2.036        2.042
-``clk_core``  fast     1.130 / 1.281 / 1.638         0.879 to 1.384        1.385
-``clk_ctrl``  slow     3.508 / 3.531 / 3.571                               3.576
-``clk_ctrl``  typical  2.309 / 2.323 / 2.348                               2.350
-``clk_ctrl``  fast     1.584 / 1.593 / 1.606                               1.659
-============  =======  ============================  ====================  =====================
+============  =======  ============================  ====================  ======================
+clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
+============  =======  ============================  ====================  ======================
+``clk_core``  slow     2.675 / 3.045 / 3.599         2.001 to 3.422        3.287
+``clk_core``  typical  1.725 / 1.956 / 2.354         1.311 to 2.155        2.089
+``clk_core``  fast     1.138 / 1.309 / 1.575         0.901 to 1.413        1.416
+``clk_ctrl``  slow     3.592 / 3.615 / 3.644                               3.661
+``clk_ctrl``  typical  2.366 / 2.380 / 2.398                               2.407
+``clk_ctrl``  fast     1.624 / 1.633 / 1.644                               1.700
+============  =======  ============================  ====================  ======================
 
-All figures are from run 09. ``clk_core`` reaches 8,028 flops and the 16
-SRAMs, ``clk_ctrl`` reaches 115 flops. The last column is sign-off's mean
-register arrival, which includes the ``sg13g2_buf_4`` that the constraints
-put on every input. Note that ``clk_ctrl`` arrives about 0.56 ns after the
-mean of ``clk_core`` at the slow corner. The block times that difference
-itself, so the chip only has to hold the two ports within 100 ps.
+All figures are from run 13. The first two columns come from ``make views``
+and ``clk_core`` reaches 8,030 flops and the 16 SRAMs, ``clk_ctrl`` 115
+flops. The last column is sign-off's mean arrival at the port registers,
+which includes the ``sg13g2_buf_4`` that the constraints put on every
+input. Note that ``clk_ctrl`` arrives about 0.57 ns after the mean of
+``clk_core`` at the slow corner. The block times that difference itself,
+so the chip only has to hold the two ports within 100 ps.
 
 Resets
 ------
@@ -88,7 +90,7 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, and
-every port register sits within 300 ps of that mean (297 ps in run 09). The
+every port register sits within 300 ps of that mean (285 ps in run 13). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -150,8 +152,8 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 09 the block's own drop was 1.67 mV (0.14%)
-on ``VDD`` and 1.50 mV (0.12%) on ``VSS`` at 64.5 mW, with every TopMetal1
+block's TopMetal1 straps. In run 13 the block's own drop was 1.83 mV (0.15%)
+on ``VDD`` and 2.18 mV (0.18%) on ``VSS`` at 66.2 mW, with every TopMetal1
 pin shape taken as an ideal source.
 
 Keep-out
@@ -166,7 +168,7 @@ the keep-out open on every layer.
 Antennas
 --------
 
-The block passed OpenROAD's antenna check with no net over a rule (run 09),
+The block passed sign-off's antenna check with no net over a rule (run 13),
 and its diodes are in the netlist. The abstract has no antenna figures (no
 gate or diffusion area on any pin), so a chip-level antenna check cannot see
 the gates behind the block's inputs, and only 2 of its 118 input pins
