@@ -184,5 +184,14 @@ target, so it stands in ``signoff/pending`` with the figure of try 3.
 Try 3 stopped in its final report (``PSM-0069``): a cell that had taken
 back its master and place after a refused resize kept the orientation that
 a legalization attempt had flipped, so its VDD pin lay on a VSS rail. The
-stage now puts the orientation back too, and has not been run since. No
-sign-off run of the ECO has been made.
+stage now puts the orientation back too. Run again with that fix (commit
+3ba6762), the stage gave the same figures as try 3 and finished its
+database and GDS.
+
+A partial sign-off of that database (``signoff run
+signoff/sgm_engine_eco.toml --only``) passed lock, design, frozen, equiv,
+slack, antenna, placement, clocks and routing, with setup +0.037 ns and
+hold +0.014 ns. Electrical failed on the 21 pins at the slow corner (worst
+``wire30977/A``, 0.943 ns) and one pin at the typical corner (0.806 ns).
+The bench, gate-level, DRC, LVS, IR and the remaining checks were not run
+on it, so the B revision is not signed off.

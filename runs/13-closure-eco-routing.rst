@@ -183,8 +183,16 @@ Try 3 then stopped in its final report::
 Try 2 was stopped in its second pass, so its figures are its first
 pass's. The cell had taken back its master and place after a refused resize but
 kept the MX orientation of a legalization attempt (R0 in the base). The
-stage now puts the orientation back; that fix has not been run. The ECO
-has no sign-off run, and ``doc/eco.rst`` gives its figures.
+stage now puts the orientation back, and a fourth run with that fix
+gave try 3's figures and finished. A partial sign-off of its database
+passed frozen, equiv, slack (setup +0.037 ns, hold +0.014 ns), antenna,
+placement, clocks and routing, and failed electrical::
+
+   fail slew/func/slow_1p08V_125C: 21 pins over; worst wire30977/A 0.9427 ns (at most 0.75), u_path_td/_6361_/B 0.9124 ns (at most 0.75)
+   fail slew/func/typ_1p20V_25C: 1 pins over; worst wire30977/A 0.8063 ns (at most 0.75)
+
+DRC, LVS, the bench, gate-level simulation, IR and the other checks were
+not run on it. ``doc/eco.rst`` gives the ECO's figures.
 
 What failed or went unchecked
 -----------------------------

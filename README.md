@@ -126,8 +126,11 @@ Open, each with its reason:
   `u_path_td`, on loads far along nets that repair judges by their
   shortest tree; that miss stands in `signoff/pending`. The third try also
   stopped in its final report on a cell put back with the wrong
-  orientation, now fixed but not yet run. There is no B database, no
-  sign-off run of it and no release 1.0 (`doc/eco.rst`, record 13).
+  orientation. With that fixed, a partial sign-off of the B database
+  passed frozen, equiv, slack, antenna, routing and clocks and failed
+  electrical on those pins; DRC, LVS, the bench and IR were not run on
+  it. The B revision is not signed off, its views are not written, and
+  release 1.0 is not made (`doc/eco.rst`, record 13).
 - `make signoff` has not been run whole from a clean checkout.
 - The integration notes still give run 09's clock and supply figures.
 - The `clk_core` registers spread 0.58 ns from least to greatest at the
