@@ -8,11 +8,11 @@ TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
 the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
-The clock and IR-drop figures come from the closure database of run 13,
-which is signed off. Figures marked (run 09) were measured on the closure
-database of run 09, which had the same outline, and have not been measured
-again on run 13; the pin positions may have moved by less than a track since
-``flow/pins.tcl`` snaps each pin to its layer's track grid.
+The clock, IR-drop, pin and strap figures come from the closure database
+of run 13, which is signed off; the pin and strap positions were read from
+its abstract by ``scripts/lef_pins.py``. Figures marked (run 09) were
+measured on the closure database of run 09, which had the same outline, and
+have not been measured again.
 
 Revisions and steppings
 -----------------------
@@ -116,7 +116,7 @@ Pins
 
 Signal pins are 1.0 x 0.3 um on Metal3 along the west and east edges, and
 0.3 x 1.0 um on Metal2 along the north and south edges. Positions are the pin
-centres in the block's coordinates (run 09).
+centres in the block's coordinates (run 13).
 
 =====  ==========================================================  ======  =====================  ========
 edge   ports                                                       layer   span (um)              pitch
@@ -141,9 +141,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are
 vertical TopMetal1 straps, 3.0 um wide at a pitch of 90 um for each net.
 The strap centres are at x = 30.08 um plus multiples of 90 um for ``VSS``
 (35 straps) and x = 75.08 um plus multiples of 90 um for ``VDD`` (34 straps),
-in run 09. They run from y = 7.34 um to 2079.22 um, except the eight straps
-under the keep-out, which stop at y = 1735.65 um. Both nets also have a few
-short TopMetal1 pieces among their pin shapes.
+in run 13. They run from y = 6.93 um (``VDD`` and 18 ``VSS`` straps: 7.34 um)
+to 2079.22 um (four ``VSS`` straps: 2079.63 um), except the eight straps
+under the keep-out, which stop at y = 1735.65 um (``VDD``) and 1734.92 um
+(``VSS``). Both nets also have a few short TopMetal1 pieces among their pin
+shapes.
 
 You must join the straps from TopMetal2, crossing every strap of both nets
 with TopVia2 at least every 200 um along its length. The strap sizing

@@ -143,12 +143,126 @@ source flow/fastroute.tcl
 source flow/eco_route.tcl
 set previous [cell_table $block]
 
+# Put repeaters on each signal net whose extracted slew comes within 7% of
+# the B stepping's 0.75 ns, as its constraints set it, before repair sees
+# the net. Repair judges a net by its shortest tree, and on run 13's
+# closure database it left nets whose routed wires were far heavier: a
+# 970 um wire behind a buf_16 reached 0.94 ns at its far end, and a 446 um
+# one behind a buf_8 had 1.66 kohm and 406 fF at the typical corner (about
+# twice the resistance and five times the capacitance of the estimate,
+# from detours and coupling), and came to 0.80 ns. Run 13's fifth ECO put
+# one repeater halfway along each such wire, and some halves were still
+# over 0.70 ns. So the loads more than 100 um from the driver get a chain
+# of buf_8 repeaters on the straight line from the driver to their centre,
+# one every 300 um or less (each segment at most a fifth of the 970 um
+# wire's delay), and one beside the driver as well when the driver's own
+# pin is over. A net whose loads all lie near its driver is left to
+# repair.
+set slew_limit 0.75
+set repeater_threshold 0.70
+set repeater_spacing 300.0
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set_max_transition $repeater_threshold [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set near_misses [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set over [dict create]
+set over_pins [dict create]
+foreach line [split $near_misses \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        dict set over_pins [pin_name $iterm] 1
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]]} {
+            dict set over [$net getName] $net
+        }
+    }
+}
+set repeaters 0
+set left_to_repair 0
+dict for {net_name net} $over {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} {
+        incr left_to_repair
+        continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+        lassign [pin_xy $iterm] x y
+        if {abs($x - $dx) + abs($y - $dy) > 100 * $dbu} {
+            lappend far [sta::find_pin [pin_name $iterm]]
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+    }
+    if {![llength $far]} {
+        incr left_to_repair
+        continue
+    }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+    set segments [expr {max(2, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / ($repeater_spacing * $dbu))))}]
+    set first [expr {[dict exists $over_pins [pin_name $driver]] ? 0 : 1}]
+    set chain 0
+    for {set step [expr {$segments - 1}]} {$step >= $first} {incr step -1} {
+        set x [expr {($dx + ($cx - $dx) * $step / double($segments)) / $dbu}]
+        set y [expr {($dy + ($cy - $dy) * $step / double($segments)) / $dbu}]
+        insert_buffer -load_pins $far -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+            -buffer_name eco_repeater_${pass}_$repeaters -net_name eco_repeater_net_${pass}_$repeaters
+        # The new buffer drives the far loads now, and is the next one's load
+        set buffer ""
+        foreach iterm [[[sta::sta_to_db_pin [lindex $far 0]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set far {}
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend far [sta::find_pin [pin_name $iterm]]
+            }
+        }
+        incr repeaters
+        incr chain
+    }
+    puts [format "ECO: %s %d repeaters on %s, %d um from the driver to its far loads" $pass $chain $net_name \
+        [expr {round((abs($cx - $dx) + abs($cy - $dy)) / $dbu)}]]
+}
+puts "ECO: $pass put $repeaters repeaters on [dict size $over] nets within 7% of the slew limit, $left_to_repair left to repair"
+
 # Repair slew with 30% in hand and load with 15%, then setup and hold at
 # every corner by buffering and sizing only, so that no cell is removed,
-# cloned or has its pins swapped. Repair judges a net by its shortest tree,
-# and with 15% on slew, run 13's first ECO left 61 pins over 0.75 ns on
-# routed wires, up to 0.93 ns.
+# cloned or has its pins swapped. New buffers from slew repair are buf_4 or
+# larger, because their routed wires come out longer than repair's
+# estimate: run 13's second ECO added two buf_2 fanout buffers whose
+# routed slew was 0.79 and 0.88 ns.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 30 -cap_margin 15 -verbose
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Buffer each driver that is still over the slew limit on its extracted
 # wires, beside the driver. Repair saw these nets under the limit by its

@@ -10,7 +10,7 @@ ECO_VARIANT_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/sgm_engine/eco
 ECO_THREADS ?= 8
 ECO_INPUTS = eco/eco.tcl flow/extract.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
-	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc flow/fastroute.tcl flow/eco_route.tcl
+	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc flow/fastroute.tcl flow/eco_route.tcl mk/eco.mk
 ECO_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Extract $(1) into the SPEF stem $(2)
@@ -27,15 +27,18 @@ eco_pass = env ECO_PASS=$(1) ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_START=$(2) 
 .PHONY: eco eco-stage eco-checks eco-checks-fault
 
 # The first pass keeps 0.1 ns of setup and 0.05 ns of hold in hand for the
-# routing of its new nets, and the second repairs what is left on their
-# extracted wires
+# routing of its new nets, and the second and third repair what is left on
+# their extracted wires. Run 13's fifth ECO had two passes, and the second
+# pass's own new nets left 3 pins over the slew limit by its estimate.
 eco-stage: closure-finish
 	@mkdir -p $(ECO_VARIANT_RESULTS) $(ECO_VARIANT_REPORTS) $(ECO_VARIANT_LOGS)
 	@flow/stage.sh eco $(ECO_VARIANT_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.inputs.sha256 $(ECO_INPUTS) -- \
 		sh -c '$(call eco_extract,$(ECO_RESULTS)/6_final.odb,start) && \
 		$(call eco_pass,eco1,$(ECO_RESULTS)/6_final.odb,start,,0.1,0.05,6_1_eco1) && \
 		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1) && \
-		$(call eco_pass,eco2,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1,,0.03,0.03,6_1_fill)'
+		$(call eco_pass,eco2,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1,,0.03,0.03,6_1_eco2) && \
+		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco2.odb,eco2) && \
+		$(call eco_pass,eco3,$(ECO_VARIANT_RESULTS)/6_1_eco2.odb,eco2,,0.03,0.03,6_1_fill)'
 	@cp $(ECO_VARIANT_RESULTS)/6_1_fill.sdc $(ECO_VARIANT_RESULTS)/5_route.sdc
 	@cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_VARIANT_RESULTS)/scan_chains.tsv
 
