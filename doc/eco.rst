@@ -79,9 +79,9 @@ buffer, 4% of added buffers, a cell moved by 6 um, a NAND gate turned into a
 NOR gate, a removed buffer, delay cells over 12% of the area, and a truncated
 database), after all of them pass on the base against itself.
 
-``make signoff`` builds both revisions and runs ``signoff run
-signoff/sgm_engine_eco.toml`` beside the base's sign-off, then the ECO
-figures and the own checks on the ECO database. The configuration's
+``make signoff`` builds both revisions, runs the base's sign-off while the
+ECO is built and ``signoff run signoff/sgm_engine_eco.toml --record`` after
+it, then the ECO figures and the own checks on the ECO database. The configuration's
 ``[frozen]`` table starts from the closure database and keeps the clock tree,
 ports, pins, pin order, outline and logic. ``equiv`` and ``rtl`` must pass on
 it, because the ECO changes no function.
@@ -89,7 +89,7 @@ it, because the ECO changes no function.
 Method
 ------
 
-The stage runs two passes of ``eco/eco.tcl``. Each pass reads the slow,
+The stage runs three passes of ``eco/eco.tcl``. Each pass reads the slow,
 typical and fast corners, the implementation overlay on the built tree, and
 parasitics that ``flow/extract.tcl`` extracted from its starting database in
 a session of its own, because extraction drops the router's min-area patches
@@ -99,9 +99,21 @@ at fast, as sign-off does. Registers, latches and clock gates get no other
 size to change to, and every other cell on a clock net is set dont_touch.
 Macros have no other size. A pass then works in these steps:
 
-#. ``repair_design`` with 15% margin on slew and load, then ``repair_timing``
-   for setup and hold at every corner, without pin swaps, gate cloning or
-   buffer removal.
+#. Repeaters go on each signal net whose extracted slew is over 0.70 ns,
+   within 7% of the limit, before repair sees it. The loads more than
+   100 um from the driver get a chain of ``sg13g2_buf_8`` on the straight
+   line from the driver to their centre, one every 300 um or less, and one
+   beside the driver as well when the driver's own pin is over. Repair
+   judges a net by its shortest tree, and the routed wires of these nets
+   are far heavier: on run 13's closure database, a 446 um wire behind a
+   ``sg13g2_buf_8`` had 1.66 kohm and 406 fF at the typical corner, about
+   twice the resistance and five times the capacitance of the estimate.
+#. ``repair_design`` with 30% margin on slew and 15% on load, with
+   ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred from new buffers, because
+   their routed wires come out longer than the estimate. Each driver still
+   over the limit then gets an ``sg13g2_buf_8`` beside it for its loads.
+   ``repair_timing`` follows for setup and hold at every corner, without
+   pin swaps, gate cloning or buffer removal.
 #. Resized cells are legalized first, each from its place in the base within
    six sites and one row, with every other cell locked. A resized cell that
    finds no room keeps its old master. New cells are legalized next, again
@@ -117,10 +129,11 @@ pass        starts from           margins
 ==========  ====================  ==============
 ``eco1``    ``closure`` database  0.1 / 0.05 ns
 ``eco2``    ``6_1_eco1.odb``      0.03 / 0.03 ns
+``eco3``    ``6_1_eco2.odb``      0.03 / 0.03 ns
 ==========  ====================  ==============
 
 The margins are for setup and hold. The first pass keeps more in hand for
-the routing of its new nets, and the second pass repairs what is left on
+the routing of its new nets, and the later passes repair what is left on
 their extracted wires. Each pass lists the nets it routed again in
 ``build/flow/reports/ihp-sg13g2/sgm_engine/eco/<pass>_rerouted.txt``, and its
 log is ``build/flow/logs/ihp-sg13g2/sgm_engine/eco/6_1_<pass>.log``.
@@ -150,48 +163,86 @@ in a session of their own, neither came back.
 Figures
 -------
 
-The ECO ran three times on the closure database of run 13, each time with
-two passes, on its own extraction at the slow, typical and fast corners
-with the B-stepping constraints. The base has 64,037 standard cells
-without fill, so 3% is 1,921.
+The ECO ran on the closure database of run 13 (tries 1 to 5) and on that of
+run 14, the release run, which is the same database byte for byte (try 6).
+Each try ran on its own extraction at the slow, typical and fast corners
+with the B-stepping constraints. The base has 64,037 standard cells without
+fill, so 3% is 1,921. "Pins over 0.75 ns" is sign-off's count where a
+sign-off ran (tries 4 and 6), and otherwise the pass's own count on the
+extraction that the next pass read, or its in-session estimate where no
+pass followed.
 
-=====================================  ==========  ==========  ==========
-figure                                 try 1       try 2       try 3
-=====================================  ==========  ==========  ==========
-slew margin in repair                  15%         30%         30%
-drivers buffered on extracted slew     no          no          yes
-cells added                            117         not read    300
-cells resized                          51          not read    216
-cells moved, largest move (um)         18, 4.04    not read    71, 4.75
-nets routed again, pass 1 / pass 2     290 / 22    979 / 52    991 / 47
-setup WNS, slow (ns)                   +0.046      +0.048      +0.037
-hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011
-pins over 0.75 ns                      70          42          21
-=====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========  ==========  ==============
+figure                                 try 1       try 2       try 3/4     try 5       try 6 (run 14)
+=====================================  ==========  ==========  ==========  ==========  ==============
+passes                                 2           2 (1 run)   2           2           3
+slew margin in repair                  15%         30%         30%         30%         30%
+drivers buffered on extracted slew     no          no          yes         yes         yes
+repeaters on extracted near-misses     no          no          no          1 a net     300 um chains
+cells added                            117         not read    300         363         394
+cells resized                          51          not read    216         191         194
+cells moved, largest move (um)         18, 4.04    not read    71, 4.75    74, 4.75    74, 4.75
+nets routed again, by pass             290 / 22    979 / 52    991 / 47    1009 / 88   1033 / 91 / 10
+setup WNS, slow (ns)                   +0.046      +0.048      +0.037      +0.046      +0.043
+hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011      +0.019      +0.020
+pins over 0.75 ns                      70          42          21          3 (est.)    1
+routing violations                     not read    not read    0           not read    25 shorts
+=====================================  ==========  ==========  ==========  ==========  ==============
 
 Try 2 was stopped during its second pass once its first pass had shown
 42 pins over the limit, so its figures are those of the first pass. Before
-the ECO the base had 63 pins over 0.75 ns on the same extraction.
+the ECO the base had 63 pins over 0.75 ns on the same extraction. Try 4
+reran try 3 with the orientation fix below and gave the same figures.
+Try 5 was not finished or signed off: its figures are the second pass's
+in-session report.
 
-The pins left over 0.75 ns are all in ``u_path_td``:
-loads far along nets whose drivers are within the limit (worst
-``wire30977/A``, 0.94 ns), and two fanout buffers that had no room for a
+Tries 1 to 4 left pins far along nets whose drivers are within the limit
+(worst ``wire30977/A``, 0.94 ns), and fanout buffers that had no room for a
 larger size within 5 um. Repair judges such nets by their shortest tree
 and sees them under the limit, and a buffer beside the driver does not
-help a load whose slew comes from the wire. Three tries have missed this
-target, so it stands in ``signoff/pending`` with the figure of try 3.
+help a load whose slew comes from the wire. The routed wires of these nets
+are far heavier than the estimate (about twice its resistance and five
+times its capacitance on a 446 um wire), so tries 5 and 6 put repeaters on
+them from the extraction before repair (see Method). Try 6 left one pin
+over the limit at the slow corner, ``u_path_td/eco_repeater_eco1_2132117/A``
+at 0.767 ns, the input of a repeater that the first pass added, and none at
+the typical or fast corner.
+
+Try 6's first pass routed ``u_path_td/net26651`` and
+``u_path_td/net26652`` again after putting repeaters on them, and the
+router ended with 25 shorts on Metal5, to the ``VDD`` and ``VSS`` straps
+over the top-down path's SRAMs and between the two nets. The stage counted
+only open nets then, so the shorts reached sign-off, whose routing check
+fails on them. ``eco/eco_route.tcl`` now reads the router's violation
+report after each detailed route, routes the nets that it names again, and
+fails the stage if any violation remains after 20 attempts. That change
+has not yet run in a whole ECO. Tried on the B database alone, its first
+attempt left 26 violations on the same two nets, so the stage will fail
+there until the cause (the route over the SRAMs on Metal5) is removed.
 
 Try 3 stopped in its final report (``PSM-0069``): a cell that had taken
 back its master and place after a refused resize kept the orientation that
 a legalization attempt had flipped, so its VDD pin lay on a VSS rail. The
-stage now puts the orientation back too. Run again with that fix (commit
-3ba6762), the stage gave the same figures as try 3 and finished its
-database and GDS.
+stage puts the orientation back too since commit 3ba6762.
 
-A partial sign-off of that database (``signoff run
-signoff/sgm_engine_eco.toml --only``) passed lock, design, frozen, equiv,
-slack, antenna, placement, clocks and routing, with setup +0.037 ns and
-hold +0.014 ns. Electrical failed on the 21 pins at the slow corner (worst
-``wire30977/A``, 0.943 ns) and one pin at the typical corner (0.806 ns).
-The bench, gate-level, DRC, LVS, IR and the remaining checks were not run
-on it, so the B revision is not signed off.
+Sign-off of the B revision
+--------------------------
+
+``signoff run signoff/sgm_engine_eco.toml`` on run 14's B database gave
+``SIGNOFF FAIL sgm_engine_eco (not signed off): 27 passed; failed:
+routing, lvs, record; open: electrical``.
+
+- Passed: frozen (no change to the clock tree, ports, pins, pin order,
+  outline or logic), equiv (63 outputs, 8,144 registers and 4,416 macro
+  inputs proved equal to the synthesized netlist; 32 compare points rest
+  on random cycles, as in the base), rtl, bench, coverage, gatesim,
+  mutants, slack (setup +0.043 ns, hold +0.020 ns with 60 ps), clocks
+  (port skew 0.281 ns), antenna, DRC (0 markers), IR (0.18% at 66.2 mW),
+  sdc, constrained, exceptions and the rest.
+- Open (listed in ``signoff/pending``): electrical, one pin over 0.75 ns at
+  the slow corner.
+- Failed: routing (25 Metal5 shorts) and LVS (the ``VDD`` to ``VSS`` short
+  that they make), both listed in ``signoff/pending``; and record, because
+  ``make signoff`` ran this sign-off without ``--record``, so
+  ``runs/signoff.csv`` has no row for ``sgm_engine_eco``. The target now
+  passes ``--record``.

@@ -140,7 +140,7 @@ proc signal_nets {insts} {
 
 # Repair with the fillers out of the way
 source flow/fastroute.tcl
-source flow/eco_route.tcl
+source eco/eco_route.tcl
 set previous [cell_table $block]
 
 # Put repeaters on each signal net whose extracted slew comes within 7% of

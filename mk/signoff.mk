@@ -15,7 +15,7 @@ signoff: closure-finish
 	taskset -c $(SIGNOFF_BASE_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record > build/signoff_base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco > build/eco.log 2>&1 || status=1; tail -n 3 build/eco.log; \
 	if [ $$status = 0 ]; then \
-		signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) > build/signoff_eco.log 2>&1 || status=1; \
+		signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --record > build/signoff_eco.log 2>&1 || status=1; \
 		tail -n 3 build/signoff_eco.log; \
 	fi; \
 	wait $$base || status=1; tail -n 3 build/signoff_base.log; \

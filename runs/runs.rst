@@ -24,4 +24,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 11   rebuild with the ingress fix       global routing   -0.332      -1.9       +0.036 (estimated)   not read    not run    not read
 12   closure by class, sign-off         sign-off         -0.199      -0.72      +0.040               0           53,641     1,043,848
 13   closure ECO, incremental routing   sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
+14   release run, base revision         sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
+14   release run, B-stepping ECO        sign-off (fail)  +0.043      0.00       +0.020 (60 ps)       0           0          1,055,665
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -9,41 +9,51 @@ It is hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns), with 16 SRAM
 macros, AXI4-Stream camera and disparity ports and an AXI4-Lite control
 port. `DISPARITIES` is 24.
 
-![Routed sgm_engine, run 13](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, run 14](doc/img/sgm_engine_routed.png)
 
-The base revision is **signed off**: `signoff run signoff/sgm_engine.toml`
-gave `SIGNOFF PASS sgm_engine: 29 passed` on the closure database of
-run 13, and the own checks pass on the same database. Run 13 was built from
-a clean clone, with the flow of commit a7e9bda through the final stage and
-the closure ECO of commit c6a1c27. The picture is that database, fill left
-out. The hold-and-transition ECO of the B stepping is not signed off yet,
-so release 1.0 is not made (see "Closed and open").
+Release 1.0 is not made yet. The release run, run 14, signed off the base
+revision and missed on the B stepping's ECO (see "Closed and open"). A
+clean clone built the base revision through `make closure-finish` at
+commit 62a62a4, and `make signoff` at commit dceccca then built the ECO,
+signed off both revisions and wrote the own checks, the ECO figures and
+the hand-off views. The base stages' inputs did not change between the two
+commits, so `make signoff` kept them by their content hash (record 14).
+The figures below come from that run; the picture is the base revision's
+closure database, fill left out.
+
+- The base revision (A stepping) is **signed off**: `SIGNOFF PASS
+  sgm_engine: 29 passed` in run 14, on a closure database byte for byte
+  the same as run 13's.
+- The hold-and-transition ECO (B stepping) is **not signed off**: `SIGNOFF FAIL sgm_engine_eco: 27 passed; failed: routing, lvs, record; open: electrical` in run 14. Two nets that the ECO routed again have 25 Metal5 shorts to the supply straps, which also join `VDD` and `VSS` in LVS; one pin is at 0.767 ns against 0.75 ns; and `runs/signoff.csv` has no row for the B revision, because `make signoff` ran its sign-off without `--record`.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Sign-off" means `signoff run signoff/sgm_engine.toml` on the closure
-database of run 13, with extracted parasitics, unless the row says
-otherwise.
+"Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
+`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 14's
+databases with extracted parasitics, unless the row says otherwise. Where
+the two revisions have different limits, the B limit is in brackets.
 
-| target | required | measured | source |
-|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, no endpoint short, both modes | sign-off, run 13 |
-| hold | 40 ps uncertainty, slow and fast corners | +0.039 ns worst hold slack, both modes | sign-off, run 13 |
-| max transition | 1.0 ns data, 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (301 before the closure ECO); no clock-tree pin over 0.75 ns | sign-off and `flow/slew_report.tcl`, run 13 |
-| SRAM output load | 64 fF | no pin over, worst 43.2 fF | sign-off, run 13 |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns | `4_clock_tree.txt`, run 13 |
-| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | sign-off, run 13 |
-| hold buffers | at most 10% of cell area | 1.14% (`make own-checks`) | run 13 |
-| utilization | 54% | 53.6% of the core less the keep-out (`make own-checks`) | run 13 |
-| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | sign-off `goals`, run 13 |
-| static IR drop | 3% per rail | 0.18% on VSS, 0.15% on VDD, at 66.2 mW | sign-off, run 13 |
-| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sign-off, run 13 |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | sign-off, run 13 |
-| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | bench run `test=workload`, run 13 |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | sign-off, run 13 |
-| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors are argued in the review table | sign-off, run 13 |
-| scan | 8 chains, balanced | 8 chains; every flop holds its place in the stitching report (`make own-checks`, with four-state reset in Icarus) | run 13 |
+| target | required | base revision (A), run 14 | ECO revision (B), run 14 | source |
+|---|---|---|---|---|
+| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.043 ns, both modes | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.020 ns worst hold slack with 60 ps, both modes | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns | 1 pin over 0.75 ns at slow, `u_path_td/eco_repeater_eco1_2132117/A` at 0.767 ns (63 before the ECO); none at typical or fast; clock pins as the base (largest 71 ps at typical) | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.5 fF | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 394 cells added (0.62%), 194 resized, 74 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.025 ns of the base at every corner (`make views`) | as stated |
+| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.281 ns (`clk_core`, slow) | sign-off |
+| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | `make own-checks` |
+| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | `make own-checks` |
+| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
+| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.2 mW | sign-off |
+| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck and no antenna net, but **25 Metal5 shorts** in the routing check and a `VDD` to `VSS` short in LVS (both open) | sign-off |
+| equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | sign-off `equiv`, `rtl` |
+| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | bench `test=workload` |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | sign-off |
+| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors are argued in the review table | the same RTL | sign-off |
+| scan | 8 chains, balanced | 8 chains; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift and four-state checks pass on the B database | `make own-checks` |
 
 ## Using the repository
 
@@ -61,17 +71,20 @@ database. It also shows each of the project's own sign-off scripts failing
 on a damaged copy of that database. It ends with a line `ci: N passed, N failed`
 and took 12 minutes on 4 cores in its last dry run.
 
-`make signoff` builds the block to GDS with the closure ECO, builds the
-B stepping's hold-and-transition ECO on it (`make eco`), runs
-`signoff run` on both revisions (`signoff/sgm_engine.toml` and
-`signoff/sgm_engine_eco.toml`) side by side, the own checks on both
-databases (`make own-checks`: scan shift through every chain with each
-flop checked against the stitching report, four-state reset in Icarus,
-hold-buffer share, utilization without the keep-out), the ECO's own figures
+`make signoff` builds the block to GDS with the closure ECO, starts the
+base revision's sign-off (`signoff/sgm_engine.toml`, on CPUs 8 to 14,
+`SIGNOFF_BASE_CPUS`) while it builds the B stepping's hold-and-transition
+ECO on CPUs 0 to 7 (`make eco`), then signs off the B revision
+(`signoff/sgm_engine_eco.toml`), and runs the own checks on both databases
+(`make own-checks`: scan shift through every chain with each flop checked
+against the stitching report, four-state reset in Icarus, hold-buffer
+share, utilization without the keep-out), the ECO's own figures
 (`make eco-checks`), the hand-off views (`make views`) and draws the routed
-layout. Run it in a clean checkout to rebuild everything from source. The
-whole chain has not yet been run as one `make signoff` from a clean
-checkout; run 13 ran its stages one after another (see its record).
+layout. It fails if any of them fails. Run it in a clean checkout to
+rebuild everything from source; in run 14 the ECO took about two hours
+and each sign-off about an hour. The scan-shift check compares each
+chain's shifted pattern with the stitcher's chain order flop by flop; it
+simulates shift only, with zero delays and stubbed SRAMs.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make finish`, `make closure`,
@@ -107,32 +120,29 @@ run 09 and changed once since, for the ring-slot fault that the
 `ring_slot` bench case showed; the reference model and the testbench; the
 constraints by mode; the flow from synthesis through scan, the clock tree
 built whole in its own stage, SRAM read data buffered at the macro,
-routing, the closure ECO and the GDS; sign-off of the base revision
-(run 13), with no row left in `signoff/pending`; the own sign-off scripts,
-each seen failing on a damaged copy; the placement gate, which fails a
-port without a delay; the hand-off views of the base revision.
-
-The closure ECO now extracts in a session of its own (extraction had
-dropped the router's min-area patches, which gave run 12's 53,641 DRC
-markers) and routes only the nets that it touched, in two passes (record
-13). The same routing serves the B-stepping ECO.
+routing, the closure ECO and the GDS; sign-off of the base revision (run
+13, and again in the release run 14 on the same database), with no
+`sgm_engine` row in `signoff/pending`; the own sign-off scripts, each seen
+failing on a damaged copy; the placement gate, which fails a port without a
+delay; the B-stepping constraints, limits and sign-off configuration; the
+hand-off views of both revisions (run 14).
 
 Open, each with its reason:
 
-- The hold-and-transition ECO of the B stepping (`eco/`, `make eco`) runs
-  and routes only what it touched, and keeps setup (+0.037 ns) and hold
-  at 60 ps (+0.011 ns at the fast corner), adding 300 cells (0.47%). Three
-  tries left 70, 42 and 21 pins over the 0.75 ns transition limit, all in
-  `u_path_td`, on loads far along nets that repair judges by their
-  shortest tree; that miss stands in `signoff/pending`. The third try also
-  stopped in its final report on a cell put back with the wrong
-  orientation. With that fixed, a partial sign-off of the B database
-  passed frozen, equiv, slack, antenna, routing and clocks and failed
-  electrical on those pins; DRC, LVS, the bench and IR were not run on
-  it. The B revision is not signed off, its views are not written, and
-  release 1.0 is not made (`doc/eco.rst`, record 13).
-- `make signoff` has not been run whole from a clean checkout.
-- The integration notes still give run 09's clock and supply figures.
+- The B revision is not signed off (run 14, `doc/eco.rst`). Its ECO keeps
+  setup and hold at 60 ps and adds 394 cells (0.62%), and repeater chains
+  on the extracted near-misses took the pins over 0.75 ns from 63 to 1
+  (0.767 ns, the input of a repeater that the ECO added). The first ECO
+  pass left 25 Metal5 shorts on two nets that it routed again, to the
+  straps over the top-down path's SRAMs, because its routing step counted
+  only open nets: sign-off's routing and LVS checks fail on them. The ECO's
+  routing step now routes such nets again and fails if violations remain,
+  but that has not yet run in a whole ECO. Both misses stand in
+  `signoff/pending`. Release 1.0 is therefore not made and not tagged.
+- `make signoff` ran whole only from the ECO on: the release clone built
+  the base through `make closure-finish` at commit 62a62a4 and then
+  `make signoff` at commit dceccca, which kept the base stages by their
+  content hash (record 14).
 - The `clk_core` registers spread 0.58 ns from least to greatest at the
   slow corner: the latest, in the north-west corner farthest from the
   root, are beyond the reach of delay buffers. Port skew passes.
@@ -149,5 +159,5 @@ Open, each with its reason:
 - The cell count is 42,256 against the planned 30,000, mostly in the census
   and cost units, at the smaller accepted disparity range.
 - The top-down path's logic is not placed next to column C; its long nets
-  are buffered by the closure ECO instead.
+  are buffered by the closure ECO and get repeaters in the B ECO instead.
 - No locked limit was found to misstate the requirements.
