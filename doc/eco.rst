@@ -89,7 +89,7 @@ it, because the ECO changes no function.
 Method
 ------
 
-The stage runs three passes of ``eco/eco.tcl``. Each pass reads the slow,
+The stage runs four passes of ``eco/eco.tcl``. Each pass reads the slow,
 typical and fast corners, the implementation overlay on the built tree, and
 parasitics that ``flow/extract.tcl`` extracted from its starting database in
 a session of its own, because extraction drops the router's min-area patches
@@ -130,11 +130,14 @@ pass        starts from           margins
 ``eco1``    ``closure`` database  0.1 / 0.05 ns
 ``eco2``    ``6_1_eco1.odb``      0.03 / 0.03 ns
 ``eco3``    ``6_1_eco2.odb``      0.03 / 0.03 ns
+``eco4``    ``6_1_eco3.odb``      0.03 / 0.03 ns
 ==========  ====================  ==============
 
 The margins are for setup and hold. The first pass keeps more in hand for
 the routing of its new nets, and the later passes repair what is left on
-their extracted wires. Each pass lists the nets it routed again in
+their extracted wires. The fourth pass came after run 14, whose third and
+last pass routed a net again and left a new pin over the limit; a pass
+that finds nothing to repair routes nothing. Each pass lists the nets it routed again in
 ``build/flow/reports/ihp-sg13g2/sgm_engine/eco/<pass>_rerouted.txt``, and its
 log is ``build/flow/logs/ihp-sg13g2/sgm_engine/eco/6_1_<pass>.log``.
 
@@ -142,18 +145,26 @@ Routing
 -------
 
 Only the nets that the ECO touched are routed again, with every other wire
-kept. The closure ECO routes the same way, with the procedures of
-``flow/eco_route.tcl``:
+kept. The closure ECO routes with the procedures of ``flow/eco_route.tcl``;
+the B-stepping ECO uses them through ``eco/eco_route.tcl``, which replaces
+two of them:
 
-#. Incremental global routing starts after repair and legalization. Each
-   touched net that it knows is joined to its first pin again so that it
-   counts as changed, and each net that repair created is built again under
-   its own name, because a net without a guide is otherwise ignored.
+#. Incremental global routing starts after repair and legalization. Every
+   touched net is built again under its own name, with the same pins and
+   ports, so that global routing routes it from its present pins. (The
+   closure ECO's procedure builds again only the nets that repair created,
+   because a net without a guide is otherwise ignored, and joins each other
+   touched net to its first pin again. Such a net keeps its old guide where
+   its pins stay in place, which is why run 14's B ECO failed: see
+   Figures.)
 #. The touched nets lose their wires ahead of
    ``global_route -end_incremental``, which writes their guides.
 #. ``detailed_route`` routes them. Where it stops on nets that it names,
    those lose their wires and are routed again, up to 20 times, and the
    step fails if any net with two or more pins is left without a wire.
+   In the B-stepping ECO, the nets named in the router's violation report
+   also get new global routes and are routed again, up to 20 times, and
+   the step fails if any violation remains.
 
 The routing failures of earlier tries (``DRT-1010`` on wires at SRAM pins,
 and ``DRT-0206`` with thousands of untouched nets left unconnected) came
@@ -215,10 +226,37 @@ over the top-down path's SRAMs and between the two nets. The stage counted
 only open nets then, so the shorts reached sign-off, whose routing check
 fails on them. ``eco/eco_route.tcl`` now reads the router's violation
 report after each detailed route, routes the nets that it names again, and
-fails the stage if any violation remains after 20 attempts. That change
-has not yet run in a whole ECO. Tried on the B database alone, its first
-attempt left 26 violations on the same two nets, so the stage will fail
-there until the cause (the route over the SRAMs on Metal5) is removed.
+fails the stage if any violation remains after 20 attempts. Tried on the B
+database alone, its first attempt left 26 violations on the same two nets.
+
+The cause was the nets' guides. The first pass had put a repeater on each
+of the two nets before incremental global routing started, so the nets
+kept their pins in global routing's view, and the closure ECO's way of
+marking them changed (joining the first pin again) did not route them
+again: in run 14's B database both still had the base's guides, which end
+at their old loads 220 um below the SRAM column, while their new load, the
+repeater, stands to its right. The detailed router left the guides to
+reach the repeater, ran upright on Metal5 across two SRAMs and their
+horizontal supply straps, and could not clear the shorts. A trial on run
+14's B database (``u_path_td/net26651``, ``net26652`` and ``net30988``
+rerouted alone, 4 threads) compared the two ways:
+
+=========================================  ====================  =================
+way of marking the nets changed            new guides            router violations
+=========================================  ====================  =================
+join the first pin again (run 14)          none, base's kept     31
+build the net again                        round the column's    0
+                                           right side, to the
+                                           repeater's pin
+=========================================  ====================  =================
+
+A global-routing region adjustment that removed Metal2 to Metal4 over the
+SRAMs was tried beside each and changed neither the guides nor the count,
+so it was left out. The B-stepping ECO now builds every touched net again.
+The same stale guides may explain why the repeater inputs were the pins
+over the limit after run 14's first pass (0.77 to 0.86 ns): each driver's
+net to its first repeater was routed off its guide. That is not yet shown
+by a run.
 
 Try 3 stopped in its final report (``PSM-0069``): a cell that had taken
 back its master and place after a refused resize kept the orientation that

@@ -1,6 +1,6 @@
 # Hold-and-transition ECO
 
-# The B stepping's ECO runs on the closure database in two passes and is
+# The B stepping's ECO runs on the closure database in four passes and is
 # finished as the flow variant "eco", which its own sign-off configuration
 # reads. Each pass routes again only the nets that it touches, on
 # parasitics extracted in a session of their own. The
@@ -27,9 +27,11 @@ eco_pass = env ECO_PASS=$(1) ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_START=$(2) 
 .PHONY: eco eco-stage eco-checks eco-checks-fault
 
 # The first pass keeps 0.1 ns of setup and 0.05 ns of hold in hand for the
-# routing of its new nets, and the second and third repair what is left on
-# their extracted wires. Run 13's fifth ECO had two passes, and the second
-# pass's own new nets left 3 pins over the slew limit by its estimate.
+# routing of its new nets, and the later ones repair what is left on their
+# extracted wires. Run 13's fifth ECO had two passes, and the second pass's
+# own new nets left 3 pins over the slew limit by its estimate; in run 14
+# the third pass's routing left one new pin over it, so a fourth pass
+# follows. A pass with nothing to repair routes nothing.
 eco-stage: closure-finish
 	@mkdir -p $(ECO_VARIANT_RESULTS) $(ECO_VARIANT_REPORTS) $(ECO_VARIANT_LOGS)
 	@flow/stage.sh eco $(ECO_VARIANT_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.inputs.sha256 $(ECO_INPUTS) -- \
@@ -38,7 +40,9 @@ eco-stage: closure-finish
 		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1) && \
 		$(call eco_pass,eco2,$(ECO_VARIANT_RESULTS)/6_1_eco1.odb,eco1,,0.03,0.03,6_1_eco2) && \
 		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco2.odb,eco2) && \
-		$(call eco_pass,eco3,$(ECO_VARIANT_RESULTS)/6_1_eco2.odb,eco2,,0.03,0.03,6_1_fill)'
+		$(call eco_pass,eco3,$(ECO_VARIANT_RESULTS)/6_1_eco2.odb,eco2,,0.03,0.03,6_1_eco3) && \
+		$(call eco_extract,$(ECO_VARIANT_RESULTS)/6_1_eco3.odb,eco3) && \
+		$(call eco_pass,eco4,$(ECO_VARIANT_RESULTS)/6_1_eco3.odb,eco3,,0.03,0.03,6_1_fill)'
 	@cp $(ECO_VARIANT_RESULTS)/6_1_fill.sdc $(ECO_VARIANT_RESULTS)/5_route.sdc
 	@cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_VARIANT_RESULTS)/scan_chains.tsv
 
