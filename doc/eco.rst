@@ -174,31 +174,32 @@ in a session of their own, neither came back.
 Figures
 -------
 
-The ECO ran on the closure database of run 13 (tries 1 to 5) and on that of
-run 14, the release run, which is the same database byte for byte (try 6).
+The ECO ran on the closure database of run 13 (tries 1 to 5) and on those
+of runs 14 (try 6) and 15 (try 7), the same database byte for byte.
 Each try ran on its own extraction at the slow, typical and fast corners
 with the B-stepping constraints. The base has 64,037 standard cells without
 fill, so 3% is 1,921. "Pins over 0.75 ns" is sign-off's count where a
-sign-off ran (tries 4 and 6), and otherwise the pass's own count on the
+sign-off ran (tries 4, 6 and 7), and otherwise the pass's own count on the
 extraction that the next pass read, or its in-session estimate where no
 pass followed.
 
-=====================================  ==========  ==========  ==========  ==========  ==============
-figure                                 try 1       try 2       try 3/4     try 5       try 6 (run 14)
-=====================================  ==========  ==========  ==========  ==========  ==============
-passes                                 2           2 (1 run)   2           2           3
-slew margin in repair                  15%         30%         30%         30%         30%
-drivers buffered on extracted slew     no          no          yes         yes         yes
-repeaters on extracted near-misses     no          no          no          1 a net     300 um chains
-cells added                            117         not read    300         363         394
-cells resized                          51          not read    216         191         194
-cells moved, largest move (um)         18, 4.04    not read    71, 4.75    74, 4.75    74, 4.75
-nets routed again, by pass             290 / 22    979 / 52    991 / 47    1009 / 88   1033 / 91 / 10
-setup WNS, slow (ns)                   +0.046      +0.048      +0.037      +0.046      +0.043
-hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011      +0.019      +0.020
-pins over 0.75 ns                      70          42          21          3 (est.)    1
-routing violations                     not read    not read    0           not read    25 shorts
-=====================================  ==========  ==========  ==========  ==========  ==============
+=====================================  ==========  ==========  ==========  ==========  ==============  ====================
+figure                                 try 1       try 2       try 3/4     try 5       try 6 (run 14)  try 7 (run 15)
+=====================================  ==========  ==========  ==========  ==========  ==============  ====================
+passes                                 2           2 (1 run)   2           2           3               4
+slew margin in repair                  15%         30%         30%         30%         30%             30%
+drivers buffered on extracted slew     no          no          yes         yes         yes             yes
+repeaters on extracted near-misses     no          no          no          1 a net     300 um chains   300 um chains
+touched nets built again               new only    new only    new only    new only    new only        all
+cells added                            117         not read    300         363         394             428
+cells resized                          51          not read    216         191         194             201
+cells moved, largest move (um)         18, 4.04    not read    71, 4.75    74, 4.75    74, 4.75        78, 4.75
+nets routed again, by pass             290 / 22    979 / 52    991 / 47    1009 / 88   1033 / 91 / 10  1031 / 109 / 14 / 11
+setup WNS, slow (ns)                   +0.046      +0.048      +0.037      +0.046      +0.043          +0.040
+hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011      +0.019      +0.020          +0.009
+pins over 0.75 ns                      70          42          21          3 (est.)    1               0 (worst 0.681 ns)
+routing violations                     not read    not read    0           not read    25 shorts       0
+=====================================  ==========  ==========  ==========  ==========  ==============  ====================
 
 Try 2 was stopped during its second pass once its first pass had shown
 42 pins over the limit, so its figures are those of the first pass. Before
@@ -253,10 +254,13 @@ build the net again                        round the column's    0
 A global-routing region adjustment that removed Metal2 to Metal4 over the
 SRAMs was tried beside each and changed neither the guides nor the count,
 so it was left out. The B-stepping ECO now builds every touched net again.
-The same stale guides may explain why the repeater inputs were the pins
-over the limit after run 14's first pass (0.77 to 0.86 ns): each driver's
-net to its first repeater was routed off its guide. That is not yet shown
-by a run.
+Run 15 (try 7) built every touched net again: no pass left a router
+violation, the first pass took 18 minutes against 80, and sign-off's
+routing and LVS checks passed. Stale guides do not explain all of the
+slew, though: after run 15's first pass the inputs of repeaters were
+still the worst pins (``u_path_td/eco_repeater_eco1_932105/A`` at
+0.89 ns by the pass's own extraction, 10 pins over in all), and the
+second pass's repeaters closed them.
 
 Try 3 stopped in its final report (``PSM-0069``): a cell that had taken
 back its master and place after a refused resize kept the orientation that
@@ -266,9 +270,31 @@ stage puts the orientation back too since commit 3ba6762.
 Sign-off of the B revision
 --------------------------
 
-``signoff run signoff/sgm_engine_eco.toml`` on run 14's B database gave
-``SIGNOFF FAIL sgm_engine_eco (not signed off): 27 passed; failed:
-routing, lvs, record; open: electrical``.
+Run 15, the release run: ``make signoff`` at commit 931a8cd ran
+``signoff run signoff/sgm_engine_eco.toml --record`` on its B database and
+gave ``SIGNOFF FAIL sgm_engine_eco (not signed off): 27 passed; failed:
+routing, lvs, electrical``, each only on its pending items: the four rows
+that ``signoff/pending`` held for run 14's misses had nothing under them.
+Commit 80f1181 removed them, and the same command at that commit, on the
+same database, gave ``SIGNOFF PASS sgm_engine_eco: 30 passed``. Its
+figures:
+
+- slack: setup +0.040 ns at slow, hold +0.009 ns with 60 ps at fast, in
+  both modes;
+- electrical: no pin over 0.75 ns at any corner, the worst
+  ``u_path_td/_4186_/A1`` at 0.681 ns at slow; SRAM outputs at most
+  43.3 fF against 64 fF;
+- routing: 0 router violations, 0 shorts, 0 of 64,766 signal nets open;
+- LVS: 298,179 instances, 65,268 nets and 191 ports compared, no open, no
+  short; DRC: 0 markers; antenna: no net over a rule;
+- frozen (clock tree, ports, pins, pin order, outline and logic), equiv,
+  rtl, bench, coverage, gatesim, mutants, clocks (port skew 0.291 ns), IR
+  (0.18% at 66.3 mW), sdc, constrained, exceptions and the rest pass.
+
+Run 14, before the routing fix: ``signoff run
+signoff/sgm_engine_eco.toml`` on run 14's B database gave ``SIGNOFF FAIL
+sgm_engine_eco (not signed off): 27 passed; failed: routing, lvs, record;
+open: electrical``.
 
 - Passed: frozen (no change to the clock tree, ports, pins, pin order,
   outline or logic), equiv (63 outputs, 8,144 registers and 4,416 macro

@@ -11,7 +11,8 @@ ports and registers are described in the interface specification.
 The clock, IR-drop, pin and strap figures come from the closure database
 of run 13, which is signed off; the pin and strap positions were read from
 its abstract by ``scripts/lef_pins.py``, and the abstracts of both
-revisions of run 14 give the same. Figures marked (run 09) were
+revisions of run 14 give the same. Run 15, the release run, rebuilt the
+same base database byte for byte. Figures marked (run 09) were
 measured on the closure database of run 09, which had the same outline, and
 have not been measured again.
 
@@ -31,9 +32,8 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 14 wrote the views of both revisions. The B
-revision is not signed off (see the README and the ECO document), so its
-views are for trial integration only.
+below hold for both. Run 15, the release run of release 1.0, wrote the
+views of both revisions, and both are signed off.
 
 Clocks
 ------
@@ -65,8 +65,8 @@ clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port 
 ``clk_ctrl``  fast     1.624 / 1.633 / 1.644                               1.700
 ============  =======  ============================  ====================  ======================
 
-All figures are from run 13, and run 14 gave the same for the base
-revision. The first two columns come from ``make views``
+All figures are from run 13, and runs 14 and 15 gave the same for the
+base revision. The first two columns come from ``make views``
 and ``clk_core`` reaches 8,030 flops and the 16 SRAMs, ``clk_ctrl`` 115
 flops. The last column is sign-off's mean arrival at the port registers,
 which includes the ``sg13g2_buf_4`` that the constraints put on every
@@ -74,22 +74,24 @@ input. Note that ``clk_ctrl`` arrives about 0.57 ns after the mean of
 ``clk_core`` at the slow corner. The block times that difference itself,
 so the chip only has to hold the two ports within 100 ps.
 
-The B revision's tree is the base's, unchanged, and the ECO's added loads
-move its insertion by at most 0.025 ns (run 14, ``make views``):
+The B revision's tree is the base's, unchanged, and its insertion differs
+from the base's by at most 0.031 ns (``clk_ctrl`` at the slow corner), from
+the ECO's wires beside the tree (run 15, ``make views``):
 
 ============  =======  ============================  ====================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
 ============  =======  ============================  ====================
-``clk_core``  slow     2.665 / 3.033 / 3.577         1.988 to 3.398
-``clk_core``  typical  1.717 / 1.947 / 2.338         1.302 to 2.140
-``clk_core``  fast     1.133 / 1.303 / 1.564         0.895 to 1.404
-``clk_ctrl``  slow     3.594 / 3.617 / 3.646
-``clk_ctrl``  typical  2.367 / 2.382 / 2.399
-``clk_ctrl``  fast     1.625 / 1.634 / 1.645
+``clk_core``  slow     2.660 / 3.030 / 3.593         1.984 to 3.425
+``clk_core``  typical  1.708 / 1.944 / 2.348         1.298 to 2.154
+``clk_core``  fast     1.128 / 1.301 / 1.571         0.893 to 1.410
+``clk_ctrl``  slow     3.561 / 3.584 / 3.613
+``clk_ctrl``  typical  2.337 / 2.351 / 2.369
+``clk_ctrl``  fast     1.602 / 1.611 / 1.622
 ============  =======  ============================  ====================
 
 Sign-off's mean arrival at the ``clk_core`` port registers of the B
-revision is 3.275 ns at the slow corner, with a port skew of 0.281 ns.
+revision is 3.272 ns at the slow corner, with a port skew of 0.291 ns
+(run 15).
 
 Resets
 ------
@@ -205,8 +207,8 @@ Hand-off views
 ``make views`` writes the views of the closure and ECO databases, and fails
 if either database or any view is missing or empty. Give
 ``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
-and ``VIEW_THREADS``) and took 171 s for the base revision and 156 s for the
-B revision (run 14).
+and ``VIEW_THREADS``) and took 147 s for the base revision and 123 s for the
+B revision (run 15).
 
 =================================  ==============================================================
 file                               contents

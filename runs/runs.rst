@@ -26,4 +26,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 13   closure ECO, incremental routing   sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
 14   release run, base revision         sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
 14   release run, B-stepping ECO        sign-off (fail)  +0.043      0.00       +0.020 (60 ps)       0           0          1,055,665
+15   release run, base revision         sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
+15   release run, B-stepping ECO        sign-off (pass)  +0.040      0.00       +0.009 (60 ps)       0           0          1,055,928
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -13,3 +13,17 @@ sgm_engine,setup_slack_ns,0.031298
 sgm_engine,synth_cells,45123
 sgm_engine,timed_endpoints,37641
 sgm_engine,wire_length_um,3.59298e+06
+sgm_engine_eco,bench_cycles_per_disparity,4
+sgm_engine_eco,cell_area_um2,1.05593e+06
+sgm_engine_eco,core_area_um2,6.4271e+06
+sgm_engine_eco,die_area_um2,6.51608e+06
+sgm_engine_eco,excepted_endpoints,2722
+sgm_engine_eco,exceptions,8
+sgm_engine_eco,hold_slack_ns,0.00943
+sgm_engine_eco,max_delays_ns,172.099
+sgm_engine_eco,period_ns,8.51
+sgm_engine_eco,power_mw,66.2511
+sgm_engine_eco,setup_slack_ns,0.040402
+sgm_engine_eco,synth_cells,45123
+sgm_engine_eco,timed_endpoints,37643
+sgm_engine_eco,wire_length_um,3.58723e+06

@@ -9,46 +9,53 @@ It is hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns), with 16 SRAM
 macros, AXI4-Stream camera and disparity ports and an AXI4-Lite control
 port. `DISPARITIES` is 24.
 
-![Routed sgm_engine, run 14](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, run 15](doc/img/sgm_engine_routed.png)
 
-Release 1.0 is not made yet. The release run, run 14, signed off the base
-revision and missed on the B stepping's ECO (see "Closed and open"). A
-clean clone built the base revision through `make closure-finish` at
-commit 62a62a4, and `make signoff` at commit dceccca then built the ECO,
-signed off both revisions and wrote the own checks, the ECO figures and
-the hand-off views. The base stages' inputs did not change between the two
-commits, so `make signoff` kept them by their content hash (record 14).
-The figures below come from that run; the picture is the base revision's
-closure database, fill left out.
+This is **release 1.0**, tagged `v1.0`. Both revisions are signed off in
+run 15, the release run (record 15):
 
-- The base revision (A stepping) is **signed off**: `SIGNOFF PASS
-  sgm_engine: 29 passed` in run 14, on a closure database byte for byte
-  the same as run 13's.
-- The hold-and-transition ECO (B stepping) is **not signed off**: `SIGNOFF FAIL sgm_engine_eco: 27 passed; failed: routing, lvs, record; open: electrical` in run 14. Two nets that the ECO routed again have 25 Metal5 shorts to the supply straps, which also join `VDD` and `VSS` in LVS; one pin is at 0.767 ns against 0.75 ns; and `runs/signoff.csv` has no row for the B revision, because `make signoff` ran its sign-off without `--record`.
+- The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
+  from `make signoff` at commit 931a8cd.
+- The hold-and-transition ECO (B stepping): `SIGNOFF PASS
+  sgm_engine_eco: 30 passed` from `signoff run signoff/sgm_engine_eco.toml --record`
+  at commit 80f1181, on the B database that `make signoff` built at
+  931a8cd. Inside that `make signoff`, the B sign-off had failed only on
+  four rows of `signoff/pending` left from run 14, which had nothing under
+  them any more; 80f1181 removed them and changed nothing else.
+
+A clean clone of commit efa4978 built the base through
+`make closure-finish`, was pulled to 931a8cd (which changed only the ECO,
+its document and `signoff/pending`), and `make signoff` there kept the base
+stages by their content hash and built the rest: the ECO, both sign-offs,
+the own checks, the ECO figures, the hand-off views and the picture. The
+figures below come from that run; the release commit, tagged `v1.0`,
+changes only documents and run records after 80f1181. The picture is the
+base revision's closure database, fill left out, the same in runs 13 to
+15.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
-`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 14's
+`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 15's
 databases with extracted parasitics, unless the row says otherwise. Where
 the two revisions have different limits, the B limit is in brackets.
 
-| target | required | base revision (A), run 14 | ECO revision (B), run 14 | source |
+| target | required | base revision (A), run 15 | ECO revision (B), run 15 | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.043 ns, both modes | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.020 ns worst hold slack with 60 ps, both modes | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns | 1 pin over 0.75 ns at slow, `u_path_td/eco_repeater_eco1_2132117/A` at 0.767 ns (63 before the ECO); none at typical or fast; clock pins as the base (largest 71 ps at typical) | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.5 fF | sign-off |
-| ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 394 cells added (0.62%), 194 resized, 74 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.025 ns of the base at every corner (`make views`) | as stated |
-| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.281 ns (`clk_core`, slow) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.3 fF | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 428 cells added (0.67%), 201 resized, 78 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | as stated |
+| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | sign-off |
 | hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | `make own-checks` |
 | utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.2 mW | sign-off |
+| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck and no antenna net, but **25 Metal5 shorts** in the routing check and a `VDD` to `VSS` short in LVS (both open) | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | sign-off |
 | equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | sign-off |
@@ -81,8 +88,9 @@ against the stitching report, four-state reset in Icarus, hold-buffer
 share, utilization without the keep-out), the ECO's own figures
 (`make eco-checks`), the hand-off views (`make views`) and draws the routed
 layout. It fails if any of them fails. Run it in a clean checkout to
-rebuild everything from source; in run 14 the ECO took about two hours
-and each sign-off about an hour. The scan-shift check compares each
+rebuild everything from source; in run 15 the base through the closure
+ECO took about 80 minutes, the ECO an hour and each sign-off about an
+hour, most of it in DRC. The scan-shift check compares each
 chain's shifted pattern with the stitcher's chain order flop by flop; it
 simulates shift only, with zero delays and stubbed SRAMs.
 
@@ -121,28 +129,29 @@ run 09 and changed once since, for the ring-slot fault that the
 constraints by mode; the flow from synthesis through scan, the clock tree
 built whole in its own stage, SRAM read data buffered at the macro,
 routing, the closure ECO and the GDS; sign-off of the base revision (run
-13, and again in the release run 14 on the same database), with no
-`sgm_engine` row in `signoff/pending`; the own sign-off scripts, each seen
-failing on a damaged copy; the placement gate, which fails a port without a
-delay; the B-stepping constraints, limits and sign-off configuration; the
-hand-off views of both revisions (run 14).
+13, and again in runs 14 and 15 on the same database); the B stepping's
+hold-and-transition ECO, its constraints, limits, figures and sign-off
+(run 15), with `signoff/pending` empty; the own sign-off scripts, each
+seen failing on a damaged copy; the placement gate, which fails a port
+without a delay; the hand-off views of both revisions (run 15).
 
 Open, each with its reason:
 
-- The B revision is not signed off (run 14, `doc/eco.rst`). Its ECO keeps
-  setup and hold at 60 ps and adds 394 cells (0.62%), and repeater chains
-  on the extracted near-misses took the pins over 0.75 ns from 63 to 1
-  (0.767 ns, the input of a repeater that the ECO added). The first ECO
-  pass left 25 Metal5 shorts on two nets that it routed again, to the
-  straps over the top-down path's SRAMs, because its routing step counted
-  only open nets: sign-off's routing and LVS checks fail on them. The ECO's
-  routing step now routes such nets again and fails if violations remain,
-  but that has not yet run in a whole ECO. Both misses stand in
-  `signoff/pending`. Release 1.0 is therefore not made and not tagged.
-- `make signoff` ran whole only from the ECO on: the release clone built
-  the base through `make closure-finish` at commit 62a62a4 and then
-  `make signoff` at commit dceccca, which kept the base stages by their
-  content hash (record 14).
+- `make signoff` has not run whole from nothing at one commit: the release
+  clone built the base through `make closure-finish` at commit efa4978,
+  and `make signoff` at 931a8cd kept the base stages by their content hash
+  (record 15). The B revision's passing sign-off ran at 80f1181 on that
+  run's B database, outside `make signoff`.
+- The B revision's hold slack is thin: +0.009 ns with 60 ps at the fast
+  corner (run 15).
+- Two ECO runs on the same database with the same scripts and thread count
+  did not repeat exactly: run 15's first pass refused one more resized
+  cell in legalization than run 14's (`place23727`), after the same repair.
+  The cause was not found.
+- The ECO's repeaters go on the straight line from a driver to its far
+  loads. Where that line crosses an SRAM, legalization moves them to the
+  nearest free row, up to 207 um away in run 15's first pass; the later
+  passes repair the slew that this leaves.
 - The `clk_core` registers spread 0.58 ns from least to greatest at the
   slow corner: the latest, in the north-west corner farthest from the
   root, are beyond the reach of delay buffers. Port skew passes.
