@@ -522,3 +522,133 @@ census ring                         6 rows x 80 words = 480
 top-down memory                     640 x 32 x 8 bits = 2,560 words in 5 x 512; 1,920 words at D = 24
 offset table                        480 entries used of 512
 ==================================  ===========================================================
+
+125 MHz speed grade
+-------------------
+
+The speed grade is the same engine at 125 MHz: ``clk_core`` at 8.0 ns and
+``clk_ctrl`` at 16.0 ns, with the hold uncertainty of 60 ps and the 0.75 ns
+data transition limit of the B stepping from the start. Function, ports,
+outline, macro places and pin places are those of the 117.5 MHz revisions.
+The grade is built from source in its own flow variant (``g125``), from its
+own design description (``designs/sgm_engine_125.json``), constraints
+(``g125/constraints``) and flow settings (``g125/flow``), so that nothing
+that the 117.5 MHz revisions read changes.
+
+Budgets
+~~~~~~~
+
+At the slow corner a register-to-register stage has 8.0 ns less 0.255 ns of
+uncertainty, the capture flop's setup (0.33 to 0.37 ns) and 5% on the clock
+paths that launch and capture do not share. The table gives what each class
+of path found in the grade's trials needs. Delays are at the slow corner
+with the 5% late derate, so the SRAM's 6.42 to 6.56 ns access in its
+Liberty counts as 6.8 ns.
+
+==========================  ============================================  ===========================================
+path                        need at the slow corner                       how it is met
+==========================  ============================================  ===========================================
+SRAM read to capture        6.8 ns from ``A_CLK`` to ``A_DOUT``, so       capture flop beside the pins, a buffer at
+                            0.6 ns for wire and skew                      the macro for loads over 26 fF, and the
+                                                                          macro clocked up to 0.9 ns early
+gather address to the       49 to 57 logic levels from the ``u_coord``    the cone of each camera placed in its own
+line buffer                 registers straight to ``A_ADDR``, whose       sandwich channel (see Placement), and the
+                            setup in the Liberty is negative              macro's clock lead split by slack
+source track stepping       32-bit forward-difference adds in             the adds stay inside ``u_coord``'s gated
+                            ``u_coord``, about 40 levels                  branch, which also takes ``u_csr``'s track
+                                                                          registers' paths at the branch's arrival
+frame-start activation      ``u_ingress_l`` frame start through           repair of the fanout tree at placement
+                            ``u_coord`` to the ``act_*`` registers of     and after global routing
+                            ``u_csr``, 26 levels with a wide fanout
+P1 and P2 into the top-     about 35 levels of the add and compare        ``u_path_td`` beside column C, and the
+down recurrence             chain from ``u_csr/act_p1`` to                branch balance of the tree
+                            ``u_path_td/neighbour``
+camera ports                3.0 ns outside, 5.0 ns to the first flop      port registers at the west edge
+disparity ports             4.3 ns outside, 3.7 ns from the flop          output registers in the east strip
+AXI4-Lite                   7.7 ns of 16.0 ns                             registers south of column C
+==========================  ============================================  ===========================================
+
+Each SRAM's loop through its address logic and its read path is closed by
+the macro's clock lead. After the tree, every macro must lead the register
+mean at the slow corner, and its worst input slack and worst read slack must
+add up to at least 0.1 ns, or no lead can close both. The flow stops at the
+tree stage when a macro misses this.
+
+``scan_en`` is static in ``func`` and switches only at the 40 ns shift
+clock, so the implementation constraints time it, like ``test_mode``, from
+the clock edge. Its net is still buffered as a data net.
+
+Hold is judged at both corners with 60 ps, and the flow repairs it with
+50 ps more in hand at the tree stage and after global routing. The SRAM
+inputs bind at the slow corner, where ``A_ADDR`` and ``A_DIN`` need 0.85 to
+1.05 ns of hold (0.34 ns at the fast corner). A clock lead on the macro
+subtracts from that need and a lag adds to it. On the line buffers the same
+``A_ADDR`` pins are tight for setup and hold, so hold delay goes at the
+start of the short address branches and not at the pin.
+
+Placement
+~~~~~~~~~
+
+The units are placed by their data flow: each camera's ingress, line-buffer
+logic and gather addresses in its sandwich channel, the census windows under
+the census macros, the cost and path units in the middle band, the top-down
+path beside column C and the winner in the east strip. Only the gather
+address needs help from the flow. Its cone starts at 38 registers of
+``u_coord`` for each camera, which global placement otherwise puts in the
+middle of the die, 500 um south of the left macros. The flow finds those
+registers by tracing back from the ``A_ADDR`` pins of each camera's four
+line-buffer macros, holds them for global placement at the middle of those
+pins, and releases them before legalization, so that the cone settles in
+the channel. Registers that take an SRAM's read data (the offset words) are
+not held, so that they stay by their macro.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the north edge beside the keep-out and drives 8,030
+flops through 18 clock gates and 1,815 ungated leaves, and 16 SRAMs. The
+tree builder makes a buffered trunk from the pin to the middle of the
+register area and an H-tree below it, with leaf clusters of at most 8 flops
+within 100 um and trunk buffers every 300 um. Each clock gate stands at the
+middle of its registers and roots its own subtree, so a gated branch is one
+gate deeper than the ungated tree. After the tree is built, delay buffers at
+the tree's branch points bring every branch to the arrival of the latest 3%
+of registers, and each SRAM is hung on the tap whose arrival leads the
+register mean by its goal: half the 0.9 ns limit at first, then the lead
+that splits the macro's input and read slack.
+
+==========================  ===========  ===========
+figure, ``clk_core``        slow         fast
+==========================  ===========  ===========
+mean register insertion     3.5 ns       1.9 ns
+registers 1% to 99%         0.35 ns      0.35 ns
+least to greatest           0.65 ns      0.60 ns
+SRAM lead, least            0 ns         0 ns
+SRAM lead, largest          0.9 ns       0.5 ns
+==========================  ===========  ===========
+
+The targets follow the grade's trials. On the first placement, trunk
+buffers every 300 um took the mean from 3.89 to 3.63 ns at slow, and with
+the address seeds the mean came to 3.42 ns with registers from 3.09 to
+3.67 ns. Under 5% of variation on the paths that launch and capture do not
+share, every 0.1 ns of insertion below the trunk costs about 10 ps of setup.
+
+Transitions
+~~~~~~~~~~~
+
+The flow repairs data transitions to 70% of the 0.75 ns limit and loads to
+80% of the pin limits at placement and after global routing, and breaks
+every wire longer than 400 um with repeaters at placement. Routed wires on
+the base revision's longest nets had about twice the resistance and five
+times the capacitance of the placement estimate, so the margin is kept for
+them.
+
+Power
+~~~~~
+
+The grid and its straps are the base revision's. The integration notes give
+the block 1% of the 3% static drop per rail, and the grade must keep within
+that share. Sign-off judges the 3% of the specification, so the grade's
+figure is compared with the 1% by hand in the integration notes. The
+release revision dropped 0.18% at 66.2 mW, which scales to about 0.19% at
+125 MHz.

@@ -1,8 +1,9 @@
 # Hand-off views
 
-# Each revision is a flow variant, closure for the base database and eco for
-# the hold-and-transition ECO. VIEW_VARIANTS=closure writes only the first.
-VIEW_VARIANTS ?= closure eco
+# Each revision is a flow variant: closure for the base database, eco for
+# the hold-and-transition ECO and g125_closure for the 125 MHz grade.
+# VIEW_VARIANTS=closure writes only the first.
+VIEW_VARIANTS ?= closure eco g125_closure
 VIEW_CPUS ?= 9-10
 VIEW_THREADS ?= 2
 VIEW_OUT := build/views
@@ -15,6 +16,7 @@ VIEW_OPENROAD = taskset -c $(VIEW_CPUS) openroad -no_init -no_splash -threads $(
 
 # Constraints folder of each revision, constraints/ unless named here
 VIEW_CONSTRAINTS_eco ?= eco/constraints
+VIEW_CONSTRAINTS_g125_closure ?= g125/constraints
 VIEW_CONSTRAINTS = $(or $(VIEW_CONSTRAINTS_$(VIEW_VARIANT)),constraints)
 
 VIEW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/$(VIEW_VARIANT)

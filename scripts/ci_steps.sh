@@ -25,6 +25,7 @@ step() {
 }
 
 gp_odb=build/flow/results/ihp-sg13g2/sgm_engine/base/3_3_place_gp.odb
+g125_gp_odb=build/flow/results/ihp-sg13g2/sgm_engine/g125/3_3_place_gp.odb
 
 # model and vectors
 step model-check make --no-print-directory model-check
@@ -43,10 +44,16 @@ step check-floorplan make --no-print-directory check-floorplan FLOORPLAN_ODB=$gp
 step check-floorplan-fault make --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$gp_odb
 
 # own sign-off checks, each seen failing on a damaged copy of the placement
-step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb OWN_CPUS=${CI_OWN_CPUS:-0-13} OWN_THREADS=12
+step own-checks-fault make --no-print-directory own-checks-fault OWN_ODB=$gp_odb OWN_CPUS=${CI_OWN_CPUS:-0-13} OWN_THREADS=${CI_OWN_THREADS:-12}
 
 # constraints and taps of the placed database
 step early signoff run signoff/sgm_engine.toml --early $gp_odb --out build/signoff/ci-early
+
+# the 125 MHz grade: bench at 8.0 ns, global placement, its gate and targets
+step bench-g125 signoff run signoff/sgm_engine_125.toml --only lock,design,bench --out build/signoff/ci-bench-g125
+step global-place-g125 make --no-print-directory g125-global-place G125_CPUS=${CI_CPUS:-0-7}
+step check-floorplan-g125 make --no-print-directory g125-check-floorplan G125_FLOORPLAN_ODB=$g125_gp_odb G125_CPUS=${CI_CPUS:-0-7}
+step early-g125 make --no-print-directory g125-early G125_FLOORPLAN_ODB=$g125_gp_odb
 
 for name in "${failures[@]}"; do
     echo "ci: failed step $name"

@@ -1,0 +1,92 @@
+{
+  "top": "sgm_engine",
+  "files": [
+    "rtl/sgm_sram_512x64.sv",
+    "rtl/sgm_sram_512x32.sv",
+    "rtl/sgm_clock_gate.sv",
+    "rtl/sgm_reset_sync.sv",
+    "rtl/sgm_ingress.sv",
+    "rtl/sgm_linebuf.sv",
+    "rtl/sgm_coord.sv",
+    "rtl/sgm_gather.sv",
+    "rtl/sgm_resample.sv",
+    "rtl/sgm_census.sv",
+    "rtl/sgm_cost.sv",
+    "rtl/sgm_path_lr.sv",
+    "rtl/sgm_path_td.sv",
+    "rtl/sgm_wta.sv",
+    "rtl/sgm_csr.sv",
+    "rtl/sgm_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_ctrl",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctrl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sgm_engine_tb",
+    "files": [
+      "tb/sgm_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=min_period",
+      "+test=widths",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=overrun +then=ring_slot",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep",
+      "+test=config",
+      "+test=registers",
+      "+test=borders"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sgm_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "g125/flow/config.mk",
+    "sdc": [
+      "g125/constraints/sgm_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_disparity",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1 @@
+# Routing settings, 125 MHz speed grade
