@@ -10,3 +10,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 # Repair setup with 0.1 ns in hand at the tree stage and after global
 # routing, for the routed wires that the estimates miss
 export SETUP_SLACK_MARGIN = 0.1
+
+# The stock tree stage, then the SRAM loop check
+export POST_CTS_TCL = $(G125_DIR)/cts_post.tcl
