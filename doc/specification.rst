@@ -569,10 +569,11 @@ AXI4-Lite                   7.7 ns of 16.0 ns                             regist
 ==========================  ============================================  ===========================================
 
 Each SRAM's loop through its address logic and its read path is closed by
-the macro's clock lead. After the tree, every macro must lead the register
-mean at the slow corner, and its worst input slack and worst read slack must
-add up to at least 0.1 ns, or no lead can close both. The flow stops at the
-tree stage when a macro misses this.
+the macro's clock lead. After the tree, each macro's worst input slack and
+worst read slack at the slow corner must add up to at least 0.1 ns, or no
+lead can close both, and no macro may lag the register mean by more than
+0.1 ns, one delay step of the tree stage. The flow stops at the tree stage
+when a macro misses either.
 
 ``scan_en`` is static in ``func`` and switches only at the 40 ns shift
 clock, so the implementation constraints time it, like ``test_mode``, from
@@ -623,7 +624,7 @@ figure, ``clk_core``        slow         fast
 mean register insertion     3.5 ns       1.9 ns
 registers 1% to 99%         0.35 ns      0.35 ns
 least to greatest           0.65 ns      0.60 ns
-SRAM lead, least            0 ns         0 ns
+SRAM lead, least            -0.1 ns      -0.1 ns
 SRAM lead, largest          0.9 ns       0.5 ns
 ==========================  ===========  ===========
 
