@@ -157,6 +157,91 @@ Findings
        last slot with a whole frame and with one cut after 24 of 48 rows. The
        RTL of run 09 fails it.
 
+125 MHz speed grade
+-------------------
+
+The grade's plan (the specification's section on the 125 MHz speed grade)
+was worked through concrete cases before its first full run: timing budgets
+per corner from the trials of run 17, the release revisions' sign-off
+reports timed again at 8.0 ns, the SRAM Liberty, and the clock and power
+plans. The cases G1 to G7 came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The left line buffers could not be closed by any clock lead: on the
+       first trial placement, input slack plus read slack at the slow corner
+       was -0.41 ns on ``u_lb_l2`` and -0.57 ns on ``u_lb_l0``, and the tree
+       stage clocked all four macros up to 0.29 ns late without an error.
+     - Address seeds hold each camera's cone registers at its pins during
+       global placement. The tree stage stops when a macro's input and read
+       slacks add up to less than 0.1 ns or it lags the register mean by
+       more than 0.1 ns.
+     - Run 17 (sums +0.72 to +1.19 ns with the seeds, the check failing on
+       the first trial's database); the tree stage of run 18.
+   * - G2
+     - high
+     - The release revisions' routed database, timed at 8.0 ns, misses by
+       0.47 ns on paths that the plan's table left out: ``u_csr/act_p1`` into
+       ``u_path_td/neighbour`` (about 35 levels, 0.46 ns of clock skew
+       against it) and ``u_csr/act_track_l`` into ``u_coord/delta_x`` (0.64 ns
+       of skew against it).
+     - Rows for the P1 and P2 penalties, the frame-start activation and the
+       source-track adds in the budget table. ABC's delay script maps the
+       adds (1.08 ns at placement against 0.09 ns). Repair keeps 0.1 ns in
+       hand at the tree stage and after global routing, and the closure ECO
+       repairs on extracted parasitics.
+     - Run 17 (synthesis trial); sign-off timing of run 18.
+   * - G3
+     - medium
+     - The plan put the SRAM input hold at the fast corner and said that the
+       clock lead adds to it. The Liberty gives 0.85 to 1.05 ns of hold on
+       ``A_ADDR`` and ``A_DIN`` at slow and 0.34 ns at fast, and a lead
+       subtracts from it.
+     - The plan names the slow corner, a lead as subtracting and a lag as
+       adding, and keeps any lag within one delay step.
+     - Hold at slow and fast in the sign-off of run 18.
+   * - G4
+     - medium
+     - No trial combined the seeds, the long-wire repeaters and the tree
+       settings, so the plan's tree targets rested on partial runs.
+     - The first full run builds the grade from synthesis with every
+       setting, and its tree figures are compared with the plan's.
+     - Run 18 (``Seeds:`` lines, the repeater step and the 300 um tree in its
+       log, tree figures in its record).
+   * - G5
+     - medium
+     - ``scan_en`` was timed at half of the 8.0 ns period in the
+       implementation constraints: -0.64 ns at global routing of the seeded
+       trial on 8,200 ``SCE`` pins, although it is static in ``func`` and
+       switches at 40 ns in ``shift``.
+     - The grade's implementation constraints time ``scan_en`` from the
+       clock edge, as ``test_mode``. Sign-off's modes keep their budgets.
+     - Global routing of run 18.
+   * - G6
+     - low
+     - The plan gave about 30 levels for the gather address (49 to 57 in the
+       trials), a 0.45 ns setup at ``A_ADDR`` (negative in the Liberty) and
+       6.8 ns of SRAM access without saying that it is derated.
+     - The figures are corrected in the plan.
+     - The specification.
+   * - G7
+     - low
+     - The grade's limits hold IR drop to 3% per rail, while the integration
+       notes give the block 1%. A tighter bar in the grade's sign-off
+       configuration is refused, because the locked limits already set it.
+     - The grade's drop is compared with the 1% share in the integration
+       notes, and the 3% stays sign-off's bar.
+     - Sign-off of run 18, ``ir``.
+
 Mutants that survived run 09
 ----------------------------
 

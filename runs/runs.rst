@@ -28,4 +28,7 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 14   release run, B-stepping ECO        sign-off (fail)  +0.043      0.00       +0.020 (60 ps)       0           0          1,055,665
 15   release run, base revision         sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
 15   release run, B-stepping ECO        sign-off (pass)  +0.040      0.00       +0.009 (60 ps)       0           0          1,055,928
+16   ECO repeatability (first pass)     ECO placement    not read    not read   not read             not run     not run    not read
+17   grade trial, first placement       clock tree       -0.149      -1.30      +0.050 (60 ps)       not run     not run    not read
+17   grade trial, address seeds         global routing   -0.638      not read   +0.043 (60 ps)       0           not run    not read
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -107,3 +107,40 @@ foreach {side starts pins other} [list left $left $left_pins $right right $right
     puts [format "Seeds: %d %s address registers held at (%.0f, %.0f) um" $count $side \
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
 }
+
+# Hold each register that takes a top-down memory's read data straight
+# from a pin 10 um off that pin, in the pin channel of column C. Run 18
+# placed some of u_td1's capture registers east of the column, and global
+# routing took their read data 2.5 mm round it (15 repeaters, -0.80 ns).
+# Holding the line buffers' capture registers as well left their macros'
+# clocks 0.23 to 0.39 ns behind the register mean in a trial, because no tap
+# of the tree led them, so those stay free.
+set captures 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_path_td/* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set offset [expr {round(10.0 * $dbu)}]
+    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {![$load isInputSignal] || ![sequential $register] || [$register isFixed]} {
+                continue
+            }
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            lappend ::place_seeds $register
+            incr captures
+        }
+    }
+}
+puts "Seeds: $captures top-down capture registers held beside their pins"
+

@@ -144,10 +144,14 @@ Open, each with its reason:
   run's B database, outside `make signoff`.
 - The B revision's hold slack is thin: +0.009 ns with 60 ps at the fast
   corner (run 15).
-- Two ECO runs on the same database with the same scripts and thread count
-  did not repeat exactly: run 15's first pass refused one more resized
-  cell in legalization than run 14's (`place23727`), after the same repair.
-  The cause was not found.
+- The B ECO's legalization does not repeat exactly. Run 15's first pass
+  refused one more resized cell than run 14's (`place23727`). Run 16
+  repeated that pass with run 14's scripts: its first legalization refused
+  run 14's cells, which the script change explains, but its second refused
+  `place23727`, which run 14's placed, so the same scripts and inputs gave
+  two results. A clean-checkout run of the release commit repeated run 15
+  exactly. What the placer's rip-up step depends on besides its inputs was
+  not found (record 16).
 - The ECO's repeaters go on the straight line from a driver to its far
   loads. Where that line crosses an SRAM, legalization moves them to the
   nearest free row, up to 207 um away in run 15's first pass; the later
