@@ -183,8 +183,8 @@ plans. The cases G1 to G7 came from that review.
        stage clocked all four macros up to 0.29 ns late without an error.
      - Address seeds hold each camera's cone registers at its pins during
        global placement. The tree stage stops when a macro's input and read
-       slacks add up to less than 0.1 ns or it lags the register mean by
-       more than 0.1 ns.
+       slacks add up to less than 0.1 ns, or it lags the register mean by
+       more than its input slack.
      - Run 17 (sums +0.72 to +1.19 ns with the seeds, the check failing on
        the first trial's database); the tree stage of run 18.
    * - G2
@@ -207,7 +207,7 @@ plans. The cases G1 to G7 came from that review.
        ``A_ADDR`` and ``A_DIN`` at slow and 0.34 ns at fast, and a lead
        subtracts from it.
      - The plan names the slow corner, a lead as subtracting and a lag as
-       adding, and keeps any lag within one delay step.
+       adding, and keeps any lag within the macro's input slack.
      - Hold at slow and fast in the sign-off of run 18.
    * - G4
      - medium

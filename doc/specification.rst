@@ -571,9 +571,10 @@ AXI4-Lite                   7.7 ns of 16.0 ns                             regist
 Each SRAM's loop through its address logic and its read path is closed by
 the macro's clock lead. After the tree, each macro's worst input slack and
 worst read slack at the slow corner must add up to at least 0.1 ns, or no
-lead can close both, and no macro may lag the register mean by more than
-0.1 ns, one delay step of the tree stage. The flow stops at the tree stage
-when a macro misses either.
+lead can close both. A macro that lags the register mean adds the lag to
+its inputs' hold need, which repair meets with about as much delay on the
+inputs, so a lag must not exceed the macro's input slack. The flow stops at
+the tree stage when a macro misses either.
 
 ``scan_en`` is static in ``func`` and switches only at the 40 ns shift
 clock, so the implementation constraints time it, like ``test_mode``, from

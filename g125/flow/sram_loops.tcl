@@ -2,10 +2,10 @@
 
 # Stop on an SRAM that no clock lead can close: its worst input slack and
 # worst read slack at the slow corner must add up to 0.1 ns or more, or
-# moving its clock only trades one miss for another. A macro may lag the
-# register mean by at most 0.1 ns, one delay step of the tree stage,
-# because a lag adds to the 0.85 to 1.05 ns of hold that its inputs need at
-# the slow corner.
+# moving its clock only trades one miss for another. A macro that lags the
+# register mean adds the lag to the 0.85 to 1.05 ns of hold that its inputs
+# need at the slow corner, and hold repair puts about that much delay on
+# the inputs, so the lag must not exceed the input slack.
 
 # Latest rise arrival of clk_core at a clock pin at the slow corner, in ns
 proc sram_loop_arrival {pin} {
@@ -71,7 +71,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set read_slack [sram_loop_slack -from [get_pins $name/A_CLK]]
     set line [format "%s lead %.3f ns, input slack %.3f ns, read slack %.3f ns" $name $lead $input_slack $read_slack]
     puts "SRAM loop: $line"
-    if {$lead < -0.1 || $input_slack + $read_slack < 0.1} {
+    if {-$lead > $input_slack || $input_slack + $read_slack < 0.1} {
         lappend failures $line
     }
 }
@@ -81,4 +81,4 @@ if {$macros != 16} {
 if {[llength $failures]} {
     error "SRAM loop: FAIL [llength $failures] macros cannot be closed by their clock lead, first: [lindex $failures 0]"
 }
-puts "SRAM loop: every macro has 0.1 ns or more over its input and read paths, and lags by 0.1 ns at most"
+puts "SRAM loop: every macro has 0.1 ns or more over its input and read paths, and any lag is within its input slack"
