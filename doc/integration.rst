@@ -35,6 +35,38 @@ tree, macros, flops and pins as they are, so the pin map and supply pins
 below hold for both. Run 15, the release run of release 1.0, wrote the
 views of both revisions, and both are signed off.
 
+125 MHz speed grade
+~~~~~~~~~~~~~~~~~~~
+
+The 125 MHz grade is a third revision, built from source under the B
+stepping's rules at 8.0 ns (``clk_ctrl`` at 16.0 ns), with the same outline,
+pins, supply straps and function. Its views are written by ``make views``
+into ``build/views/g125_closure/`` from the flow variant ``g125_closure``,
+with the constraints of ``g125/constraints``. The grade is not signed off
+yet, so its views are for trial integration only. The figures below are
+from run 19's database, which sign-off fails on transitions, loads, clock
+fanout and four endpoints (see the README).
+
+============  =======  ============================  ====================
+clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
+============  =======  ============================  ====================
+``clk_core``  slow     2.243 / 2.544 / 3.786         1.699 to 2.653
+``clk_core``  typical  1.453 / 1.646 / 2.625         1.109 to 1.683
+``clk_core``  fast     0.963 / 1.094 / 1.786         0.716 to 1.109
+``clk_ctrl``  slow     2.556 / 2.589 / 2.621
+``clk_ctrl``  typical  1.685 / 1.720 / 1.752
+``clk_ctrl``  fast     1.158 / 1.192 / 1.223
+============  =======  ============================  ====================
+
+The grade's tree is its own, about 0.5 ns shorter than the base revision's
+at the slow corner, so the chip must balance the grade's clock ports
+against these figures and not the base's. The latest ``clk_core`` flops
+(3.786 ns at slow) sit on clock nets that routing took round column C in
+run 19, which is one of the grade's open items. Sign-off's port skew check
+passes on run 19. Its static drop in sign-off's IR check was 2.04 mV
+(0.17%) on ``VDD`` and 1.58 mV (0.13%) on ``VSS``, within the block's 1%
+share of the 3% per rail (run 19).
+
 Clocks
 ------
 

@@ -9,8 +9,8 @@ related_clocks = [["clk_core", "clk_ctrl"]]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sgm_engine/g125/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/sgm_engine/g125/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/sgm_engine/g125/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/sgm_engine/g125_closure/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/sgm_engine/g125_closure/6_final.gds"
 
 [[mode]]
 name = "func"

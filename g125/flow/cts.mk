@@ -19,3 +19,6 @@ export SETUP_SLACK_MARGIN = 0.1
 
 # The stock tree stage, then the SRAM loop check
 export POST_CTS_TCL = $(G125_DIR)/cts_post.tcl
+
+# Clock wires estimated on Metal4
+export PRE_CTS_TCL = $(G125_DIR)/cts_pre.tcl

@@ -7,12 +7,15 @@ track and a per-row pose offset, applies a 7 x 7 census transform, and
 computes one disparity a pixel along the left-to-right and top-down paths.
 It is hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns), with 16 SRAM
 macros, AXI4-Stream camera and disparity ports and an AXI4-Lite control
-port. `DISPARITIES` is 24.
+port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
+and outline is being built in the flow variant `g125`, and is not signed
+off yet.
 
 ![Routed sgm_engine, run 15](doc/img/sgm_engine_routed.png)
 
-This is **release 1.0**, tagged `v1.0`. Both revisions are signed off in
-run 15, the release run (record 15):
+Release 1.0 is commit d3080a3. Its README called it tagged `v1.0`, but
+the landed repository has no tag. Both 117.5 MHz revisions are signed off
+in run 15, the release run (record 15):
 
 - The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
   from `make signoff` at commit 931a8cd.
@@ -26,12 +29,17 @@ run 15, the release run (record 15):
 A clean clone of commit efa4978 built the base through
 `make closure-finish`, was pulled to 931a8cd (which changed only the ECO,
 its document and `signoff/pending`), and `make signoff` there kept the base
-stages by their content hash and built the rest: the ECO, both sign-offs,
-the own checks, the ECO figures, the hand-off views and the picture. The
-figures below come from that run; the release commit, tagged `v1.0`,
-changes only documents and run records after 80f1181. The picture is the
-base revision's closure database, fill left out, the same in runs 13 to
-15.
+stages by their content hash and built the rest. The 117.5 MHz figures
+below come from that run. The picture is the base revision's closure
+database, fill left out, the same in runs 13 to 15. Run 15's three
+databases have the MD5s that `make signoff` now checks
+(`runs/release-1.0.md5`).
+
+Release 1.1, with the 125 MHz grade, is not made yet. The grade's best run
+so far is run 21, which sign-off fails on 15 transitions, two clock fanouts
+and 4 setup endpoints (see the last column and "Closed and open").
+
+![125 MHz grade placed, runs 19 and 21, cells by unit](doc/img/g125_placed_units.png)
 
 ## Targets and results
 
@@ -39,28 +47,31 @@ Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
 `signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 15's
 databases with extracted parasitics, unless the row says otherwise. Where
-the two revisions have different limits, the B limit is in brackets.
+the two revisions have different limits, the B limit is in brackets. The
+125 MHz grade is judged against its own limits (8.0 ns, 60 ps hold
+uncertainty, 0.75 ns data transitions) by `signoff run
+signoff/sgm_engine_125.toml` on run 21's database.
 
-| target | required | base revision (A), run 15 | ECO revision (B), run 15 | source |
-|---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.3 fF | sign-off |
-| ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 428 cells added (0.67%), 201 resized, 78 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | as stated |
-| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | sign-off |
-| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | `make own-checks` |
-| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | `make own-checks` |
-| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | sign-off |
-| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | sign-off |
-| equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | sign-off `equiv`, `rtl` |
-| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | bench `test=workload` |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | sign-off |
-| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors are argued in the review table | the same RTL | sign-off |
-| scan | 8 chains, balanced | 8 chains; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift and four-state checks pass on the B database | `make own-checks` |
+| target | required | base revision (A), run 15 | ECO revision (B), run 15 | 125 MHz grade, run 21 (not signed off) | source |
+|---|---|---|---|---|---|
+| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | setup at 8.0 ns: -0.043 ns, 4 endpoints (`u_csr/act_p1[0]` to `u_path_td/neighbour[64]`) | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | met with 60 ps at every corner, both modes | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | 15 pins over 0.75 ns at slow: 9 on `u_path_td`'s gated clock tree (worst `clkbuf_leaf_38_u_path_td/gclk/A` at 1.50 ns) and 6 data pins beside column C (worst 0.98 ns) | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.3 fF | no pin over | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 428 cells added (0.67%), 201 resized, 78 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | (no B ECO; the grade is built under the B rules) | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | `clk_core` registers 2.484 to 3.029 ns at slow (mean 2.767 ns), 1% to 99% within 0.24 ns, after the tree stage; fanout over 8 on the `clk_ctrl` root (32) and `clkbuf_0_u_census_r/gclk` (16) | as stated |
+| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | passes (sign-off `clocks`) | sign-off |
+| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | 0.35% (239 delay cells) | `make own-checks` |
+| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | 54.5% of the core less the keep-out | `make own-checks` |
+| outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | the same outline | sign-off `goals` |
+| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.14% on VDD, 0.12% on VSS | sign-off |
+| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | no antenna net, no routing rule broken; DRC and LVS in the run-21 record | sign-off |
+| equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | equiv passes against the grade's own synthesis (ABC delay script); rtl passes | sign-off `equiv`, `rtl` |
+| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | the same RTL, 4.0 cycles a disparity at 8.0 ns | bench `test=workload` |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | bench passes at 8.0 ns on the RTL and both netlists; coverage passes | sign-off |
+| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors are argued in the review table | the same RTL | passes; the survivors are 8, 11, 29 and 90, as for the base revision | sign-off |
+| scan | 8 chains, balanced | 8 chains; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift and four-state checks pass on the B database | 8 chains; the scan-shift and four-state checks pass | `make own-checks` |
 
 ## Using the repository
 
@@ -75,22 +86,31 @@ endpoints, unmatched constraints, illegal macros, open supply pins), holds
 the placed database to the floorplan and scan targets, shows that check
 failing on a damaged copy, and runs `signoff run --early` on the placed
 database. It also shows each of the project's own sign-off scripts failing
-on a damaged copy of that database. It ends with a line `ci: N passed, N failed`
-and took 12 minutes on 4 cores in its last dry run.
+on a damaged copy of that database. For the 125 MHz grade it runs the
+bench at 8.0 ns, the grade's flow through global placement (started at
+once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
+`CI_CPUS`), the same placement gate and targets on the grade's constraints,
+and `signoff run --early` on its placed database. It ends with a line
+`ci: N passed, N failed`. Its last dry run, with the grade's steps one after
+another on 8 CPUs, passed 12 of 12 in about 24 minutes; the grade's global
+placement took 490 s of that.
 
-`make signoff` builds the block to GDS with the closure ECO, starts the
-base revision's sign-off (`signoff/sgm_engine.toml`, on CPUs 8 to 14,
-`SIGNOFF_BASE_CPUS`) while it builds the B stepping's hold-and-transition
-ECO on CPUs 0 to 7 (`make eco`), then signs off the B revision
-(`signoff/sgm_engine_eco.toml`), and runs the own checks on both databases
-(`make own-checks`: scan shift through every chain with each flop checked
-against the stitching report, four-state reset in Icarus, hold-buffer
-share, utilization without the keep-out), the ECO's own figures
-(`make eco-checks`), the hand-off views (`make views`) and draws the routed
-layout. It fails if any of them fails. Run it in a clean checkout to
-rebuild everything from source; in run 15 the base through the closure
-ECO took about 80 minutes, the ECO an hour and each sign-off about an
-hour, most of it in DRC. The scan-shift check compares each
+`make signoff` builds the base revision through the closure ECO on CPUs 0
+to 7 and the 125 MHz grade through its own closure ECO on CPUs 8 to 14 at
+the same time (`make signoff-build`). It then starts the base and grade
+sign-offs (`SIGNOFF_BASE_CPUS`, `SIGNOFF_G125_CPUS`) while it builds the B
+stepping's hold-and-transition ECO on CPUs 0 to 7 (`make eco`), compares the
+three databases of release 1.0 with `runs/release-1.0.md5`
+(`make release-md5`), signs off the B revision, and runs the own checks on
+all three databases (`make own-checks`: scan shift through every chain with
+each flop checked against the stitching report, four-state reset in Icarus,
+hold-buffer share, utilization without the keep-out), the ECO's own figures
+(`make eco-checks`), the hand-off views of the three revisions
+(`make views`) and the pictures. It fails if any of them fails. Run it in a
+clean checkout to rebuild everything from source; in run 15 the base
+through the closure ECO took about 80 minutes, the ECO an hour and each
+sign-off about an hour, most of it in DRC. This form of `make signoff`, with
+the grade, has not yet run whole. The scan-shift check compares each
 chain's shifted pattern with the stitcher's chain order flop by flop; it
 simulates shift only, with zero delays and stubbed SRAMs.
 
@@ -100,7 +120,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 changes), `make views VIEW_VARIANTS=closure`, `make placed-timing`,
 `make layout-image`, `make own-checks-fault`, `make eco-checks-fault`,
 `make model` (regenerates `tests/cases` from the reference model),
-`make bench` and `make mutants`.
+`make bench` and `make mutants`. The grade's stages are `make g125-synth`
+to `make g125-final` (`G125_CPUS`, 7 threads), with `make g125-placed-timing`,
+`make g125-check-floorplan`, `make g125-early` and `make g125-layout-image`
+(the placed and final databases with cells coloured by unit).
 
 Needed tools, as installed on the project's machines: the `signoff` command
 (the project's sign-off; only `SIGNOFF PASS` is signed off),
@@ -116,6 +139,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
 | `tb/`, `tests/cases/` | self-checking testbench and its vectors (generated) |
 | `model/` | bit-exact reference model and vector generator |
 | `constraints/` | SDC by mode (`func`, `shift`) and for implementation |
+| `g125/`, `designs/` | the 125 MHz grade's constraints, flow settings and hooks, and its design description |
 | `flow/`, `scripts/` | ORFS configuration, hooks and checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review table |
@@ -133,15 +157,35 @@ routing, the closure ECO and the GDS; sign-off of the base revision (run
 hold-and-transition ECO, its constraints, limits, figures and sign-off
 (run 15), with `signoff/pending` empty; the own sign-off scripts, each
 seen failing on a damaged copy; the placement gate, which fails a port
-without a delay; the hand-off views of both revisions (run 15).
+without a delay; the hand-off views of both revisions (run 15). For the
+125 MHz grade: its limits, constraints, design description, sign-off
+configuration and flow variant, which change no file that the 117.5 MHz
+stages read; its plan in the specification, worked through cases G1 to G7
+in the review table; its bench, coverage and mutants at 8.0 ns; the
+address seeds and the SRAM loop check of the tree stage (runs 17 to 19).
 
 Open, each with its reason:
 
-- `make signoff` has not run whole from nothing at one commit: the release
-  clone built the base through `make closure-finish` at commit efa4978,
-  and `make signoff` at 931a8cd kept the base stages by their content hash
-  (record 15). The B revision's passing sign-off ran at 80f1181 on that
-  run's B database, outside `make signoff`.
+- The 125 MHz grade is not signed off. Run 21, its best so far, fails
+  sign-off's `slack` check on 4 setup endpoints (-0.043 ns at slow, the
+  P1 penalty registers of `u_csr` into the top-down recurrence) and its
+  `electrical` check on 15 pins over 0.75 ns at slow (9 on `u_path_td`'s
+  gated clock tree, worst 1.50 ns, and 6 data pins, worst 0.98 ns, all on
+  routes round column C) and on two clock buffers over the fanout of 8
+  (the `clk_ctrl` root drives 32). Each stands in `signoff/pending` with
+  its figure. Hold at 60 ps is met at sign-off, but only after the closure
+  ECO: the routed database missed hold on 90 endpoints before it, so hold
+  is not yet met before routing as the plan asks. Global routing's repair
+  stopped on congestion (GRT-0232) in runs 19 and 20 until the clock was
+  routed on Metal4 and Metal5 in run 21 (record 19).
+- Run 21 ran in a clone of the repository at the commit that added its
+  clock-layer settings, from run 19's placement (the same placement inputs),
+  and its sign-off ran there. No `make signoff` has built the grade from a
+  clean checkout yet.
+- `make signoff` in its new form, with the grade beside the base and the
+  MD5 check of release 1.0's databases, has not run whole. The clean
+  checkout run of release 1.0's commit rebuilt both revisions with the
+  listed MD5s, and run 15's databases match them.
 - The B revision's hold slack is thin: +0.009 ns with 60 ps at the fast
   corner (run 15).
 - The B ECO's legalization does not repeat exactly. Run 15's first pass
