@@ -186,7 +186,7 @@ plans. The cases G1 to G7 came from that review.
        slacks add up to less than 0.1 ns, or it lags the register mean by
        more than its input slack.
      - Run 17 (sums +0.72 to +1.19 ns with the seeds, the check failing on
-       the first trial's database); the tree stage of run 18.
+       the first trial's database); the tree stages of runs 18 to 21.
    * - G2
      - high
      - The release revisions' routed database, timed at 8.0 ns, misses by
@@ -199,7 +199,8 @@ plans. The cases G1 to G7 came from that review.
        adds (1.08 ns at placement against 0.09 ns). Repair keeps 0.1 ns in
        hand at the tree stage and after global routing, and the closure ECO
        repairs on extracted parasitics.
-     - Run 17 (synthesis trial); sign-off timing of run 18.
+     - Run 17 (synthesis trial); sign-off of runs 19 and 21, which still
+       miss on the P1 penalty paths (-0.043 ns in run 21).
    * - G3
      - medium
      - The plan put the SRAM input hold at the fast corner and said that the
@@ -208,7 +209,7 @@ plans. The cases G1 to G7 came from that review.
        subtracts from it.
      - The plan names the slow corner, a lead as subtracting and a lag as
        adding, and keeps any lag within the macro's input slack.
-     - Hold at slow and fast in the sign-off of run 18.
+     - Hold at slow and fast in the sign-off of run 21, met with 60 ps.
    * - G4
      - medium
      - No trial combined the seeds, the long-wire repeaters and the tree
@@ -216,7 +217,8 @@ plans. The cases G1 to G7 came from that review.
      - The first full run builds the grade from synthesis with every
        setting, and its tree figures are compared with the plan's.
      - Run 18 (``Seeds:`` lines, the repeater step and the 300 um tree in its
-       log, tree figures in its record).
+       log, tree figures in its record), and the tree changes of runs 19
+       to 21.
    * - G5
      - medium
      - ``scan_en`` was timed at half of the 8.0 ns period in the
@@ -225,7 +227,8 @@ plans. The cases G1 to G7 came from that review.
        switches at 40 ns in ``shift``.
      - The grade's implementation constraints time ``scan_en`` from the
        clock edge, as ``test_mode``. Sign-off's modes keep their budgets.
-     - Global routing of run 18.
+     - Global routing of runs 18 to 21 (no ``scan_en`` endpoint among the
+       misses).
    * - G6
      - low
      - The plan gave about 30 levels for the gather address (49 to 57 in the
@@ -240,7 +243,7 @@ plans. The cases G1 to G7 came from that review.
        configuration is refused, because the locked limits already set it.
      - The grade's drop is compared with the 1% share in the integration
        notes, and the 3% stays sign-off's bar.
-     - Sign-off of run 18, ``ir``.
+     - Sign-off of run 21, ``ir`` (0.14% on VDD, 0.12% on VSS).
 
 Mutants that survived run 09
 ----------------------------

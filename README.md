@@ -178,10 +178,10 @@ Open, each with its reason:
   is not yet met before routing as the plan asks. Global routing's repair
   stopped on congestion (GRT-0232) in runs 19 and 20 until the clock was
   routed on Metal4 and Metal5 in run 21 (record 19).
-- Run 21 ran in a clone of the repository at the commit that added its
-  clock-layer settings, from run 19's placement (the same placement inputs),
-  and its sign-off ran there. No `make signoff` has built the grade from a
-  clean checkout yet.
+- Run 21 ran in a clone of the repository whose grade files equal commit
+  ec2b168's, from run 19's placement (the same placement inputs), and its
+  sign-off ran there. No `make signoff` has built the grade from a clean
+  checkout yet.
 - `make signoff` in its new form, with the grade beside the base and the
   MD5 check of release 1.0's databases, has not run whole. The clean
   checkout run of release 1.0's commit rebuilt both revisions with the
