@@ -44,28 +44,29 @@ pins, supply straps and function. Its views are written by ``make views``
 into ``build/views/g125_closure/`` from the flow variant ``g125_closure``,
 with the constraints of ``g125/constraints``. The grade is not signed off
 yet, so its views are for trial integration only. The figures below are
-from run 19's database, which sign-off fails on transitions, loads, clock
-fanout and four endpoints (see the README).
+from run 21's database, which sign-off fails on 4 setup endpoints, 15
+transitions and two clock fanouts (see the README). ``make views`` wrote
+its 11 views in 127 s on one CPU.
 
 ============  =======  ============================  ====================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
 ============  =======  ============================  ====================
-``clk_core``  slow     2.243 / 2.544 / 3.786         1.699 to 2.653
-``clk_core``  typical  1.453 / 1.646 / 2.625         1.109 to 1.683
-``clk_core``  fast     0.963 / 1.094 / 1.786         0.716 to 1.109
-``clk_ctrl``  slow     2.556 / 2.589 / 2.621
-``clk_ctrl``  typical  1.685 / 1.720 / 1.752
-``clk_ctrl``  fast     1.158 / 1.192 / 1.223
+``clk_core``  slow     2.077 / 2.399 / 3.336         1.657 to 2.626
+``clk_core``  typical  1.341 / 1.545 / 2.291         1.057 to 1.657
+``clk_core``  fast     0.887 / 1.024 / 1.555         0.693 to 1.103
+``clk_ctrl``  slow     2.496 / 2.575 / 2.624
+``clk_ctrl``  typical  1.652 / 1.732 / 1.782
+``clk_ctrl``  fast     1.142 / 1.218 / 1.265
 ============  =======  ============================  ====================
 
-The grade's tree is its own, about 0.5 ns shorter than the base revision's
+The grade's tree is its own, about 0.65 ns shorter than the base revision's
 at the slow corner, so the chip must balance the grade's clock ports
 against these figures and not the base's. The latest ``clk_core`` flops
-(3.786 ns at slow) sit on clock nets that routing took round column C in
-run 19, which is one of the grade's open items. Sign-off's port skew check
-passes on run 19. Its static drop in sign-off's IR check was 2.04 mV
-(0.17%) on ``VDD`` and 1.58 mV (0.13%) on ``VSS``, within the block's 1%
-share of the 3% per rail (run 19).
+(3.336 ns at slow) are on ``u_path_td``'s gated branch, whose routed leaf
+nets go round column C in run 21, which is one of the grade's open items.
+Sign-off's port skew check passes on run 21. Its static drop in sign-off's
+IR check was 1.70 mV (0.14%) on ``VDD`` and 1.42 mV (0.12%) on ``VSS``,
+within the block's 1% share of the 3% per rail (run 21).
 
 Clocks
 ------

@@ -612,12 +612,18 @@ flops through 18 clock gates and 1,815 ungated leaves, and 16 SRAMs. The
 tree builder makes a buffered trunk from the pin to the middle of the
 register area and an H-tree below it, with leaf clusters of at most 8 flops
 within 100 um and trunk buffers every 300 um. Each clock gate stands at the
-middle of its registers and roots its own subtree, so a gated branch is one
-gate deeper than the ungated tree. After the tree is built, delay buffers at
-the tree's branch points bring every branch to the arrival of the latest 3%
-of registers, and each SRAM is hung on the tap whose arrival leads the
-register mean by its goal: half the 0.9 ns limit at first, then the lead
-that splits the macro's input and read slack.
+middle of its registers and roots its own subtree, and the gates share a
+leaf of the gates' tree two at most, within 200 um, so that no leaf net
+spans the die. After the tree is built, delay buffers at the tree's branch
+points bring every branch to the arrival of the latest 3% of registers, and
+each SRAM is hung on the tap whose arrival leads the register mean by its
+goal: half the 0.9 ns limit at first, then the lead that splits the
+macro's input and read slack. An SRAM branch on a tap over 300 um away then
+gets a buffer of its own beside the tap, and delay buffers that drive clock
+wires over 300 um are resized to ``sg13g2_buf_8``. The clock nets are
+routed on Metal4 and Metal5 only and estimated on Metal4 from the tree
+stage on, so that the estimate the tree is balanced on is the one that
+routing gives.
 
 ==========================  ===========  ===========
 figure, ``clk_core``        slow         fast

@@ -91,9 +91,9 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, with the grade's steps one after
-another on 8 CPUs, passed 12 of 12 in about 24 minutes; the grade's global
-placement took 490 s of that.
+`ci: N passed, N failed`. Its last dry run, from a clean clone with an
+empty home and with the grade's flow sharing the base steps' 7 CPUs, passed
+12 of 12 in 14 minutes; the grade's global placement ended after 802 s.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 and the 125 MHz grade through its own closure ECO on CPUs 8 to 14 at
