@@ -85,6 +85,15 @@ after the closure ECO               -0.067 ns setup,    -0.044 ns setup,
                                     load misses         no load miss
 ==================================  ==================  ==================
 
+Against the plan's targets, run 21's tree after the tree stage met the
+mean insertion, the 1% to 99% spread and the least-to-greatest spread at
+both corners, and missed the least SRAM lead. Once the SRAM branches had
+their tap buffers, the line buffers lagged the register mean by up to
+0.305 ns at slow (``u_lb_r2``), against -0.1 ns in the plan. The SRAM loop
+check accepted each lag, because it was within that macro's input slack
+(0.417 ns for ``u_lb_r2``), and each macro's slacks added up to 0.39 ns or
+more.
+
 The closure ECO's figures are its own, on parasitics extracted in a session
 of their own. Run 21's routed database still missed hold on 90 endpoints
 before the closure ECO, which its first pass repaired with 139 delay
