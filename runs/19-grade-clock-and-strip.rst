@@ -98,3 +98,24 @@ The closure ECO's figures are its own, on parasitics extracted in a session
 of their own. Run 21's routed database still missed hold on 90 endpoints
 before the closure ECO, which its first pass repaired with 139 delay
 buffers, so hold at 60 ps is not yet met before routing as the plan asks.
+
+Sign-off of run 21 (``signoff run signoff/sgm_engine_125.toml --record``,
+in the clone, on 7 CPUs, 51 minutes)::
+
+    FAIL  electrical   7 of 19 items passed, 192 s
+    FAIL  slack        38 of 39 items passed, 199 s
+            fail setup/func/slow_1p08V_125C: -0.043487 ns (at least 0), u_csr/act_p1[0]$_DFFE_PN0P_/Q to u_path_td/neighbour[64]$_DFF_P_/D; 4 of 17516 endpoints miss, by 0.1118 ns in all
+    PASS  drc          3 of 3 items passed, 3028 s
+    SIGNOFF FAIL sgm_engine_125 (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold, LVS, DRC, antennas, routing, equivalence, the RTL and gate-level
+benches, coverage, mutants, clocks and port skew, constraints and IR
+passed. The electrical misses are 15 transitions over 0.75 ns, 9 of them on
+``u_path_td``'s gated clock tree (worst 1.50 ns) and 6 on data nets beside
+column C (worst 0.98 ns), and two clock buffers over the fanout of 8 (the
+``clk_ctrl`` root drives 32, ``clkbuf_0_u_census_r/gclk`` 16). The own
+checks passed 4 of 4 (hold buffers 0.35%, utilization 54.48%). Run 19's
+sign-off, on the database routed without global routing's repair, failed
+the same two checks with 198 transitions, 11 loads, 3 setup and 1 hold
+endpoint, and passed DRC and LVS.
+

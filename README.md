@@ -55,7 +55,7 @@ signoff/sgm_engine_125.toml` on run 21's database.
 | target | required | base revision (A), run 15 | ECO revision (B), run 15 | 125 MHz grade, run 21 (not signed off) | source |
 |---|---|---|---|---|---|
 | clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | setup at 8.0 ns: -0.043 ns, 4 endpoints (`u_csr/act_p1[0]` to `u_path_td/neighbour[64]`) | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | met with 60 ps at every corner, both modes | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | +0.038 ns worst hold slack with 60 ps, both modes | sign-off |
 | max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | 15 pins over 0.75 ns at slow: 9 on `u_path_td`'s gated clock tree (worst `clkbuf_leaf_38_u_path_td/gclk/A` at 1.50 ns) and 6 data pins beside column C (worst 0.98 ns) | sign-off |
 | SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.3 fF | no pin over | sign-off |
 | ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 428 cells added (0.67%), 201 resized, 78 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | (no B ECO; the grade is built under the B rules) | `make eco-checks`, sign-off `frozen` |
@@ -64,9 +64,9 @@ signoff/sgm_engine_125.toml` on run 21's database.
 | hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | 0.35% (239 delay cells) | `make own-checks` |
 | utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | 54.5% of the core less the keep-out | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.14% on VDD, 0.12% on VSS | sign-off |
+| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.14% on VDD, 0.12% on VSS at 67.0 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | no antenna net, no routing rule broken; DRC and LVS in the run-21 record | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | sign-off |
 | equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | equiv passes against the grade's own synthesis (ABC delay script); rtl passes | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | the same RTL, 4.0 cycles a disparity at 8.0 ns | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | bench passes at 8.0 ns on the RTL and both netlists; coverage passes | sign-off |
