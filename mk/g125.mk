@@ -21,7 +21,7 @@ G125_SYNTH_INPUTS = designs/sgm_engine_125.json $(G125_RTL) $(wildcard g125/cons
 	g125/flow/config.mk g125/flow/synth.mk flow/config.mk flow/synth.mk
 G125_FLOORPLAN_INPUTS = g125/flow/floorplan.mk $(FLOORPLAN_INPUTS)
 G125_PLACE_INPUTS = g125/flow/place.mk $(wildcard g125/flow/place_*.tcl) $(PLACE_INPUTS)
-G125_CTS_INPUTS = g125/flow/cts.mk $(wildcard g125/flow/cts_*.tcl) g125/flow/sram_loops.tcl $(CTS_INPUTS)
+G125_CTS_INPUTS = g125/flow/cts.mk $(wildcard g125/flow/cts_*.tcl) g125/flow/clock_split.tcl g125/flow/sram_loops.tcl $(CTS_INPUTS)
 G125_ROUTE_INPUTS = g125/flow/route.mk g125/flow/fastroute.tcl $(ROUTE_INPUTS)
 
 .PHONY: g125-synth g125-floorplan g125-global-place g125-place g125-cts g125-grt g125-route g125-finish g125-closure \
@@ -66,8 +66,10 @@ g125-placed-timing:
 		$(G125_OPENROAD) flow/placed_timing.tcl | tee $(FLOW_WORK)/g125_placed_timing.txt
 
 # Timing closure ECO on the routed database, as for the base revision, in
-# two passes on parasitics extracted in sessions of their own, finished as
-# the flow variant g125_closure, which the grade's sign-off reads
+# three passes on parasitics extracted in sessions of their own, finished as
+# the flow variant g125_closure, which the grade's sign-off reads. Run 21's
+# second pass still took setup from -0.089 to -0.044 ns and left 15
+# transitions, so the grade runs one pass more than the base.
 G125_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 G125_FINAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 g125_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(G125_FINAL_REPORTS)/$(2) $(G125_OPENROAD) flow/extract.tcl
@@ -80,7 +82,9 @@ g125-closure: g125-finish
 		sh -c '$(call g125_extract,$(G125_RESULTS)/5_route.odb,6_1_start) && \
 		$(call g125_pass,$(G125_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_eco1.odb,6_1_eco1) && \
-		$(call g125_pass,$(G125_FINAL)/6_1_eco1,6_1_eco1,6_1_fill) && \
+		$(call g125_pass,$(G125_FINAL)/6_1_eco1,6_1_eco1,6_1_eco2) && \
+		$(call g125_extract,$(G125_FINAL)/6_1_eco2.odb,6_1_eco2) && \
+		$(call g125_pass,$(G125_FINAL)/6_1_eco2,6_1_eco2,6_1_fill) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_fill.odb,6_1_fill) && \
 		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(G125_FINAL)/6_1_fill.odb ECO_SDC=$(G125_FINAL)/6_1_fill.sdc \
 		ECO_SPEF=$(G125_FINAL_REPORTS)/6_1_fill $(G125_OPENROAD) flow/closure_eco.tcl'

@@ -58,10 +58,25 @@ foreach inst [$block getInsts] {
     incr isolated
 }
 puts "Clock: $isolated SRAM branches given a buffer beside their tap"
+
+# Feed the channels that column C and the keep-out enclose from their west
+# mouths, then split clock buffers over the fanout limit
+source [file join [file dirname [info script]] clock_split.tcl]
+puts "Clock: [clock_channel_feed] clock nets fed into enclosed channels from their west mouths"
+puts "Clock: [clock_fanout_split 8] copies of clock buffers over a fanout of 8"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 foreach corner {slow fast} {
     puts "Clock: clk_core after resizing [core_figures $corner]"
 }
+
+# Repair setup and hold again, since the buffers above came after the stock
+# stage's repair
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+puts [format "Clock: after the second repair: setup WNS %.3f ns, hold WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 source [file join [file dirname [info script]] sram_loops.tcl]
