@@ -19,10 +19,10 @@ G125_OPENROAD = taskset -c $(G125_CPUS) openroad -no_init -no_splash -threads $(
 G125_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sgm_engine_125.json"))["files"]))')
 G125_SYNTH_INPUTS = designs/sgm_engine_125.json $(G125_RTL) $(wildcard g125/constraints/*.sdc) \
 	g125/flow/config.mk g125/flow/synth.mk flow/config.mk flow/synth.mk
-G125_FLOORPLAN_INPUTS = g125/flow/floorplan.mk $(FLOORPLAN_INPUTS)
+G125_FLOORPLAN_INPUTS = g125/flow/floorplan.mk g125/flow/route.mk g125/flow/fastroute.tcl $(FLOORPLAN_INPUTS)
 G125_PLACE_INPUTS = g125/flow/place.mk $(wildcard g125/flow/place_*.tcl) $(PLACE_INPUTS)
 G125_CTS_INPUTS = g125/flow/cts.mk $(wildcard g125/flow/cts_*.tcl) g125/flow/clock_split.tcl g125/flow/sram_loops.tcl $(CTS_INPUTS)
-G125_ROUTE_INPUTS = g125/flow/route.mk g125/flow/fastroute.tcl $(ROUTE_INPUTS)
+G125_ROUTE_INPUTS = g125/flow/route.mk g125/flow/fastroute.tcl g125/flow/grt_post.tcl g125/flow/clock_split.tcl $(ROUTE_INPUTS)
 
 .PHONY: g125-synth g125-floorplan g125-global-place g125-place g125-cts g125-grt g125-route g125-finish g125-closure \
 	g125-final g125-placed-timing g125-check-floorplan g125-early g125-layout-image
