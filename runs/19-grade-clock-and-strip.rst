@@ -56,17 +56,28 @@ platform's average clock layer, was far from the global router's.
   came to -0.601 ns of setup, -0.578 ns of hold and 671 slew misses; the
   closure ECO's two passes took setup to -0.067 ns and hold to +0.050 ns,
   and left 198 slew and 11 load misses.
-- Run 21 routed the clock nets on Metal4 and Metal5 only and estimated
-  them on Metal4 from the tree stage on. Global routing's repair then found
-  141 hold misses in place of 901, and its incremental routing passed.
+- Run 21 estimated the clock nets on Metal4 from the tree stage on.
+  Global routing's repair then found 141 hold misses in place of 901, and
+  its incremental routing passed. It was meant to route the clock nets on
+  Metal4 and Metal5 as well, but did not (see the correction below).
 
 Run 21
 ------
 
-Run 21 is run 19 from its placement on, with the clock nets routed on
-Metal4 and Metal5 (``g125/flow/fastroute.tcl``) and estimated on Metal4
-from the tree stage on (``g125/flow/cts_pre.tcl``). It ran in a clone of
-the repository on CPUs 8 to 14.
+Run 21 is run 19 from its placement on, with the clock nets estimated on
+Metal4 from the tree stage on (``g125/flow/cts_pre.tcl``). It ran in a
+clone of the repository on CPUs 8 to 14.
+
+Correction, found while run 22 was read: run 21 did not route its clock
+nets on Metal4 and Metal5. The flow sources ``FASTROUTE_TCL`` at the
+floorplan stage and keeps the routing layers and adjustments in the
+database. Run 21 reused run 19's floorplan, which had sourced the base
+settings (clocks on Metal2 to Metal5), because the grade's floorplan stage
+did not hash ``g125/flow/route.mk`` or ``g125/flow/fastroute.tcl``. Its
+routed clock nets use Metal2 and Metal3 too. Commit 5cdb2cf adds both files
+to that stage's inputs. The improvement over run 19 came from the tree
+stage's estimate on Metal4 alone, and record 20 has the first runs that
+route the clocks on Metal4 and Metal5.
 
 ==================================  ==================  ==================
 figure                              run 19              run 21

@@ -34,5 +34,5 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 18   grade, first full run              routed           -0.706      -1.22      -0.299 (60 ps)       0           not run    not read
 19   grade, tree and strip fixes        sign-off (fail)  -0.067      -0.08      -0.001 (60 ps)       0           0          not read
 20   grade, strip without seeds         global routing   stopped     stopped    stopped              0           not run    not read
-21   grade, clock on Metal4/Metal5      sign-off (fail)  -0.043      -0.11      +0.038 (60 ps)       0           0          1,103,435
+21   grade, clock estimate on Metal4    sign-off (fail)  -0.043      -0.11      +0.038 (60 ps)       0           0          1,103,435
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -1,18 +1,13 @@
-# Clock nets into enclosed channels, and clock fanout
+# Clock channel feeds and fanout splits
 
-# Procedures only; g125/flow/cts_post.tcl calls them after the stock tree
-# stage and the grade's own tree fixes.
-
-# Tell whether two boxes overlap with positive area
+# Tell whether two boxes overlap
 proc boxes_overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Channels between the stacked macros of column C (u_path_td) that are
-# closed on the east by a blockage or an obstruction within 60 um, as
-# lists {x0 y0 x1 y1} in database units. The SRAMs block Metal1 to Metal4,
-# so the upright wires of a net that reaches such a channel from outside
-# must run beside the column.
+# Find column C's channels closed on the east. The SRAMs block Metal1 to
+# Metal4, so a net into such a channel from outside runs up beside the
+# column and in from its west end.
 proc enclosed_channels {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -58,15 +53,10 @@ proc enclosed_channels {} {
     return $channels
 }
 
-# Feed each enclosed channel's clock sinks from a buffer at the channel's
-# west mouth, for every clock net that is driven from outside the channel.
-# In run 21 the leaf buffers of u_path_td's capture registers between u_td0
-# and u_td1 hung on nets driven from the channel below u_td2, which the
-# router took 3 mm round column C (2.4 kOhm, 0.66 pF, 1.50 ns of slew at the
-# leaves, and a hold miss of 0.60 ns inside the channel before the closure
-# ECO). The tree's estimate, a Steiner tree across the SRAMs, showed none of
-# it. SRAM clock pins stay on their own branches, which the SRAM loop check
-# times.
+# Drive the clock pins inside each closed channel from a buffer at its west
+# mouth. The tree's estimate runs straight across the SRAMs and never sees
+# the detour that routing takes into the channel. SRAM clock pins keep
+# their own branches, which the SRAM loop check times.
 proc clock_channel_feed {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -100,7 +90,7 @@ proc clock_channel_feed {} {
             if {$driver eq "" || [lindex $driver 1] || ![llength $inside]} {
                 continue
             }
-            # insert_buffer appends a number to both names
+            # Find the new net by its load, since insert_buffer numbers the names
             set name clock_channel_$::clock_channel_buffers
             insert_buffer -load_pins $inside -buffer_cell sg13g2_buf_8 -location $mouth \
                 -buffer_name $name -net_name ${name}_net
@@ -116,12 +106,10 @@ proc clock_channel_feed {} {
 }
 set ::clock_channel_buffers 0
 
-# Split every clock buffer that drives more than limit pins into copies of
-# itself on the same input, each driving a run of its loads along their
-# longer spread, so that no clock pin is a level deeper. The tree builder
-# left the clk_ctrl root driving 32 pins and a gated root 16 in run 21,
-# against Liberty's fanout limit of 8. A split that takes its input net
-# over the limit is split in the next round.
+# Split clock buffers over the fanout limit into copies on the same input,
+# each driving a run of the loads along their longer spread, so that no
+# clock pin gets a level deeper. A copy that takes its input net over the
+# limit is split in the next round.
 proc clock_fanout_split {limit} {
     set block [ord::get_db_block]
     set split 0

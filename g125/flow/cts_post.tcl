@@ -59,8 +59,7 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: $isolated SRAM branches given a buffer beside their tap"
 
-# Feed the channels that column C and the keep-out enclose from their west
-# mouths, then split clock buffers over the fanout limit
+# Feed the closed channels and split wide clock buffers
 source [file join [file dirname [info script]] clock_split.tcl]
 puts "Clock: [clock_channel_feed] clock nets fed into enclosed channels from their west mouths"
 puts "Clock: [clock_fanout_split 8] copies of clock buffers over a fanout of 8"
@@ -71,8 +70,7 @@ foreach corner {slow fast} {
     puts "Clock: clk_core after resizing [core_figures $corner]"
 }
 
-# Repair setup and hold again, since the buffers above came after the stock
-# stage's repair
+# Repair again after the added clock buffers
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
