@@ -157,6 +157,11 @@ proc clock_fanout_split {limit} {
             set input [[$inst findITerm A] getNet]
             set location [$inst getLocation]
             for {set group 1} {$group < $groups} {incr group} {
+                # Skip the names that an earlier stage used
+                while {[$block findInst clock_split_$::clock_splits] ne "NULL"
+                       || [$block findNet clock_split_${::clock_splits}_net] ne "NULL"} {
+                    incr ::clock_splits
+                }
                 set name clock_split_$::clock_splits
                 set copy [odb::dbInst_create $block [$inst getMaster] $name]
                 $copy setLocation {*}$location
