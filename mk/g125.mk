@@ -69,16 +69,19 @@ g125-placed-timing:
 # three passes on parasitics extracted in sessions of their own, finished as
 # the flow variant g125_closure, which the grade's sign-off reads. Run 21's
 # second pass still took setup from -0.089 to -0.044 ns and left 15
-# transitions, so the grade runs one pass more than the base.
+# transitions, so the grade runs one pass more than the base. After each
+# pass, the nets that it left on stale guides are routed again.
 G125_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 G125_FINAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 g125_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(G125_FINAL_REPORTS)/$(2) $(G125_OPENROAD) flow/extract.tcl
 g125_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(G125_FINAL_REPORTS)/$(2) ECO_REPORTS=$(G125_FINAL_REPORTS) \
-	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc $(G125_OPENROAD) flow/closure_eco.tcl
+	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc $(G125_OPENROAD) flow/closure_eco.tcl && \
+	env ECO_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_REPORTS=$(G125_FINAL_REPORTS) \
+	$(G125_OPENROAD) g125/flow/stale_guides.tcl
 g125-closure: g125-finish
 	@mkdir -p $(G125_FINAL) $(G125_FINAL_REPORTS)
 	@flow/stage.sh g125-closure $(G125_FINAL)/6_1_fill.odb $(G125_RESULTS)/6_final.inputs.sha256 \
-		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl -- \
+		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl g125/flow/stale_guides.tcl -- \
 		sh -c '$(call g125_extract,$(G125_RESULTS)/5_route.odb,6_1_start) && \
 		$(call g125_pass,$(G125_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_eco1.odb,6_1_eco1) && \
