@@ -295,6 +295,32 @@ rectified rows H to H + 2. Those steps issue no gather read, and the census
 sets no bit for a neighbour below the frame, in this frame and in the next
 frame's first steps, which read the same census ring slots.
 
+Both arguments were then put to a solver at unit scope by ``make
+formal-survivors`` (see Formal checks of the surviving mutants). Each check is a
+miter of the original and mutated unit with the same inputs and power-up
+state, under the specification's frame sizes and D of 24 or 32, proved by
+k-induction:
+
+=================  ========================================================  ==========
+check              proved                                                    time
+=================  ========================================================  ==========
+mutant 29, D = 24  ring writes repeat the original's, except before the      65 s
+                   first pixel column after a reset; every queue load and
+                   descriptor equal while the mutant has written no word of
+                   its own
+mutant 29, D = 32  the same                                                  76 s
+mutant 90, D = 24  every ``sgm_coord`` output equal, except the row window   30 s
+                   outputs, which are equal at each gather read and for
+                   every pixel that the census takes from a row in the frame
+mutant 90, D = 32  the same                                                  26 s
+=================  ========================================================  ==========
+
+Two parts of the arguments above stay unchecked: the word that mutant 29
+can write before the first pixel column, and the census masking of the
+pixels of steps H to H + 2 for mutant 90. The same miters give a
+counterexample within 22 cycles on a mutation that is not equivalent
+(``make formal-survivors-fault``). CI runs both targets.
+
 Mutant 8 releases the core's asynchronous reset straight from ``rst_core_n``
 in ``func``, two edges before the synchronizer would, and holds it two edges
 longer in test mode. Camera beats are held off by ``tready``, which takes the

@@ -620,10 +620,15 @@ each SRAM is hung on the tap whose arrival leads the register mean by its
 goal: half the 0.9 ns limit at first, then the lead that splits the
 macro's input and read slack. An SRAM branch on a tap over 300 um away then
 gets a buffer of its own beside the tap, and delay buffers that drive clock
-wires over 300 um are resized to ``sg13g2_buf_8``. The clock nets are
-routed on Metal4 and Metal5 only and estimated on Metal4 from the tree
-stage on, so that the estimate the tree is balanced on is the one that
-routing gives.
+wires over 300 um are resized to ``sg13g2_buf_8``. The channel between
+``u_td0`` and ``u_td1`` is closed on the east by the keep-out, and its
+wires can only come in from its west end, so every clock pin in it except
+the SRAMs' is driven from a buffer at that end. Every clock buffer over
+Liberty's fanout of 8 is copied onto the same input, after the tree stage
+and again after global routing, where antenna diodes add loads. The clock
+nets are routed on Metal4 and Metal5 only and estimated on Metal4 from the
+tree stage on, so that the estimate the tree is balanced on is the one
+that routing gives.
 
 ==========================  ===========  ===========
 figure, ``clk_core``        slow         fast

@@ -44,6 +44,10 @@ step bench taskset -c ${CI_CPUS:-0-7} signoff run signoff/sgm_engine.toml --only
 # mutants and coverage on the RTL; misses stand in signoff/pending
 step mutants taskset -c ${CI_CPUS:-0-7} signoff run signoff/sgm_engine.toml --only mutants,coverage --out build/signoff/ci-mutants
 
+# formal checks of the surviving mutants, and the same miters on faulty mutants
+step formal-survivors make --no-print-directory formal-survivors
+step formal-survivors-fault make --no-print-directory formal-survivors-fault
+
 # flow through global placement, with its gate
 step global-place make --no-print-directory global-place FLOW_CPUS=${CI_CPUS:-0-7}
 
