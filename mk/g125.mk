@@ -66,11 +66,12 @@ g125-placed-timing:
 		$(G125_OPENROAD) flow/placed_timing.tcl | tee $(FLOW_WORK)/g125_placed_timing.txt
 
 # Timing closure ECO on the routed database, as for the base revision, in
-# three passes on parasitics extracted in sessions of their own, finished as
-# the flow variant g125_closure, which the grade's sign-off reads. Run 21's
-# second pass still took setup from -0.089 to -0.044 ns and left 15
-# transitions, so the grade runs one pass more than the base. After each
-# pass, the nets that it left on stale guides are routed again.
+# two passes on parasitics extracted in sessions of their own, finished as
+# the flow variant g125_closure, which the grade's sign-off reads. After
+# each pass, the nets that it left on stale guides are routed again. A third
+# pass stopped OpenROAD twice in run 23 (a segmentation fault in
+# repair_timing's buffer removal), and the second had already found nothing
+# left that it could repair.
 G125_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 G125_FINAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 g125_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(G125_FINAL_REPORTS)/$(2) $(G125_OPENROAD) flow/extract.tcl
@@ -85,9 +86,7 @@ g125-closure: g125-finish
 		sh -c '$(call g125_extract,$(G125_RESULTS)/5_route.odb,6_1_start) && \
 		$(call g125_pass,$(G125_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_eco1.odb,6_1_eco1) && \
-		$(call g125_pass,$(G125_FINAL)/6_1_eco1,6_1_eco1,6_1_eco2) && \
-		$(call g125_extract,$(G125_FINAL)/6_1_eco2.odb,6_1_eco2) && \
-		$(call g125_pass,$(G125_FINAL)/6_1_eco2,6_1_eco2,6_1_fill) && \
+		$(call g125_pass,$(G125_FINAL)/6_1_eco1,6_1_eco1,6_1_fill) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_fill.odb,6_1_fill) && \
 		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(G125_FINAL)/6_1_fill.odb ECO_SDC=$(G125_FINAL)/6_1_fill.sdc \
 		ECO_SPEF=$(G125_FINAL_REPORTS)/6_1_fill $(G125_OPENROAD) flow/closure_eco.tcl'
