@@ -44,29 +44,27 @@ pins, supply straps and function. Its views are written by ``make views``
 into ``build/views/g125_closure/`` from the flow variant ``g125_closure``,
 with the constraints of ``g125/constraints``. The grade is not signed off
 yet, so its views are for trial integration only. The figures below are
-from run 21's database, which sign-off fails on 4 setup endpoints, 15
-transitions and two clock fanouts (see the README). ``make views`` wrote
-its 11 views in 127 s on one CPU.
+from run 23's database, which sign-off fails on one setup endpoint
+(-0.001 ns) and 8 transitions (see the README). ``make views`` wrote its
+11 views in 124 s on one CPU.
 
 ============  =======  ============================  ====================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
 ============  =======  ============================  ====================
-``clk_core``  slow     2.077 / 2.399 / 3.336         1.657 to 2.626
-``clk_core``  typical  1.341 / 1.545 / 2.291         1.057 to 1.657
-``clk_core``  fast     0.887 / 1.024 / 1.555         0.693 to 1.103
-``clk_ctrl``  slow     2.496 / 2.575 / 2.624
-``clk_ctrl``  typical  1.652 / 1.732 / 1.782
-``clk_ctrl``  fast     1.142 / 1.218 / 1.265
+``clk_core``  slow     2.109 / 2.416 / 3.317         1.656 to 2.693
+``clk_core``  typical  1.373 / 1.573 / 2.225         1.078 to 1.734
+``clk_core``  fast     0.915 / 1.054 / 1.483         0.717 to 1.162
+``clk_ctrl``  slow     2.296 / 2.314 / 2.329
+``clk_ctrl``  typical  1.533 / 1.550 / 1.566
+``clk_ctrl``  fast     1.068 / 1.084 / 1.100
 ============  =======  ============================  ====================
 
-The grade's tree is its own, about 0.65 ns shorter than the base revision's
+The grade's tree is its own, about 0.6 ns shorter than the base revision's
 at the slow corner, so the chip must balance the grade's clock ports
-against these figures and not the base's. The latest ``clk_core`` flops
-(3.336 ns at slow) are on ``u_path_td``'s gated branch, whose routed leaf
-nets go round column C in run 21, which is one of the grade's open items.
-Sign-off's port skew check passes on run 21. Its static drop in sign-off's
-IR check was 1.70 mV (0.14%) on ``VDD`` and 1.42 mV (0.12%) on ``VSS``,
-within the block's 1% share of the 3% per rail (run 21).
+against these figures and not the base's. Sign-off's port skew on run 23 is
+0.315 ns (``clk_core``, slow). Its static drop in sign-off's IR check was
+1.76 mV (0.15%) at 67.0 mW, within the block's 1% share of the 3% per rail
+(run 23).
 
 Clocks
 ------

@@ -36,10 +36,12 @@ databases have the MD5s that `make signoff` now checks
 (`runs/release-1.0.md5`).
 
 Release 1.1, with the 125 MHz grade, is not made yet. The grade's best run
-so far is run 21, which sign-off fails on 15 transitions, two clock fanouts
-and 4 setup endpoints (see the last column and "Closed and open").
+so far is run 23 (record 20), which sign-off fails on 8 transitions and one
+setup endpoint at -0.001 ns (see the last column and "Closed and open").
 
 ![125 MHz grade placed, runs 19 and 21, cells by unit](doc/img/g125_placed_units.png)
+
+![125 MHz grade routed, run 23, cells by unit](doc/img/g125_routed_units.png)
 
 ## Targets and results
 
@@ -50,23 +52,25 @@ databases with extracted parasitics, unless the row says otherwise. Where
 the two revisions have different limits, the B limit is in brackets. The
 125 MHz grade is judged against its own limits (8.0 ns, 60 ps hold
 uncertainty, 0.75 ns data transitions) by `signoff run
-signoff/sgm_engine_125.toml` on run 21's database.
+signoff/sgm_engine_125.toml` on run 23's database, with every check but
+the bench, coverage, mutants and gate-level simulation, which run 21's
+sign-off passed on the same netlist and RTL, and DRC, which ran on its own.
 
-| target | required | base revision (A), run 15 | ECO revision (B), run 15 | 125 MHz grade, run 21 (not signed off) | source |
+| target | required | base revision (A), run 15 | ECO revision (B), run 15 | 125 MHz grade, run 23 (not signed off) | source |
 |---|---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | setup at 8.0 ns: -0.043 ns, 4 endpoints (`u_csr/act_p1[0]` to `u_path_td/neighbour[64]`) | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | +0.038 ns worst hold slack with 60 ps, both modes | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | 15 pins over 0.75 ns at slow: 9 on `u_path_td`'s gated clock tree (worst `clkbuf_leaf_38_u_path_td/gclk/A` at 1.50 ns) and 6 data pins beside column C (worst 0.98 ns) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | setup at 8.0 ns: -0.001 ns, 1 endpoint (`u_lb_l2`'s read data into `u_linebuf_l/rd_word[135]`) | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | +0.038 ns worst hold slack with 60 ps (fast corner), both modes | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | 8 pins over 0.75 ns at slow: 7 data pins on nets routed round column C (worst `u_path_td/_8042_/B1` at 1.30 ns) and the wire into one clock feed (0.91 ns) | sign-off |
 | SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.3 fF | no pin over | sign-off |
 | ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 428 cells added (0.67%), 201 resized, 78 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | (no B ECO; the grade is built under the B rules) | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | `clk_core` registers 2.484 to 3.029 ns at slow (mean 2.767 ns), 1% to 99% within 0.24 ns, after the tree stage; fanout over 8 on the `clk_ctrl` root (32) and `clkbuf_0_u_census_r/gclk` (16) | as stated |
-| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | passes (sign-off `clocks`) | sign-off |
-| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | 0.35% (239 delay cells) | `make own-checks` |
-| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | 54.5% of the core less the keep-out | `make own-checks` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | `clk_core` registers 2.484 to 3.196 ns at slow, 1% to 99% within 0.29 ns, after run 23's tree stage; no clock buffer over the fanout of 8 | as stated |
+| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | 0.315 ns (`clk_core`, slow) | sign-off |
+| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | 0.32% | `make own-checks` |
+| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | 53.4% of the core (sign-off `placement`); `make own-checks` passes | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.14% on VDD, 0.12% on VSS at 67.0 mW | sign-off |
+| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.15% at 67.0 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | DRC not yet read for run 23 (0 markers in run 21); LVS clean, no antenna net, no routing rule broken | sign-off |
 | equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | equiv passes against the grade's own synthesis (ABC delay script); rtl passes | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | the same RTL, 4.0 cycles a disparity at 8.0 ns | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | bench passes at 8.0 ns on the RTL and both netlists; coverage passes | sign-off |
@@ -80,7 +84,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It checks the reference model and the committed vectors, runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the RTL, takes
+command's lock, design, bench, coverage and mutant checks on the RTL, proves
+mutants 29 and 90 equivalent at unit scope and shows the same miters failing
+on a mutation that is not (`make formal-survivors`,
+`make formal-survivors-fault`), takes
 the design through global placement with the flow's own gate (unconstrained
 endpoints, unmatched constraints, illegal macros, open supply pins), holds
 the placed database to the floorplan and scan targets, shows that check
@@ -91,9 +98,9 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone with an
-empty home and with the grade's flow sharing the base steps' 7 CPUs, passed
-12 of 12 in 14 minutes; the grade's global placement ended after 802 s.
+`ci: N passed, N failed`. Its last dry run, from a clean clone of fe7129f
+with an empty home and with the grade's flow sharing the base steps' 7
+CPUs, passed 14 of 14 in 16.5 minutes.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 and the 125 MHz grade through its own closure ECO on CPUs 8 to 14 at
@@ -128,8 +135,8 @@ to `make g125-final` (`G125_CPUS`, 7 threads), with `make g125-placed-timing`,
 Needed tools, as installed on the project's machines: the `signoff` command
 (the project's sign-off; only `SIGNOFF PASS` is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
-Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
-`$PDK_ROOT`.
+Icarus Verilog, KLayout, SymbiYosys with Yices, Python 3 with NumPy, and the
+IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -162,26 +169,37 @@ without a delay; the hand-off views of both revisions (run 15). For the
 configuration and flow variant, which change no file that the 117.5 MHz
 stages read; its plan in the specification, worked through cases G1 to G7
 in the review table; its bench, coverage and mutants at 8.0 ns; the
-address seeds and the SRAM loop check of the tree stage (runs 17 to 19).
+address seeds and the SRAM loop check of the tree stage (runs 17 to 19);
+the clock feed of the channel between `u_td1` and `u_td0`, the clock
+fanout splits and the stale-guide step of the closure (runs 22 and 23).
 
 Open, each with its reason:
 
-- The 125 MHz grade is not signed off. Run 21, its best so far, fails
-  sign-off's `slack` check on 4 setup endpoints (-0.043 ns at slow, the
-  P1 penalty registers of `u_csr` into the top-down recurrence) and its
-  `electrical` check on 15 pins over 0.75 ns at slow (9 on `u_path_td`'s
-  gated clock tree, worst 1.50 ns, and 6 data pins, worst 0.98 ns, all on
-  routes round column C) and on two clock buffers over the fanout of 8
-  (the `clk_ctrl` root drives 32). Each stands in `signoff/pending` with
-  its figure. Hold at 60 ps is met at sign-off, but only after the closure
-  ECO: the routed database missed hold on 90 endpoints before it, so hold
-  is not yet met before routing as the plan asks. Global routing's repair
-  stopped on congestion (GRT-0232) in runs 19 and 20 until the clock was
-  routed on Metal4 and Metal5 in run 21 (record 19).
-- Run 21 ran in a clone of the repository whose grade files equal commit
-  ec2b168's, from run 19's placement (the same placement inputs), and its
-  sign-off ran there. No `make signoff` has built the grade from a clean
-  checkout yet.
+- The 125 MHz grade is not signed off. Run 23, its best so far (record
+  20), fails sign-off's `slack` check on one setup endpoint (-0.001 ns at
+  slow, an SRAM read of `u_lb_l2` into its capture register) and its
+  `electrical` check on 8 pins over 0.75 ns at slow (worst 1.30 ns): 7 data
+  pins on nets that routing takes round the SRAMs of column C and the wire
+  into the clock feed of the channel between `u_td1` and `u_td0`. Each
+  stands in `signoff/pending` with its figure. The clock leaves of that
+  channel (1.50 ns in run 21) and the clock fanouts are fixed. Hold at 60 ps
+  is met at sign-off, but only after the closure ECO: run 23's routed
+  database missed hold on 28 endpoints by up to 0.075 ns before it, so hold
+  is not yet met before routing as the plan asks.
+- Run 23 ran in a clone whose files equal commit de95959's. Its closure's
+  third pass stopped OpenROAD with a segmentation fault in `repair_timing`,
+  so f10079a went back to two passes, and run 23's final database is its
+  second pass's output, finished by hand with the flow's report and GDS
+  steps. Its sign-off left out the bench, coverage, mutants and gate-level
+  simulation, which run 21's sign-off passed on the same netlist and RTL,
+  and ran DRC on its own.
+  No `make signoff` has built the grade from a clean checkout yet.
+- Runs 21 and 22 routed their clock nets on Metal2 to Metal5, not on
+  Metal4 and Metal5 as record 19 first said, because they reused a
+  floorplan made before the grade had its own routing settings. The
+  grade's floorplan stage now hashes them (record 19, record 20).
+- A try that put a buffer beside column C for each net that must go round
+  it (run 24) overflowed global routing twice and was dropped (record 20).
 - `make signoff` in its new form, with the grade beside the base and the
   MD5 check of release 1.0's databases, has not run whole. The clean
   checkout run of release 1.0's commit rebuilt both revisions with the
@@ -204,10 +222,13 @@ Open, each with its reason:
   slow corner: the latest, in the north-west corner farthest from the
   root, are beyond the reach of delay buffers. Port skew passes.
 - Three mutants survive: the right census ring's memory enable and the
-  flush steps' row window (argued equivalent at the ports in the review
-  table), and a `test_mode` mutant whose equivalence rests on a stall
-  phase measured only in `test=stalls`. One more `test_mode` mutant can't
-  be seen at any port. No formal proof was run.
+  flush steps' row window, and a `test_mode` mutant whose equivalence rests
+  on a stall phase measured only in `test=stalls`. One more `test_mode`
+  mutant can't be seen at any port. The first two are proved equivalent at
+  unit scope by k-induction (`make formal-survivors`), except for two parts
+  that the review table names: a ring word that mutant 29 can write before
+  the first pixel column after a reset, and the census masking of the rows
+  below the frame for mutant 90.
 - Sign-off's equivalence check rests 32 of 29,034 compare points on
   20,000 random cycles rather than a proof (`u_resample_l.rect[*]`), as
   its own note says.
