@@ -62,8 +62,12 @@ width on opposite sides of one of its SRAMs, 230 of them with over 400 um of
 detour that no estimate showed. Run 24 put a buffer beside the column at
 each such driver's height after detailed placement, so that every later
 estimate would follow the route. It placed 401 buffers, and global routing
-then overflowed at the east end of the channel below ``u_td2`` twice
-(GRT-0116, 12 and then 45 gcells, Metal3 and Metal5). The try was dropped.
+overflowed at the east end of the channel below ``u_td2`` (GRT-0116). A
+first try on run 21's floorplan overflowed 12 gcells on Metal2, Metal3 and
+Metal5, and again with the Metal3 adjustment at 0.45, which had no effect
+because the adjustments come from the floorplan. Run 24, on the grade's
+own floorplan, overflowed 45 gcells, 43 of them on Metal5. The try was
+dropped.
 
 Closure
 -------
