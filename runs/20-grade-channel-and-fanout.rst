@@ -134,6 +134,7 @@ Run 23's sign-off::
                 to u_linebuf_l/rd_word[135]$_DFF_P_/D; 1 of 17516 endpoints miss
     SIGNOFF FAIL sgm_engine_125 (not signed off): 21 passed; failed: electrical, goals; open: slack
 
+DRC, run on its own with ``--only drc``, passed in 2,430 s with no marker.
 LVS, routing, antennas, equivalence, the RTL check, clocks (port skew
 0.315 ns), constraints and IR (0.15% at 67.0 mW) passed. The own checks
 passed 4 of 4 on run 23's database (hold buffers 0.32% of cell area).

@@ -36,6 +36,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 20   grade, strip without seeds         global routing   stopped     stopped    stopped              0           not run    not read
 21   grade, clock estimate on Metal4    sign-off (fail)  -0.043      -0.11      +0.038 (60 ps)       0           0          1,103,435
 22   grade, channel feed (stopped)      routed           -0.301      -2.81      -0.047 (60 ps)       0           not run    not read
-23   grade, channel feed and splits     sign-off (fail)  -0.001      -0.001     +0.038 (60 ps)       0           see record 1,103,569
+23   grade, channel feed and splits     sign-off (fail)  -0.001      -0.001     +0.038 (60 ps)       0           0          1,103,569
 24   grade, detour buffers (failed)     global routing   stopped     stopped    stopped              45          not run    not read
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -70,7 +70,7 @@ sign-off passed on the same netlist and RTL, and DRC, which ran on its own.
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | the same outline | sign-off `goals` |
 | static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.15% at 67.0 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | DRC not yet read for run 23 (0 markers in run 21); LVS clean, no antenna net, no routing rule broken | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | 0 DRC markers from the kit's deck (`--only drc`, 2,430 s), LVS clean, no antenna net, no routing rule broken | sign-off |
 | equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | equiv passes against the grade's own synthesis (ABC delay script); rtl passes | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | the same RTL, 4.0 cycles a disparity at 8.0 ns | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | bench passes at 8.0 ns on the RTL and both netlists; coverage passes | sign-off |
@@ -100,7 +100,8 @@ once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 and `signoff run --early` on its placed database. It ends with a line
 `ci: N passed, N failed`. Its last dry run, from a clean clone of fe7129f
 with an empty home and with the grade's flow sharing the base steps' 7
-CPUs, passed 14 of 14 in 16.5 minutes.
+CPUs, passed 14 of 14 in 16.5 minutes; a second one, of 0d2a764, took
+15 minutes.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 and the 125 MHz grade through its own closure ECO on CPUs 8 to 14 at
