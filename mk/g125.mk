@@ -71,7 +71,10 @@ g125-placed-timing:
 # each pass, the nets that it left on stale guides are routed again. A third
 # pass stopped OpenROAD twice in run 23 (a segmentation fault in
 # repair_timing's buffer removal), and the second had already found nothing
-# left that it could repair.
+# left that it could repair. A last step (g125/flow/slew_eco.tcl) then puts
+# repeaters on the nets that routing took round the SRAMs, along the way
+# round them, and takes SRAM read buffers off failing paths where the
+# routed load does not need them; it ends with the stale-guide step too.
 G125_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 G125_FINAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/$(G125_VARIANT)_closure
 g125_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(G125_FINAL_REPORTS)/$(2) $(G125_OPENROAD) flow/extract.tcl
@@ -79,14 +82,21 @@ g125_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(G125_FINAL_REPORTS)
 	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc $(G125_OPENROAD) flow/closure_eco.tcl && \
 	env ECO_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_REPORTS=$(G125_FINAL_REPORTS) \
 	$(G125_OPENROAD) g125/flow/stale_guides.tcl
+g125_slew = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(G125_FINAL_REPORTS)/$(2) ECO_REPORTS=$(G125_FINAL_REPORTS) \
+	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc $(G125_OPENROAD) g125/flow/slew_eco.tcl && \
+	env ECO_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_REPORTS=$(G125_FINAL_REPORTS) \
+	$(G125_OPENROAD) g125/flow/stale_guides.tcl
 g125-closure: g125-finish
 	@mkdir -p $(G125_FINAL) $(G125_FINAL_REPORTS)
 	@flow/stage.sh g125-closure $(G125_FINAL)/6_1_fill.odb $(G125_RESULTS)/6_final.inputs.sha256 \
-		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl g125/flow/stale_guides.tcl -- \
+		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl g125/flow/stale_guides.tcl \
+		g125/flow/slew_eco.tcl -- \
 		sh -c '$(call g125_extract,$(G125_RESULTS)/5_route.odb,6_1_start) && \
 		$(call g125_pass,$(G125_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_eco1.odb,6_1_eco1) && \
-		$(call g125_pass,$(G125_FINAL)/6_1_eco1,6_1_eco1,6_1_fill) && \
+		$(call g125_pass,$(G125_FINAL)/6_1_eco1,6_1_eco1,6_1_eco2) && \
+		$(call g125_extract,$(G125_FINAL)/6_1_eco2.odb,6_1_eco2) && \
+		$(call g125_slew,$(G125_FINAL)/6_1_eco2,6_1_eco2,6_1_fill) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_fill.odb,6_1_fill) && \
 		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(G125_FINAL)/6_1_fill.odb ECO_SDC=$(G125_FINAL)/6_1_fill.sdc \
 		ECO_SPEF=$(G125_FINAL_REPORTS)/6_1_fill $(G125_OPENROAD) flow/closure_eco.tcl'
