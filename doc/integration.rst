@@ -44,9 +44,14 @@ pins, supply straps and function. Its views are written by ``make views``
 into ``build/views/g125_closure/`` from the flow variant ``g125_closure``,
 with the constraints of ``g125/constraints``. The grade is not signed off
 yet, so its views are for trial integration only. The figures below are
-from run 23's database, which sign-off fails on one setup endpoint
-(-0.001 ns) and 8 transitions (see the README). ``make views`` wrote its
-11 views in 124 s on one CPU.
+from release 1.1's release run (run 26, commit 84e7d2e), whose grade
+database is run 23's again and fails sign-off on one setup endpoint
+(-0.001 ns) and 8 transitions (see the README). Run 26 wrote the grade's 11
+views (``views: PASS 11 views for each of closure eco g125_closure``). The
+transition step of commit c751719 (run 27) adds 32 repeaters and changes
+163 nets of that database. Four of the repeaters sit on the two clock nets
+that feed the channel between ``u_td1`` and ``u_td0``, so the insertion of
+the clock pins behind them changes; run 27's views have not been written.
 
 ============  =======  ============================  ====================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
@@ -61,10 +66,11 @@ clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
 
 The grade's tree is its own, about 0.6 ns shorter than the base revision's
 at the slow corner, so the chip must balance the grade's clock ports
-against these figures and not the base's. Sign-off's port skew on run 23 is
-0.315 ns (``clk_core``, slow). Its static drop in sign-off's IR check was
-1.76 mV (0.15%) at 67.0 mW, within the block's 1% share of the 3% per rail
-(run 23).
+against these figures and not the base's. Sign-off's port skew in run 26
+is 0.315 ns (``clk_core``, slow), and its static drop in sign-off's IR
+check was 1.76 mV (0.15%) at 67.0 mW, within the block's 1% share of the
+3% per rail. On run 27's database they are 0.304 ns and 1.68 mV (0.14%) at
+66.9 mW.
 
 Clocks
 ------

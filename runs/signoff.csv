@@ -14,19 +14,19 @@ sgm_engine,synth_cells,45123
 sgm_engine,timed_endpoints,37641
 sgm_engine,wire_length_um,3.59298e+06
 sgm_engine_125,bench_cycles_per_disparity,4
-sgm_engine_125,cell_area_um2,1.10343e+06
+sgm_engine_125,cell_area_um2,1.10357e+06
 sgm_engine_125,core_area_um2,6.4271e+06
 sgm_engine_125,die_area_um2,6.51608e+06
 sgm_engine_125,excepted_endpoints,2718
 sgm_engine_125,exceptions,8
-sgm_engine_125,hold_slack_ns,0.037778
-sgm_engine_125,max_delays_ns,166.427
+sgm_engine_125,hold_slack_ns,0.037624
+sgm_engine_125,max_delays_ns,166.105
 sgm_engine_125,period_ns,8
-sgm_engine_125,power_mw,66.9747
-sgm_engine_125,setup_slack_ns,-0.043487
+sgm_engine_125,power_mw,66.9783
+sgm_engine_125,setup_slack_ns,-0.001198
 sgm_engine_125,synth_cells,45141
 sgm_engine_125,timed_endpoints,37641
-sgm_engine_125,wire_length_um,3.85821e+06
+sgm_engine_125,wire_length_um,3.86424e+06
 sgm_engine_eco,bench_cycles_per_disparity,4
 sgm_engine_eco,cell_area_um2,1.05593e+06
 sgm_engine_eco,core_area_um2,6.4271e+06

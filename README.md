@@ -8,8 +8,8 @@ computes one disparity a pixel along the left-to-right and top-down paths.
 It is hardened flat in IHP SG13G2 at 117.5 MHz (8.51 ns), with 16 SRAM
 macros, AXI4-Stream camera and disparity ports and an AXI4-Lite control
 port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
-and outline is being built in the flow variant `g125`, and is not signed
-off yet.
+and outline is built in the flow variant `g125`; it is not signed off by a
+release run yet (see release 1.1 below).
 
 ![Routed sgm_engine, run 15](doc/img/sgm_engine_routed.png)
 
@@ -35,9 +35,33 @@ database, fill left out, the same in runs 13 to 15. Run 15's three
 databases have the MD5s that `make signoff` now checks
 (`runs/release-1.0.md5`).
 
-Release 1.1, with the 125 MHz grade, is not made yet. The grade's best run
-so far is run 23 (record 20), which sign-off fails on 8 transitions and one
-setup endpoint at -0.001 ns (see the last column and "Closed and open").
+Release 1.1 is commit 84e7d2e. Its release run, run 26 (record 22), was
+`make signoff` from a clean clone, started early in a session, and took
+3 h 09 min. It did not pass whole:
+
+- The base revision (A stepping) was rebuilt with release 1.0's MD5s and
+  gave `SIGNOFF PASS sgm_engine: 29 passed`, own checks 4 of 4 and its 11
+  views.
+- The B stepping's ECO did not repeat: its first legalization placed one
+  resized cell (`place23727`) that release 1.0's run had refused, so the
+  ECO added 433 cells instead of 428 and `eco/6_final.odb` failed the MD5
+  check. `make signoff` then skipped the B sign-off and failed. The B
+  stepping ships as release 1.0 built and signed it off (run 15).
+- The 125 MHz grade gave `SIGNOFF OPEN sgm_engine_125 (not signed off): 27
+  passed; open: slack, electrical`, run 23's database again: setup
+  -0.001 ns on one endpoint and 8 pins over 0.75 ns, under the pending rows
+  of that commit. Own checks 4 of 4, 11 views.
+
+Commit c751719, after the release commit, adds a last step to the grade's
+closure that puts repeaters along the way round the SRAMs and takes one
+SRAM read buffer off the failing path (record 21). Run 27 ran it by hand
+on the grade's second-pass database of run 26 (the same MD5 as run 23's)
+and finished it with the flow's steps: setup +0.083 ns, hold +0.036 ns
+with 60 ps, no pin over its transition limit, and every sign-off check
+passed (`--only` with every check but DRC: 28 passed; DRC on its own: 3 of
+3 items), with the own checks 4 of 4. The step has not yet
+run inside `make signoff`, so the grade is not signed off. The last column
+below gives run 27, with run 26 where they differ.
 
 ![125 MHz grade placed, runs 19 and 21, cells by unit](doc/img/g125_placed_units.png)
 
@@ -52,25 +76,24 @@ databases with extracted parasitics, unless the row says otherwise. Where
 the two revisions have different limits, the B limit is in brackets. The
 125 MHz grade is judged against its own limits (8.0 ns, 60 ps hold
 uncertainty, 0.75 ns data transitions) by `signoff run
-signoff/sgm_engine_125.toml` on run 23's database, with every check but
-the bench, coverage, mutants and gate-level simulation, which run 21's
-sign-off passed on the same netlist and RTL, and DRC, which ran on its own.
+signoff/sgm_engine_125.toml` on run 27's hand-finished database
+(record 21), and on run 26's, the release run's, in brackets.
 
-| target | required | base revision (A), run 15 | ECO revision (B), run 15 | 125 MHz grade, run 23 (not signed off) | source |
+| target | required | base revision (A), run 15 | ECO revision (B), run 15 | 125 MHz grade, run 27 [run 26] (not signed off) | source |
 |---|---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | setup at 8.0 ns: -0.001 ns, 1 endpoint (`u_lb_l2`'s read data into `u_linebuf_l/rd_word[135]`) | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | +0.038 ns worst hold slack with 60 ps (fast corner), both modes | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | 8 pins over 0.75 ns at slow: 7 data pins on nets routed round column C (worst `u_path_td/_8042_/B1` at 1.30 ns) and the wire into one clock feed (0.91 ns) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.031 ns setup slack, both modes | +0.040 ns, both modes | setup at 8.0 ns: +0.083 ns [-0.001 ns, 1 endpoint, `u_lb_l2`'s read data into `u_linebuf_l/rd_word[135]`] | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.039 ns worst hold slack, both modes | +0.009 ns worst hold slack with 60 ps (fast corner), both modes | +0.036 ns [+0.038 ns] worst hold slack with 60 ps (fast corner), both modes | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over, worst 0.929 ns; 63 pins over 0.75 ns (the ECO's count) | no pin over 0.75 ns at any corner, worst `u_path_td/_4186_/A1` at 0.681 ns at slow (63 before the ECO); clock pins as the base | no pin over its limit at any corner, worst against its limit `u_path_td/u_td0/u_macro/A_DIN[46]` at 0.461 ns (SRAM limit 0.595 ns) [8 pins over 0.75 ns at slow, worst `u_path_td/_8042_/B1` at 1.30 ns, on nets routed round column C] | sign-off |
 | SRAM output load | 64 fF | no pin over, worst 43.2 fF | no pin over, worst 43.3 fF | no pin over | sign-off |
 | ECO changes | at most 3% of cells added, moves at most 5 um, clock tree, flops, macros and pins frozen | (none) | 428 cells added (0.67%), 201 resized, 78 moved, largest move 4.75 um; clock tree, ports, pins, pin order, outline and logic unchanged | (no B ECO; the grade is built under the B rules) | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | `clk_core` registers 2.484 to 3.196 ns at slow, 1% to 99% within 0.29 ns, after run 23's tree stage; no clock buffer over the fanout of 8 | as stated |
-| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | 0.315 ns (`clk_core`, slow) | sign-off |
-| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | 0.32% | `make own-checks` |
-| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | 53.4% of the core (sign-off `placement`); `make own-checks` passes | `make own-checks` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` registers 1% to 99% within 0.27 ns at slow, branch means within 0.20 ns, least to greatest 0.58 ns; largest register clock-pin slew 0.106 ns (`4_clock_tree.txt`, run 13, the same database) | the base's tree, unchanged by sign-off `frozen`; insertion within 0.031 ns of the base at every corner (`make views`) | `clk_core` registers 2.484 to 3.196 ns at slow, 1% to 99% within 0.29 ns, after the tree stage of runs 23 and 26; no clock buffer over the fanout of 8; insertion after routing 2.109 / 2.416 / 3.317 ns (least, mean, greatest; run 26's views) | as stated |
+| port skew | 0.5 ns at the port registers | 0.285 ns (`clk_core`, slow) | 0.291 ns (`clk_core`, slow) | 0.304 ns [0.315 ns] (`clk_core`, slow) | sign-off |
+| hold buffers | at most 10% of cell area | 1.14% | 1.18% (the ECO's own count of all delay cells and buffers that it added with the base's hold buffers: 2.50%, `make eco-checks`) | 0.32% [0.32%] | `make own-checks` |
+| utilization | 54% | 53.6% of the core less the keep-out | 53.7% of the core less the keep-out | 54.5% of the core less the keep-out [54.5%]; sign-off `placement` passes | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,064 um2); keep-out empty and blocked | the same outline | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.15% at 67.0 mW | sign-off |
+| static IR drop | 3% per rail | 0.18% on VSS at 66.2 mW | 0.18% at 66.3 mW | 0.14% at 66.9 mW [0.15% at 67.0 mW] | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions and clocks pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | 0 DRC markers from the kit's deck (`--only drc`, 2,430 s), LVS clean, no antenna net, no routing rule broken | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck, LVS clean, no net over an antenna rule, no routing rule broken | 0 DRC markers from the kit's deck, LVS clean, no antenna net, no routing rule broken | 0 DRC markers from the kit's deck (`--only drc`, 2,771 s) [3,797 s in the release run], LVS clean, no antenna net, no routing rule broken | sign-off |
 | equivalence | the ECO changes no function | (base: synthesized netlist against RTL, passes) | equiv proves all 63 outputs, 8,144 registers and 4,416 macro inputs equal to the synthesized netlist (32 compare points by random cycles, as the base); rtl passes | equiv passes against the grade's own synthesis (ABC delay script); rtl passes | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | the same RTL, 4.0 cycles a disparity at 8.0 ns | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.8% of lines, 97.8% of branches | bench, coverage and gate-level simulation pass | bench passes at 8.0 ns on the RTL and both netlists; coverage passes | sign-off |
@@ -118,7 +141,8 @@ hold-buffer share, utilization without the keep-out), the ECO's own figures
 clean checkout to rebuild everything from source; in run 15 the base
 through the closure ECO took about 80 minutes, the ECO an hour and each
 sign-off about an hour, most of it in DRC. This form of `make signoff`, with
-the grade, has not yet run whole. The scan-shift check compares each
+the grade, ran whole once, in run 26 at commit 84e7d2e (3 h 09 min, record
+22), and failed at the MD5 check of the B database. The scan-shift check compares each
 chain's shifted pattern with the stitcher's chain order flop by flop; it
 simulates shift only, with zero delays and stubbed SRAMs.
 
@@ -172,53 +196,49 @@ stages read; its plan in the specification, worked through cases G1 to G7
 in the review table; its bench, coverage and mutants at 8.0 ns; the
 address seeds and the SRAM loop check of the tree stage (runs 17 to 19);
 the clock feed of the channel between `u_td1` and `u_td0`, the clock
-fanout splits and the stale-guide step of the closure (runs 22 and 23).
+fanout splits and the stale-guide step of the closure (runs 22 and 23);
+the release run of release 1.1 (run 26), which rebuilt and signed off the
+base revision; the grade's transition and setup step (run 27), on whose
+database every sign-off check passes.
 
 Open, each with its reason:
 
-- The 125 MHz grade is not signed off. Run 23, its best so far (record
-  20), fails sign-off's `slack` check on one setup endpoint (-0.001 ns at
-  slow, an SRAM read of `u_lb_l2` into its capture register) and its
-  `electrical` check on 8 pins over 0.75 ns at slow (worst 1.30 ns): 7 data
-  pins on nets that routing takes round the SRAMs of column C and the wire
-  into the clock feed of the channel between `u_td1` and `u_td0`. Each
-  stands in `signoff/pending` with its figure. The clock leaves of that
-  channel (1.50 ns in run 21) and the clock fanouts are fixed. Hold at 60 ps
-  is met at sign-off, but only after the closure ECO: run 23's routed
-  database missed hold on 28 endpoints by up to 0.075 ns before it, so hold
-  is not yet met before routing as the plan asks.
-- Run 23 ran in a clone whose files equal commit de95959's. Its closure's
-  third pass stopped OpenROAD with a segmentation fault in `repair_timing`,
-  so f10079a went back to two passes, and run 23's final database is its
-  second pass's output, finished by hand with the flow's report and GDS
-  steps. Its sign-off left out the bench, coverage, mutants and gate-level
-  simulation, which run 21's sign-off passed on the same netlist and RTL,
-  and ran DRC on its own.
-  No `make signoff` has built the grade from a clean checkout yet.
+- The 125 MHz grade is not signed off. Release 1.1's run (run 26, commit
+  84e7d2e) gave `SIGNOFF OPEN` on run 23's database: setup -0.001 ns on
+  one endpoint and 8 pins over 0.75 ns at slow, under that commit's
+  pending rows. Commit c751719's transition and setup step clears both on
+  the same database (run 27: +0.083 ns, no pin over; record 21), but run
+  27 was run and finished by hand, and the step has not yet run inside a
+  `make signoff` from a clean checkout. `signoff/pending` is now empty, so
+  the next release run must pass the grade whole.
+- Hold at 60 ps is met at sign-off only after the closure ECO: the grade's
+  routed database misses hold on 28 endpoints by up to 0.075 ns before it
+  (runs 23 and 26), so hold is not yet met before routing as the plan asks.
+- The B stepping's ECO does not repeat. Its first legalization's rip-up
+  step refuses or places `place23727` and `place23728` differently from run
+  to run with the same inputs and threads, also with address randomization
+  off; release 1.0's run and four first passes refused both, run 26 placed
+  `place23727` (record 22; runs 14 to 16 before it). So `make signoff`
+  rebuilds release 1.0's B database only in some runs, and it failed the
+  MD5 check in run 26. The cause in the placer was not found; removing it
+  would change the B database and make a new stepping.
+- The grade's closure has two passes: a third stopped OpenROAD with a
+  segmentation fault in `repair_timing`'s buffer removal, twice (record 20).
 - Runs 21 and 22 routed their clock nets on Metal2 to Metal5, not on
   Metal4 and Metal5 as record 19 first said, because they reused a
   floorplan made before the grade had its own routing settings. The
   grade's floorplan stage now hashes them (record 19, record 20).
 - A try that put a buffer beside column C for each net that must go round
   it (run 24) overflowed global routing twice and was dropped (record 20).
-- `make signoff` in its new form, with the grade beside the base and the
-  MD5 check of release 1.0's databases, has not run whole. The clean
-  checkout run of release 1.0's commit rebuilt both revisions with the
-  listed MD5s, and run 15's databases match them.
+  The first try of the transition step (run 25) routed its split nets on
+  their old guides and was corrected (record 21).
 - The B revision's hold slack is thin: +0.009 ns with 60 ps at the fast
   corner (run 15).
-- The B ECO's legalization does not repeat exactly. Run 15's first pass
-  refused one more resized cell than run 14's (`place23727`). Run 16
-  repeated that pass with run 14's scripts: its first legalization refused
-  run 14's cells, which the script change explains, but its second refused
-  `place23727`, which run 14's placed, so the same scripts and inputs gave
-  two results. A clean-checkout run of the release commit repeated run 15
-  exactly. What the placer's rip-up step depends on besides its inputs was
-  not found (record 16).
 - The ECO's repeaters go on the straight line from a driver to its far
   loads. Where that line crosses an SRAM, legalization moves them to the
   nearest free row, up to 207 um away in run 15's first pass; the later
-  passes repair the slew that this leaves.
+  passes repair the slew that this leaves. The grade's transition step
+  puts its repeaters on the shortest way round the macros instead.
 - The `clk_core` registers spread 0.58 ns from least to greatest at the
   slow corner: the latest, in the north-west corner farthest from the
   root, are beyond the reach of delay buffers. Port skew passes.
