@@ -124,7 +124,8 @@ and `signoff run --early` on its placed database. It ends with a line
 `ci: N passed, N failed`. Its last dry run, from a clean clone of fe7129f
 with an empty home and with the grade's flow sharing the base steps' 7
 CPUs, passed 14 of 14 in 16.5 minutes; a second one, of 0d2a764, took
-15 minutes.
+15 minutes, and a third, of d5a60e8, 14 of 14 in 20 minutes beside a
+sign-off run on CPUs 8 to 11.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 and the 125 MHz grade through its own closure ECO on CPUs 8 to 14 at
