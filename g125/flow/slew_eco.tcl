@@ -167,7 +167,10 @@ proc iterm_cell {iterm} {
     return [grid_cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Note each net's pins, to route again the nets that change
+# Note each net's pins, to route again the nets that change. These three
+# procedures repeat flow/closure_eco.tcl's: that script is an input of the
+# 117.5 MHz revisions' closure stage, which must stay byte for byte, so
+# they are not moved into a file that both would source.
 proc net_shape {net} {
     set pins {}
     foreach iterm [$net getITerms] {
