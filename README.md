@@ -55,8 +55,8 @@ Release 1.1 is commit 84e7d2e. Its release run, run 26 (record 22), was
 Commit c751719, after the release commit, adds a last step to the grade's
 closure that puts repeaters along the way round the SRAMs and takes one
 SRAM read buffer off the failing path (record 21). Run 27 ran it by hand
-on the grade's second-pass database of run 26 (the same MD5 as run 23's)
-and finished it with the flow's steps: setup +0.083 ns, hold +0.036 ns
+on run 23's second-pass database, which run 26's grade closure rebuilt
+with the same MD5, and finished it with the flow's steps: setup +0.083 ns, hold +0.036 ns
 with 60 ps, no pin over its transition limit, and every sign-off check
 passed (`--only` with every check but DRC: 28 passed; DRC on its own: 3 of
 3 items), with the own checks 4 of 4. The step has not yet
