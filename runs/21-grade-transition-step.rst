@@ -122,5 +122,11 @@ off): 28 passed; not run: frozen, drc, rebuilt, levels, faults, record``,
 on it (hold buffers 0.32%, utilization 54.49% of the core less the
 keep-out).
 
+A whole sign-off of the same database, with no ``--only``, then gave::
+
+    PASS  drc          3 of 3 items passed, 2798 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sgm_engine_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What stays open: run 27's database was made by hand; the grade's step has
 not yet run inside a ``make signoff`` from a clean checkout.

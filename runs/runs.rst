@@ -42,5 +42,5 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 26   release run 1.1, base revision     sign-off (pass)  +0.031      0.00       +0.039               0           0          1,047,426
 26   release run 1.1, B-stepping ECO    ECO, MD5 failed  not run     not run    not run              0           not run    1,055,941
 26   release run 1.1, grade             sign-off (open)  -0.001      -0.001     +0.038 (60 ps)       0           0          1,103,569
-27   grade, transition step             sign-off (part)  +0.083      0.00       +0.036 (60 ps)       0           0          1,104,404
+27   grade, transition step             sign-off (pass)  +0.083      0.00       +0.036 (60 ps)       0           0          1,104,404
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

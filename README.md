@@ -57,10 +57,11 @@ closure that puts repeaters along the way round the SRAMs and takes one
 SRAM read buffer off the failing path (record 21). Run 27 ran it by hand
 on run 23's second-pass database, which run 26's grade closure rebuilt
 with the same MD5, and finished it with the flow's steps: setup +0.083 ns, hold +0.036 ns
-with 60 ps, no pin over its transition limit, and every sign-off check
-passed (`--only` with every check but DRC: 28 passed; DRC on its own: 3 of
-3 items), with the own checks 4 of 4. The step has not yet
-run inside `make signoff`, so the grade is not signed off. The last column
+with 60 ps, no pin over its transition limit, and `signoff run
+signoff/sgm_engine_125.toml` on that database gave `SIGNOFF PASS
+sgm_engine_125: 30 passed`, with the own checks 4 of 4. The database was
+made by hand, and the step has not yet run inside `make signoff`, so the
+grade is not released as signed off. The last column
 below gives run 27, with run 26 where they differ.
 
 ![125 MHz grade placed, runs 19 and 21, cells by unit](doc/img/g125_placed_units.png)
@@ -199,8 +200,8 @@ address seeds and the SRAM loop check of the tree stage (runs 17 to 19);
 the clock feed of the channel between `u_td1` and `u_td0`, the clock
 fanout splits and the stale-guide step of the closure (runs 22 and 23);
 the release run of release 1.1 (run 26), which rebuilt and signed off the
-base revision; the grade's transition and setup step (run 27), on whose
-database every sign-off check passes.
+base revision; the grade's transition and setup step (run 27), whose hand-finished
+database sign-off passes.
 
 Open, each with its reason:
 
@@ -208,8 +209,9 @@ Open, each with its reason:
   84e7d2e) gave `SIGNOFF OPEN` on run 23's database: setup -0.001 ns on
   one endpoint and 8 pins over 0.75 ns at slow, under that commit's
   pending rows. Commit c751719's transition and setup step clears both on
-  the same database (run 27: +0.083 ns, no pin over; record 21), but run
-  27 was run and finished by hand, and the step has not yet run inside a
+  the same database (run 27: +0.083 ns, no pin over, `SIGNOFF PASS
+  sgm_engine_125: 30 passed`; record 21), but run 27 was run and finished
+  by hand, and the step has not yet run inside a
   `make signoff` from a clean checkout. `signoff/pending` is now empty, so
   the next release run must pass the grade whole.
 - Hold at 60 ps is met at sign-off only after the closure ECO: the grade's
