@@ -56,15 +56,15 @@
     "plusargs": [
       "+test=workload",
       "+test=min_period",
-      "+test=widths",
+      "+test=widths +then=frame_size",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=overrun +then=ring_slot",
-      "+test=resets +seed=1",
+      "+test=resets +seed=1 +then=reset_edges",
       "+test=resets +seed=2",
-      "+test=reset_sweep",
-      "+test=config",
-      "+test=registers",
+      "+test=reset_sweep +then=drops",
+      "+test=config +then=position",
+      "+test=registers +then=enable_skew",
       "+test=borders"
     ]
   },

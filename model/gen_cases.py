@@ -287,6 +287,39 @@ def case_borders(rng):
     return frames
 
 
+def case_position(rng):
+    # every frame its own offsets, the last row's included
+    frames = []
+    for _ in range(8):
+        offsets = sine_offsets(rng, 16, 3.0)
+        frames.append(scene_frame(rng, 64, 16, tracks=(IDENTITY_TRACK, IDENTITY_TRACK), offsets=offsets))
+    return frames
+
+
+def case_frame_size(rng):
+    # two frames at 96 x 16, then one at 64 x 20, with one set of registers and offsets
+    tracks = realistic_tracks(rng)
+    offsets = sine_offsets(rng, 20, 1.5)
+    frames = [scene_frame(rng, 96, 16, tracks=tracks, offsets=offsets[:16]) for _ in range(2)]
+    frames.append(scene_frame(rng, 64, 20, tracks=tracks, offsets=offsets))
+    return frames
+
+
+def case_enable_skew(rng):
+    # a stream of frames that differ only in their scene, so a slip of one
+    # camera by a frame shows in the output
+    tracks = realistic_tracks(rng)
+    offsets = sine_offsets(rng, 16, 1.5)
+    return [scene_frame(rng, 64, 16, tracks=tracks, offsets=offsets) for _ in range(12)]
+
+
+def case_drops(rng):
+    # frames 0 to 4 for one camera to lose, then six to pair
+    tracks = realistic_tracks(rng)
+    offsets = sine_offsets(rng, 32, 1.5)
+    return [scene_frame(rng, 64, 32, tracks=tracks, offsets=offsets) for _ in range(11)]
+
+
 CASE_BUILDERS = {
     "workload": (case_workload, 11),
     "min_period": (case_min_period, 12),
@@ -299,6 +332,10 @@ CASE_BUILDERS = {
     "config": (case_config, 18),
     "registers": (case_registers, 19),
     "borders": (case_borders, 20),
+    "position": (case_position, 22),
+    "frame_size": (case_frame_size, 23),
+    "enable_skew": (case_enable_skew, 24),
+    "drops": (case_drops, 25),
 }
 
 

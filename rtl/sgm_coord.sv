@@ -17,6 +17,7 @@ module sgm_coord #(
     output logic         frame_load,
     output logic         busy,
     output logic [8:0]   position_row,
+    output logic         frame_counted,
     output logic         ev_overrun_l,
     output logic         ev_overrun_r,
 
@@ -636,12 +637,15 @@ module sgm_coord #(
     always_ff @(posedge clk)
         ofs_rdata <= ofs_dout;
 
+    // Count a frame when it reads entry 0, on the edge that sets ROW to 0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             position_row <= '0;
         else if (engine_read)
             position_row <= engine_row;
     end
+
+    assign frame_counted = engine_read && engine_row == 9'd0;
 
     // Count run cycles from the offset read to the first interpolated pixel
     always_ff @(posedge gclk or negedge rst_n) begin

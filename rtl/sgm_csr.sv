@@ -32,6 +32,9 @@ module sgm_csr #(
     output logic [9:0]   cfg_width,
     output logic [8:0]   cfg_height,
     input  logic         frame_load,
+    input  logic [9:0]   frame_width,
+    input  logic [8:0]   frame_height,
+    input  logic         frame_counted,
     output logic [9:0]   act_width,
     output logic [8:0]   act_height,
     output logic [7:0]   act_p1,
@@ -336,7 +339,8 @@ module sgm_csr #(
         end
     end
 
-    // active copies and frame count
+    // Take the frame size that the frame was sent at, and the other
+    // pending copies, when the frame starts
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             act_width   <= WIDTH_RESET;
@@ -345,16 +349,22 @@ module sgm_csr #(
             act_p2      <= P2_RESET;
             act_track_l <= TRACK_RESET;
             act_track_r <= TRACK_RESET;
-            frames      <= 16'd0;
         end else if (frame_load) begin
-            act_width   <= width;
-            act_height  <= height;
+            act_width   <= frame_width;
+            act_height  <= frame_height;
             act_p1      <= p1;
             act_p2      <= p2;
             act_track_l <= track_left;
             act_track_r <= track_right;
-            frames      <= frames + 16'd1;
         end
+    end
+
+    // frame count
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            frames <= 16'd0;
+        else if (frame_counted)
+            frames <= frames + 16'd1;
     end
 
     assign cfg_enable = enable;

@@ -53,6 +53,7 @@ module sgm_engine #(
     // resets
     logic rst_n;
     logic rst_sync_n;
+    logic rst_port_n;
     logic ctrl_rst_sync_n;
 
     // configuration
@@ -77,6 +78,7 @@ module sgm_engine #(
     logic         frame_load;
     logic         busy;
     logic [8:0]   position_row;
+    logic         frame_counted;
     logic         ev_overrun_l;
     logic         ev_overrun_r;
     logic         ev_frame_done;
@@ -93,6 +95,8 @@ module sgm_engine #(
     logic [1:0]   flush_pos;
     logic         frame_pending_l;
     logic [5:0]   frame_base_l;
+    logic [9:0]   frame_width_l;
+    logic [8:0]   frame_height_l;
     logic [5:0]   done_seq_l;
     logic         overrun_l;
     logic [1:0]   overrun_pos_l;
@@ -101,6 +105,21 @@ module sgm_engine #(
     logic [5:0]   done_seq_r;
     logic         overrun_r;
     logic [1:0]   overrun_pos_r;
+
+    // frame pairing
+    logic         start_of_frame_l;
+    logic         start_of_frame_r;
+    logic         take_l;
+    logic         take_r;
+    logic         enable_seen;
+    logic         rebase;
+    logic [3:0]   lead;
+    logic [3:0]   lead_base;
+    logic [3:0]   lead_next;
+    logic [2:0]   lag;
+    logic [6:0]   choice;
+    logic [6:0]   choice_next;
+    logic         oldest;
 
     // ingress to line buffers
     logic         wr_load_l;
@@ -187,7 +206,8 @@ module sgm_engine #(
         .rst_in_n   (rst_core_n),
         .test_mode  (test_mode),
         .rst_n      (rst_n),
-        .rst_sync_n (rst_sync_n)
+        .rst_sync_n (rst_sync_n),
+        .rst_port_n (rst_port_n)
     );
 
     // Leave rst_n open, because every control flop takes the synchronously
@@ -197,19 +217,73 @@ module sgm_engine #(
         .rst_in_n   (rst_ctrl_n),
         .test_mode  (test_mode),
         .rst_n      (),
-        .rst_sync_n (ctrl_rst_sync_n)
+        .rst_sync_n (ctrl_rst_sync_n),
+        .rst_port_n ()
     );
+
+    // Pair the frames of the two cameras by counting their starts of frame.
+    // lead is the left count less the right one, and choice holds whether
+    // each frame that only the leading camera has begun was taken, newest
+    // in bit 0. The other camera follows that choice when it begins the
+    // frame, so ENABLE acts on the same frame of both. Setting ENABLE keeps
+    // at most one such frame, so a camera that fell further behind is
+    // brought back into line.
+    assign rebase = cfg_enable && !enable_seen;
+
+    always_comb begin
+        lead_base = lead;
+        if (rebase && !lead[3] && lead > 4'd1)
+            lead_base = 4'd1;
+        if (rebase && lead[3] && lead < 4'hf)
+            lead_base = 4'hf;
+        lag    = lead_base[3] ? 3'(-lead_base) : lead_base[2:0];
+        oldest = lag == 3'd0 ? 1'b0 : choice[lag - 3'd1];
+        take_l = lead_base[3] ? oldest : cfg_enable;
+        take_r = !lead_base[3] && lead_base != 4'd0 ? oldest : cfg_enable;
+
+        // step the count, saturating seven frames apart
+        lead_next   = lead_base;
+        choice_next = choice;
+        if (start_of_frame_l && start_of_frame_r) begin
+            if (lead_base != 4'd0)
+                choice_next = {choice[5:0], cfg_enable};
+        end else if (start_of_frame_l) begin
+            if (!lead_base[3])
+                choice_next = {choice[5:0], cfg_enable};
+            if (lead_base != 4'd7)
+                lead_next = lead_base + 4'd1;
+        end else if (start_of_frame_r) begin
+            if (lead_base[3] || lead_base == 4'd0)
+                choice_next = {choice[5:0], cfg_enable};
+            if (lead_base != 4'h9)
+                lead_next = lead_base - 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            enable_seen <= 1'b0;
+            lead        <= '0;
+            choice      <= '0;
+        end else begin
+            enable_seen <= cfg_enable;
+            lead        <= lead_next;
+            choice      <= choice_next;
+        end
+    end
 
     sgm_ingress u_ingress_l (
         .clk           (clk_core),
-        .rst_n         (rst_n),
-        .rst_sync_n    (rst_sync_n),
+        .rst_n         (rst_sync_n),
+        .rst_port_n    (rst_port_n),
         .cam_tdata     (cam_l_tdata),
         .cam_tvalid    (cam_l_tvalid),
         .cam_tready    (cam_l_tready),
         .cam_tuser     (cam_l_tuser),
         .cam_tlast     (cam_l_tlast),
-        .cfg_enable    (cfg_enable),
+        .take          (take_l),
+        .rebase        (rebase),
+        .rebase_lag    (lead_base[3]),
         .cfg_width     (cfg_width),
         .cfg_height    (cfg_height),
         .keep_valid    (keep_valid),
@@ -217,8 +291,11 @@ module sgm_engine #(
         .frame_load    (frame_load),
         .flush         (flush),
         .flush_pos     (flush_pos),
-        .frame_pending (frame_pending_l),
-        .frame_base    (frame_base_l),
+        .start_of_frame    (start_of_frame_l),
+        .frame_pending     (frame_pending_l),
+        .frame_base        (frame_base_l),
+        .frame_width_head  (frame_width_l),
+        .frame_height_head (frame_height_l),
         .done_seq      (done_seq_l),
         .overrun       (overrun_l),
         .overrun_pos   (overrun_pos_l),
@@ -231,14 +308,16 @@ module sgm_engine #(
 
     sgm_ingress u_ingress_r (
         .clk           (clk_core),
-        .rst_n         (rst_n),
-        .rst_sync_n    (rst_sync_n),
+        .rst_n         (rst_sync_n),
+        .rst_port_n    (rst_port_n),
         .cam_tdata     (cam_r_tdata),
         .cam_tvalid    (cam_r_tvalid),
         .cam_tready    (cam_r_tready),
         .cam_tuser     (cam_r_tuser),
         .cam_tlast     (cam_r_tlast),
-        .cfg_enable    (cfg_enable),
+        .take          (take_r),
+        .rebase        (rebase),
+        .rebase_lag    (!lead_base[3] && lead_base != 4'd0),
         .cfg_width     (cfg_width),
         .cfg_height    (cfg_height),
         .keep_valid    (keep_valid),
@@ -246,8 +325,11 @@ module sgm_engine #(
         .frame_load    (frame_load),
         .flush         (flush),
         .flush_pos     (flush_pos),
-        .frame_pending (frame_pending_r),
-        .frame_base    (frame_base_r),
+        .start_of_frame    (start_of_frame_r),
+        .frame_pending     (frame_pending_r),
+        .frame_base        (frame_base_r),
+        .frame_width_head  (),
+        .frame_height_head (),
         .done_seq      (done_seq_r),
         .overrun       (overrun_r),
         .overrun_pos   (overrun_pos_r),
@@ -302,6 +384,7 @@ module sgm_engine #(
         .frame_load      (frame_load),
         .busy            (busy),
         .position_row    (position_row),
+        .frame_counted   (frame_counted),
         .ev_overrun_l    (ev_overrun_l),
         .ev_overrun_r    (ev_overrun_r),
         .ofs_req         (ofs_req),
@@ -518,7 +601,7 @@ module sgm_engine #(
     sgm_wta #(.DISPARITIES(DISPARITIES)) u_wta (
         .clk             (clk_core),
         .rst_n           (rst_n),
-        .rst_sync_n      (rst_sync_n),
+        .rst_port_n      (rst_port_n),
         .test_mode       (test_mode),
         .desc_valid      (desc_valid),
         .cost_valid      (cost_valid),
@@ -567,6 +650,9 @@ module sgm_engine #(
         .cfg_width       (cfg_width),
         .cfg_height      (cfg_height),
         .frame_load      (frame_load),
+        .frame_width     (frame_width_l),
+        .frame_height    (frame_height_l),
+        .frame_counted   (frame_counted),
         .act_width       (act_width),
         .act_height      (act_height),
         .act_p1          (act_p1),

@@ -3,7 +3,7 @@
 module sgm_ingress (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        rst_sync_n,
+    input  logic        rst_port_n,
 
     input  logic [15:0] cam_tdata,
     input  logic        cam_tvalid,
@@ -11,7 +11,9 @@ module sgm_ingress (
     input  logic        cam_tuser,
     input  logic        cam_tlast,
 
-    input  logic        cfg_enable,
+    input  logic        take,
+    input  logic        rebase,
+    input  logic        rebase_lag,
     input  logic [9:0]  cfg_width,
     input  logic [8:0]  cfg_height,
 
@@ -21,8 +23,11 @@ module sgm_ingress (
     input  logic        flush,
     input  logic [1:0]  flush_pos,
 
+    output logic        start_of_frame,
     output logic        frame_pending,
     output logic [5:0]  frame_base,
+    output logic [9:0]  frame_width_head,
+    output logic [8:0]  frame_height_head,
     output logic [5:0]  done_seq,
     output logic        overrun,
     output logic [1:0]  overrun_pos,
@@ -62,8 +67,12 @@ module sgm_ingress (
 
     logic [1:0]  count;
     logic [5:0]  queue [2];
+    logic [9:0]  queue_width [2];
+    logic [8:0]  queue_height [2];
     logic        push_pending;
     logic [5:0]  push_base;
+    logic [9:0]  push_width;
+    logic [8:0]  push_height;
     logic        overrun_pending;
 
     logic [1:0]  remove;
@@ -72,10 +81,12 @@ module sgm_ingress (
     logic [1:0]  queued;
     logic        kill;
     logic        drop_pending;
-    logic [1:0]  skip;
-    logic [1:0]  skip_next;
+    logic [2:0]  skip;
+    logic [2:0]  skip_base;
+    logic [2:0]  skip_next;
+    logic [2:0]  skip_added;
+    logic [3:0]  skip_sum;
 
-    logic        start_of_frame;
     logic        frame_start;
     logic        frame_kept;
     logic        frame_open;
@@ -99,7 +110,7 @@ module sgm_ingress (
 
     // Ready whenever the core is out of reset
     always_ff @(posedge clk) begin
-        if (!rst_sync_n)
+        if (!rst_port_n)
             cam_tready <= 1'b0;
         else
             cam_tready <= 1'b1;
@@ -137,9 +148,20 @@ module sgm_ingress (
         else
             kill = flush && (count == 2'd0 ? flush_pos == 2'd0 : count <= flush_pos);
         mode_now  = kill ? IDLE : mode;
-        skip_next = skip;
+    end
+
+    // Add the frames that a flush drops before this camera has begun them to
+    // those it owes already. A re-baseline at ENABLE keeps at most the one
+    // frame that the other camera has begun.
+    always_comb begin
+        skip_base = skip;
+        if (rebase)
+            skip_base = rebase_lag && skip != 3'd0 ? 3'd1 : 3'd0;
+        skip_added = '0;
         if (flush && flush_pos > count + 2'(push_pending))
-            skip_next = flush_pos - count - 2'(push_pending);
+            skip_added = 3'(flush_pos - count - 2'(push_pending));
+        skip_sum  = {1'b0, skip_base} + {1'b0, skip_added};
+        skip_next = skip_sum[3] ? 3'd7 : skip_sum[2:0];
     end
 
     // Place the beat in the frame. The data path takes the mode from before
@@ -147,8 +169,8 @@ module sgm_ingress (
     // stored into a frame that the flush kills does no harm.
     always_comb begin
         start_of_frame = beat_valid && beat_user;
-        frame_start    = start_of_frame && cfg_enable && skip == 2'd0;
-        frame_kept     = start_of_frame && cfg_enable && skip_next == 2'd0;
+        frame_start    = start_of_frame && take && skip_base == 3'd0;
+        frame_kept     = start_of_frame && take && skip_next == 3'd0;
         frame_open     = start_of_frame ? frame_start : mode == FRAME;
         frame_live     = start_of_frame ? frame_kept : mode_now == FRAME;
         row_index      = start_of_frame ? 9'd0 : row;
@@ -202,7 +224,7 @@ module sgm_ingress (
             seq      <= '0;
         end else begin
             mode <= mode_next;
-            skip <= start_of_frame && skip_next != 2'd0 ? skip_next - 2'd1 : skip_next;
+            skip <= start_of_frame && skip_next != 3'd0 ? skip_next - 3'd1 : skip_next;
             if (beat_valid && frame_open) begin
                 admitted <= admit_now;
                 if (beat_last) begin
@@ -281,27 +303,45 @@ module sgm_ingress (
     end
 
     always_ff @(posedge clk) begin
-        if (push_later)
-            push_base <= seq;
-    end
-
-    always_ff @(posedge clk) begin
-        queue[0] <= kept_head;
-        if (kept == 2'd0) begin
-            if (push_pending)
-                queue[0] <= push_base;
-            else if (push_now)
-                queue[0] <= seq;
-        end else begin
-            if (push_pending)
-                queue[1] <= push_base;
-            else if (push_now)
-                queue[1] <= seq;
+        if (push_later) begin
+            push_base   <= seq;
+            push_width  <= cfg_width;
+            push_height <= cfg_height;
         end
     end
 
-    assign frame_pending = count != 2'd0;
-    assign frame_base    = queue[0];
+    // Queue each frame with its base and the size it was sent at
+    always_ff @(posedge clk) begin
+        queue[0]        <= kept_head;
+        queue_width[0]  <= remove == 2'd0 ? queue_width[0] : queue_width[1];
+        queue_height[0] <= remove == 2'd0 ? queue_height[0] : queue_height[1];
+        if (kept == 2'd0) begin
+            if (push_pending) begin
+                queue[0]        <= push_base;
+                queue_width[0]  <= push_width;
+                queue_height[0] <= push_height;
+            end else if (push_now) begin
+                queue[0]        <= seq;
+                queue_width[0]  <= cfg_width;
+                queue_height[0] <= cfg_height;
+            end
+        end else begin
+            if (push_pending) begin
+                queue[1]        <= push_base;
+                queue_width[1]  <= push_width;
+                queue_height[1] <= push_height;
+            end else if (push_now) begin
+                queue[1]        <= seq;
+                queue_width[1]  <= cfg_width;
+                queue_height[1] <= cfg_height;
+            end
+        end
+    end
+
+    assign frame_pending     = count != 2'd0;
+    assign frame_base        = queue[0];
+    assign frame_width_head  = queue_width[0];
+    assign frame_height_head = queue_height[0];
 
     // Flag an overrun with the queue position of the lost frame. A start of
     // frame that finds no slot and also cuts a frame short loses two frames.

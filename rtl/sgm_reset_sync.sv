@@ -5,7 +5,8 @@ module sgm_reset_sync (
     input  logic rst_in_n,
     input  logic test_mode,
     output logic rst_n,
-    output logic rst_sync_n
+    output logic rst_sync_n,
+    output logic rst_port_n
 );
 
     logic stage1;
@@ -32,8 +33,12 @@ module sgm_reset_sync (
         assert2 <= assert1;
     end
 
-    // scan test drives the resets straight from the port
+    // Port handshake flops clear on the second edge, one edge before the
+    // second output, so a port stops taking transfers on the edge on which
+    // the logic behind it enters reset. They are released with the second
+    // output.
     assign rst_n      = test_mode ? rst_in_n : stage2;
     assign rst_sync_n = test_mode ? rst_in_n : assert2;
+    assign rst_port_n = test_mode ? rst_in_n : assert1 & assert2;
 
 endmodule

@@ -5,7 +5,7 @@ module sgm_wta #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        rst_sync_n,
+    input  logic        rst_port_n,
     input  logic        test_mode,
 
     input  logic        desc_valid,
@@ -222,7 +222,7 @@ module sgm_wta #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_sync_n) begin
+        if (!rst_port_n) begin
             disp_tvalid <= 1'b0;
             disp_tuser  <= 1'b0;
             disp_tlast  <= 1'b0;

@@ -11,9 +11,10 @@ module sgm_engine_tb;
     localparam int AXI_TIMEOUT = 4000;
     localparam int SWEEP_CYCLES = 24;
 
-    // Port flops take a reset that asserts on a clock edge, two edges after the
-    // raw reset falls, so outputs are judged from the fourth edge on. The release
-    // runs through two synchronizer stages and that same assertion pair.
+    // Port outputs fall on the second edge after the raw reset falls, and test
+    // reset_edges checks that edge. The other checks judge them from the fourth
+    // edge on. The release runs through two synchronizer stages and the two
+    // assertion stages.
     localparam int ASSERT_EDGES = 4;
     localparam int RELEASE_EDGES = 8;
 
@@ -133,6 +134,7 @@ module sgm_engine_tb;
     // reporting
     string test_name = "workload";
     string next_test = "";
+    string fault_note = "";
     int seed = 1;
 
     // vectors
@@ -294,6 +296,8 @@ module sgm_engine_tb;
 
         // The simulation stops at the first $error, so the verdict is printed first.
         static function automatic void fail(input string message);
+            if (fault_note != "")
+                message = {message, " (", fault_note, ")"};
             $display("[%10.1f ns] ERROR %s: %s", $realtime, test_name, message);
             $display("BENCH FAIL");
             $error("%s", message);
@@ -1039,6 +1043,20 @@ module sgm_engine_tb;
             end
         endtask
 
+        // wait for `count` frames after the first `base` of the run
+        static task automatic wait_frames(input int base, input int count, input longint timeout_cycles, input string what);
+            longint limit;
+            limit = core_cycle + timeout_cycles;
+            while (monitor_done < base + count) begin
+                if (core_cycle > limit) begin
+                    fail($sformatf("%s: %0d of %0d frames out within %0d cycles after the cameras stopped", what,
+                                   monitor_done - base, count, timeout_cycles));
+                    return;
+                end
+                @(posedge clk_core);
+            end
+        endtask
+
         // true once frame number `index` of the run is past output row `row`
         static function automatic bit output_past(input int index, input int frame, input int row);
             return monitor_done > index || (monitor_done == index && monitor_frame == frame && monitor_row > row);
@@ -1056,7 +1074,7 @@ module sgm_engine_tb;
         endtask
 
         // Refill the offsets of `next` while `frame` runs, entry r once the
-        // frame's output row r has left, or by POSITION.ROW - 1.
+        // frame's output row r has left, or up to POSITION.ROW.
         static task automatic refill_offsets(input int index, input int frame, input int next, input bit by_position,
                                       input int frames_value);
             int height;
@@ -1069,10 +1087,9 @@ module sgm_engine_tb;
                 if (by_position) begin
                     register_read(ADDR_POSITION, position);
                     if (position[31:16] == 16'(frames_value))
-                        limit = int'(position[8:0]);
+                        limit = int'(position[8:0]) + 1 < height ? int'(position[8:0]) + 1 : height;
                     else if (position[31:16] == 16'(frames_value + 1)) begin
-                        // ROW keeps the last row of the old frame until entry 0 is read
-                        if (int'(position[8:0]) >= filled && int'(position[8:0]) != height - 1)
+                        if (int'(position[8:0]) >= filled)
                             fail($sformatf("offset refill for frame %0d fell behind row %0d", next, position[8:0]));
                         limit = height;
                     end else if (position[31:16] > 16'(frames_value + 1)) begin
@@ -2362,6 +2379,359 @@ module sgm_engine_tb;
             agent_stop();
         endtask
 
+        // Poll POSITION back to back while a pose estimator refills the
+        // entries up to ROW with the offsets of the frame after the one
+        // running. Every frame has its own offsets in every row.
+        static task automatic test_position();
+            logic [31:0] latest;
+            int frames_before;
+            int base;
+            int polls;
+            bit polling;
+
+            load_case("position");
+            watchdog_cycles = core_cycle + 200000;
+            fault_note = "POSITION.FRAMES must change together with ROW, at the read of entry 0";
+            agent_stop();
+            wait_idle();
+            start_engine(0);
+            register_write(ADDR_STATUS, 32'h7);
+            register_read(ADDR_POSITION, latest);
+            frames_before = int'(latest[31:16]);
+            set_cameras(300, PACE_BURST, 0);
+            bready_percent = 100;
+            rready_percent = 100;
+            base = monitor_done;
+            polls = 0;
+            polling = 1'b1;
+            fork
+                // Grow the blanking by 3 cycles a frame, so that the frame
+                // starts fall at every phase of the reads, which are 8 cycles apart.
+                begin
+                    for (int frame = 0; frame < frame_count; frame++) begin
+                        expect_frame(frame, MODE_WHOLE);
+                        note($sformatf("cameras start frame %0d", frame));
+                        send_pair(frame);
+                        repeat (4 * 300 + 3 * frame) @(posedge clk_core);
+                    end
+                    wait_output(base + frame_count, 40000, "frames with offsets refilled behind POSITION");
+                    polling = 1'b0;
+                end
+
+                // poll back to back
+                begin
+                    logic [31:0] position;
+                    logic [1:0] response;
+                    bit responded;
+                    bit overlap;
+                    bit covered;
+                    int frames_seen;
+                    frames_seen = frames_before;
+                    while (polling) begin
+                        axil_read_raw(ADDR_POSITION, 1'b1, position, response, responded, overlap, covered);
+                        if (!responded || response !== OKAY)
+                            fail($sformatf("read of POSITION gave responded %b response %b", responded, response));
+                        polls++;
+                        if (int'(position[31:16]) != frames_seen) begin
+                            if (position[8:0] != 9'd0)
+                                fail($sformatf("POSITION reads %h, so FRAMES became %0d while ROW still holds row %0d of the frame before",
+                                               position, position[31:16], position[8:0]));
+                            frames_seen = int'(position[31:16]);
+                        end
+                        latest = position;
+                    end
+                end
+
+                // refill up to ROW for frame FRAMES + 1
+                begin
+                    int next;
+                    int filled;
+                    int limit;
+                    next = 0;
+                    filled = 0;
+                    while (polling) begin
+                        if (int'(latest[31:16]) - frames_before != next) begin
+                            next = int'(latest[31:16]) - frames_before;
+                            filled = 0;
+                        end
+                        if (next < frame_count) begin
+                            limit = int'(latest[8:0]) + 1;
+                            if (limit > frame_height(next))
+                                limit = frame_height(next);
+                            while (filled < limit) begin
+                                offset_write(filled, frame_offset(next, filled));
+                                filled++;
+                            end
+                        end
+                        @(posedge clk_ctrl);
+                    end
+                end
+            join
+            note($sformatf("%0d reads of POSITION", polls));
+            if (int'(latest[31:16]) != frames_before + frame_count)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d over %0d frames", frames_before, latest[31:16],
+                               frame_count));
+        endtask
+
+        // Send frames first to first + count - 1 on both cameras, with
+        // frame_gap cycles between them.
+        static task automatic stream_pairs(input int first, input int count);
+            for (int frame = first; frame < first + count; frame++) begin
+                expect_frame(frame, MODE_WHOLE);
+                note($sformatf("cameras start frame %0d (%0d x %0d)", frame, frame_width(frame), frame_height(frame)));
+                send_pair(frame);
+                repeat (frame_gap) @(posedge clk_core);
+            end
+        endtask
+
+        // Both cameras send frames 0 and 1 at 96 x 16, and FRAME is set to
+        // 64 x 20 for frame 2 while the engine still runs frame 0, so frame
+        // 1 waits whole in the ring when the size changes.
+        static task automatic test_frame_size();
+            int base;
+            logic [31:0] status;
+
+            load_case("frame_size");
+            watchdog_cycles = core_cycle + 100000;
+            fault_note = "frame 1 was delivered at 96 x 16 before FRAME changed to 64 x 20, and must come out at that size";
+            agent_stop();
+            wait_idle();
+            configure_frame(0, 1'b0);
+            fill_offsets(2, 0);
+            enable_engine(1'b1);
+            register_write(ADDR_STATUS, 32'h7);
+            base = monitor_done;
+            expect_frame(0, MODE_WHOLE);
+            expect_frame(1, MODE_WHOLE);
+            expect_frame(2, MODE_WHOLE);
+
+            // A 96-pixel step takes 396 cycles. At 276 cycles a row the
+            // cameras end frame 1 at output row 12 of frame 0. Rows of 268
+            // cycles overrun the ring, and rows of 280 end it at row 13.
+            set_cameras(276, PACE_BURST, 0);
+            note("cameras send frames 0 and 1 at 96 x 16");
+            send_pair(0);
+            send_pair(1);
+            note($sformatf("FRAME written to 64 x 20 at output row %0d of frame %0d", monitor_row, monitor_frame));
+            if (monitor_done != base)
+                fail("frame 0 had left the stream before FRAME was written, so frame 1 may have started");
+            configure_frame(2, 1'b0);
+            status_read(status);
+            if (status[2:1] !== 2'b00)
+                fail($sformatf("STATUS %h, an overrun while the cameras sent frames 0 and 1", status));
+
+            // frame 2 once frame 1 has freed enough of the ring
+            while (!output_past(base + 1, 1, 4))
+                @(posedge clk_core);
+            set_cameras(300, PACE_BURST, 0);
+            note("cameras send frame 2 at 64 x 20");
+            send_pair(2);
+            wait_output(base + 3, 20000, "frames 0 to 2 around the change of FRAME");
+        endtask
+
+        // Drop rst_core_n between two edges while both cameras stream and a
+        // beat waits on a low disp_tready, and read the port levels after
+        // each of the next three edges.
+        static task automatic test_reset_edges();
+            real phases [3] = '{0.3, 0.5, 0.8};
+            logic [2:0] levels [3];
+            int base;
+
+            load_case("resets");
+            watchdog_cycles = core_cycle + 200000;
+            fault_note = "cam_l_tready, cam_r_tready and disp_tvalid must fall on the second clk_core edge of a core reset";
+            agent_stop();
+            for (int trial = 0; trial < 3; trial++) begin
+                wait_idle();
+                start_engine(trial);
+                register_write(ADDR_STATUS, 32'h7);
+                set_cameras(300, PACE_BURST, 0);
+                base = monitor_done;
+                expect_frame(trial, MODE_WHOLE);
+                note($sformatf("cameras start frame %0d, core reset at output row 1 at %0.1f of a period", trial,
+                               phases[trial]));
+                fork
+                    send_pair(trial);
+                    begin
+                        while (!output_past(base, trial, 0))
+                            @(posedge clk_core);
+                        ready_hold = 1'b1;
+                        do
+                            @(posedge clk_core);
+                        while (!(disp_tvalid === 1'b1 && disp_tready === 1'b0 && cam_tvalid === 2'b11));
+
+                        // fall between edges, then sample after edges 1 to 3
+                        #(phases[trial] * period_ns);
+                        rst_core_n = 1'b0;
+                        core_reset_epoch++;
+                        flush_output();
+                        reset_register_shadow();
+                        for (int edge_index = 0; edge_index < 3; edge_index++) begin
+                            @(posedge clk_core);
+                            #(drive_delay);
+                            levels[edge_index] = {cam_tready[0], cam_tready[1], disp_tvalid};
+                        end
+                        if (levels[0] !== 3'b111 || levels[1] !== 3'b000 || levels[2] !== 3'b000)
+                            fail($sformatf("after edges 1, 2 and 3 of a core reset falling at %0.1f of a period, cam_l_tready reads %b %b %b, cam_r_tready %b %b %b and disp_tvalid %b %b %b, expected 1 0 0 each",
+                                           phases[trial], levels[0][2], levels[1][2], levels[2][2], levels[0][1],
+                                           levels[1][1], levels[2][1], levels[0][0], levels[1][0], levels[2][0]));
+                        note($sformatf("cam_l_tready, cam_r_tready and disp_tvalid fell on the second edge"));
+                        repeat (RESET_CYCLES - 3) @(posedge clk_core);
+                        #(phases[trial] * period_ns);
+                        rst_core_n = 1'b1;
+                        ready_hold = 1'b0;
+                    end
+                join
+                if (monitor_done != base)
+                    fail("a frame came out across the core reset");
+            end
+        endtask
+
+        // ENABLE lands after the start of frame 2 of the camera ahead and
+        // before that of the camera behind. Frame 2 must be lost on both
+        // cameras and frames 3 to last must each pair both cameras.
+        static task automatic enable_between(input int ahead, input int skew, input int last);
+            string names [2] = '{"left", "right"};
+            int behind;
+            int base;
+            int period;
+            longint enabled;
+
+            behind = 1 - ahead;
+            period = 288;
+            wait_idle();
+            enable_engine(1'b0);
+            configure_frame(3, 1'b0);
+            fill_offsets(3, 0);
+            register_write(ADDR_STATUS, 32'h7);
+            base = monitor_done;
+            for (int frame = 3; frame <= last; frame++)
+                expect_frame(frame, MODE_WHOLE);
+            set_cameras(period, PACE_BURST, 0);
+            start_delay[behind] = skew;
+            fault_note = $sformatf("ENABLE set between the cameras' starts of frame 2, the %s camera %0d cycles behind",
+                                   names[behind], skew);
+            note($sformatf("cameras stream frames 0 to %0d, the %s camera %0d cycles behind, ENABLE set within frame 2's skew",
+                           last, names[behind], skew));
+            fork
+                camera_stream(0, last, 4 * period);
+                camera_stream(1, last, 4 * period);
+                begin
+                    while (mark_cycle[ahead] < 0)
+                        @(posedge clk_core);
+                    @(posedge clk_core);
+                    enable_engine(1'b1);
+                    enabled = core_cycle;
+                    while (mark_cycle[behind] < 0)
+                        @(posedge clk_core);
+                    if (enabled > mark_cycle[behind])
+                        fail($sformatf("the ENABLE write ended at cycle %0d, after the %s camera's start of frame 2 at cycle %0d",
+                                       enabled, names[behind], mark_cycle[behind]));
+                    note($sformatf("ENABLE written %0d cycles after the %s camera's start of frame 2 and %0d before the %s camera's",
+                                   enabled - mark_cycle[ahead], names[ahead], mark_cycle[behind] - enabled, names[behind]));
+                end
+            join
+            wait_frames(base, last - 2, 20000, $sformatf("frames 3 to %0d", last));
+            enable_engine(1'b0);
+            register_write(ADDR_STATUS, 32'h7);
+            fault_note = "";
+        endtask
+
+        // One camera sends frames 0 to last with gap cycles between them,
+        // and marks the start of frame 2.
+        static task automatic camera_stream(input int camera, input int last, input int gap);
+            for (int frame = 0; frame <= last; frame++) begin
+                if (frame == 2) begin
+                    mark_cycle[camera] = -1;
+                    mark_row[camera] = 0;
+                end
+                send_one(camera, frame);
+                mark_row[camera] = -1;
+                start_delay[camera] = 0;
+                repeat (gap) @(posedge clk_core);
+            end
+        endtask
+
+        // Frames 3 to 11 in the first order, frames 3 to 6 in the others.
+        static task automatic test_enable_skew();
+            load_case("enable_skew");
+            watchdog_cycles = core_cycle + 400000;
+            agent_stop();
+            enable_between(0, 60, 11);
+            enable_between(1, 400, 6);
+            enable_between(1, 60, 6);
+            enable_between(0, 237, 6);
+        endtask
+
+        // One camera sends frames 0 to dropped - 1 alone at a beat a cycle,
+        // and each overruns at row 24 and is dropped on both cameras. The
+        // other camera then sends them, and must drop every one, before
+        // both cameras send frames 5 to 10.
+        static task automatic drops_case(input int first, input int dropped);
+            string names [2] = '{"left", "right"};
+            int other;
+            int base;
+            int frames_before;
+            logic [31:0] position;
+            logic [31:0] status;
+            logic [2:1] flag;
+
+            other = 1 - first;
+            flag = (first == 0) ? 2'b01 : 2'b10;
+            wait_idle();
+            configure_frame(5, 1'b0);
+            fill_offsets(5, 0);
+            enable_engine(1'b1);
+            register_write(ADDR_STATUS, 32'h7);
+            register_read(ADDR_POSITION, position);
+            frames_before = int'(position[31:16]);
+            base = monitor_done;
+            fault_note = $sformatf("frames 0 to %0d of the %s camera were dropped on both cameras, and the %s camera must drop as many",
+                                   dropped - 1, names[first], names[other]);
+
+            // rows back to back
+            set_cameras(32, PACE_BURST, 0);
+            note($sformatf("the %s camera sends frames 0 to %0d alone", names[first], dropped - 1));
+            for (int frame = 0; frame < dropped; frame++)
+                send_one(first, frame);
+            repeat (100) @(posedge clk_core);
+            status_read(status);
+            if (status[2:0] !== {flag, 1'b0})
+                fail($sformatf("STATUS %h after the %s camera overran alone, expected only its OVERRUN bit", status,
+                               names[first]));
+            note($sformatf("the %s camera sends frames 0 to %0d", names[other], dropped - 1));
+            for (int frame = 0; frame < dropped; frame++)
+                send_one(other, frame);
+
+            // six frames together
+            set_cameras(284, PACE_BURST, 0);
+            frame_gap = 4 * 284;
+            stream_pairs(5, 6);
+            wait_frames(base, 6, 20000, "the six frames sent together after the drops");
+            status_read(status);
+            if (status[2:1] !== flag)
+                fail($sformatf("STATUS %h after the six frames, expected only OVERRUN bits %b", status, flag));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != frames_before + 6)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d over six frames and %0d dropped ones", frames_before,
+                               position[31:16], dropped));
+            register_write(ADDR_STATUS, 32'h7);
+            fault_note = "";
+        endtask
+
+        // Two, three and five frames dropped behind the left camera, and two
+        // behind the right. Four dropped frames and three behind the right
+        // are left out for run time.
+        static task automatic test_drops();
+            load_case("drops");
+            watchdog_cycles = core_cycle + 400000;
+            agent_stop();
+            drops_case(0, 2);
+            drops_case(1, 2);
+            drops_case(0, 3);
+            drops_case(0, 5);
+        endtask
+
         static task automatic run_test(input string name);
             case (name)
                 "workload": test_workload();
@@ -2375,6 +2745,11 @@ module sgm_engine_tb;
                 "config": test_config();
                 "registers": test_registers();
                 "borders": test_borders();
+                "position": test_position();
+                "frame_size": test_frame_size();
+                "reset_edges": test_reset_edges();
+                "enable_skew": test_enable_skew();
+                "drops": test_drops();
                 default: fail($sformatf("unknown test %s", name));
             endcase
         endtask
@@ -2743,11 +3118,18 @@ module sgm_engine_tb;
         join_none
 
         Bench::run_test(test_name);
-        if (next_test != "") begin
-            test_name = next_test;
+
+        // run the chained tests, a comma-separated list
+        for (int start = 0, stop = 0; start < next_test.len(); start = stop + 1) begin
+            stop = start;
+            while (stop < next_test.len() && next_test.getc(stop) != ",")
+                stop++;
+            test_name = next_test.substr(start, stop - 1);
+            fault_note = "";
             Bench::note($sformatf("test %s", test_name));
             Bench::run_test(test_name);
         end
+        fault_note = "";
 
         // nothing left over
         Bench::agent_stop();
