@@ -381,23 +381,26 @@ set unrouted [eco_unroute_all [dict keys $touched]]
 global_route -end_incremental
 set routed [eco_route $unrouted $route_args]
 
-# Repair antennas on the new wires with every other cell locked
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    set existing [cell_table $block]
-    global_route -start_incremental
-    set locked [lock_all_but {}]
-    repair_antennas
-    unlock $locked
-    set diodes {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isFiller] && ![dict exists $existing [$inst getName]]} {
-            lappend diodes $inst
+# Repair antennas on the new wires by layer jumpers alone, because the ECO
+# may add only buffers. The jumpers change guides, so the nets that fail
+# are routed again from them.
+for {set round 1} {$round <= 3 && [check_antennas -report_violating_nets]} {incr round} {
+    set failing {}
+    foreach net $routed {
+        if {[check_antennas -net $net]} {
+            lappend failing $net
         }
     }
-    puts "ECO: $pass antenna round $round added [llength $diodes] diodes"
-    set unrouted [eco_unroute_all [dict keys [signal_nets $diodes]]]
+    global_route -start_incremental
+    repair_antennas -jumper_only
+    puts "ECO: $pass antenna round $round jumpers for [llength $failing] nets"
+    set unrouted [eco_unroute_all $failing]
     global_route -end_incremental
     lappend routed {*}[eco_route $unrouted $route_args]
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+    puts "ECO: $pass leaves $antenna_nets nets over the antenna rule"
 }
 
 # List the nets routed again

@@ -75,7 +75,7 @@ eco-checks:
 # every check must pass on the base against itself first. The database needs
 # a clock tree, and ECO_FAULT_ODB names another one.
 ECO_FAULT_ODB ?= $(ECO_RESULTS)/6_final.odb
-ECO_FAULTS := added:added removed:added resized:resized moved:moved \
+ECO_FAULTS := added:added diode:added removed:added resized:resized moved:moved \
 	frozen-flop:frozen frozen-clock:frozen hold-share:hold-share
 eco-checks-fault:
 	@mkdir -p $(ECO_CHECK_OUT)/fault

@@ -59,6 +59,10 @@ switch $kind {
         # Buffers of 4% of the cells
         add_cells sg13g2_buf_1 eco_fault_buffer_ 0 [expr {int(ceil(0.04 * $cell_count))}]
     }
+    diode {
+        # One antenna diode
+        add_cells sg13g2_antennanp eco_fault_diode_ 0 1
+    }
     removed {
         # Remove one data buffer
         set inst [first_cell {^sg13g2_buf_\d+$} 0]

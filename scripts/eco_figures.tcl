@@ -143,8 +143,8 @@ dict for {name entry} $cells(base) {
     }
 }
 
-# Buffers, delay cells and antenna diodes may be added, nothing else, and no
-# cell may be removed
+# Buffers and delay cells may be added, nothing else, and no cell may be
+# removed
 proc buffer_kind {master} {
     regsub {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} $master buffer master
     return $master
@@ -155,7 +155,7 @@ if {"added" in $checks} {
     foreach name $added {
         set master [lindex [dict get $cells(eco) $name] 0]
         dict incr kinds $master
-        if {[buffer_kind $master] ni {buffer sg13g2_antennanp}} {
+        if {[buffer_kind $master] ne "buffer"} {
             lappend other "$name ($master)"
         }
     }

@@ -47,10 +47,10 @@ if {$sgm_mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sgm_mode eq "shift"} {
-    # Shift mode holds the scan and test controls high, so clock gates pass
-    # the clock and every flop takes its scan input.
+    # Shift mode holds test_mode high, so clock gates pass the clock. scan_en
+    # stays free and keeps its port budget, so its switch before and after
+    # each capture edge is timed at every scan-enable pin.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads
