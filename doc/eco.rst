@@ -50,12 +50,14 @@ kept as in the base         changes allowed
 ==========================  ==========================================================
 clock tree                  buffers and delay cells added, at most 3% of the base's cells
 macros                      data cells resized within their function
-registers and latches       antenna diodes added
-clock gates                 existing cells moved only to legalize, at most 5 um each
+registers and latches       existing cells moved only to legalize, at most 5 um each
+clock gates
 ports, pins and outline
 ==========================  ==========================================================
 
-No clock cell may be added, resized or moved. The base's cells are counted
+No clock cell may be added, resized or moved, and no antenna diode may be
+added. A move is the straight-line distance between a cell's place in the
+base and its place after the ECO. The base's cells are counted
 without fill cells (62,967 on the run-09 database, so 3% is 1,889 cells).
 
 The ECO must keep setup at or above zero in every mode and corner, hold at or
@@ -75,7 +77,7 @@ because the router's result depends on it.
 ``make eco-checks`` measures the figures of the ECO database against the base
 and fails on any limit above. ``make eco-checks-fault`` shows that each check
 fails on a damaged copy of the base (a moved register, a resized clock
-buffer, 4% of added buffers, a cell moved by 6 um, a NAND gate turned into a
+buffer, 4% of added buffers, an added antenna diode, a cell moved by 6 um, a NAND gate turned into a
 NOR gate, a removed buffer, delay cells over 12% of the area, and a truncated
 database), after all of them pass on the base against itself.
 
@@ -118,9 +120,9 @@ Macros have no other size. A pass then works in these steps:
    six sites and one row, with every other cell locked. A resized cell that
    finds no room keeps its old master. New cells are legalized next, again
    with every other cell locked.
-#. The nets of new and resized cells are routed again (see below), and
-   antennas are repaired with every cell locked, after which only the
-   diodes' nets are routed again.
+#. The nets of new and resized cells are routed again (see below). A net
+   that then breaks the antenna rule gets layer jumpers in its global route
+   and is routed again, with no cell added.
 #. Fill cells are placed again, and the database is written before the
    result is extracted and reported.
 

@@ -160,14 +160,17 @@ ports                                           clock         input delay (max/m
 ``axil_*``                                      ``clk_ctrl``  7.7 / 0.0 ns            7.7 ns
 ``irq``                                         ``clk_ctrl``                          8.51 ns
 ``rst_ctrl_n``, ``scan_in[7]``                  ``clk_ctrl``  8.51 / 0.0 ns
-``rst_core_n``, ``test_mode``, ``scan_en``      ``clk_core``  4.255 / 0.0 ns
+``rst_core_n``, ``test_mode``                   ``clk_core``  4.255 / 0.0 ns
 ``scan_in[6:0]``                                ``clk_core``  4.255 / 0.0 ns
 ``scan_out[7:0]``                               ``clk_core``                          4.255 ns
 ==============================================  ============  ======================  ===================
 
 The block assumes an ``sg13g2_buf_4`` driver and a 10 fF load on every port,
-and every output minimum delay is 0.0 ns. ``test_mode`` and ``scan_en`` are
-static in both timed modes (0 in functional mode, 1 in shift).
+and every output minimum delay is 0.0 ns. ``test_mode`` is static in both
+timed modes (0 in functional mode, 1 in shift). ``scan_en`` is 0 in
+functional mode. In shift it has the shift mode's budget of 20.0 / 0.0 ns,
+which times its switch before and after each capture edge at every
+scan-enable pin.
 
 Pins
 ----

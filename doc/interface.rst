@@ -31,9 +31,10 @@ A row is W/2 beats. The engine never holds a camera back: ``tready`` is high
 outside reset, and a beat that cannot be stored is dropped. Beats after the
 W/2-th of a row and rows after the H-th of a frame are dropped. A row that
 ends early with TLAST leaves its missing pixels undefined. A beat with TUSER
-starts a new frame whatever came before. Beats that arrive while
-``CTRL.ENABLE`` is 0, and beats before the first TUSER after reset, enable or
-an abandoned frame, are dropped.
+starts a new frame whatever came before. Beats of a frame whose start of frame
+arrives while ``CTRL.ENABLE`` is 0, and beats before the first TUSER after
+reset or an abandoned frame, are dropped. A frame that the other camera has
+begun already is taken or dropped as it was there (see Frame pairing).
 
 Disparity stream
 ~~~~~~~~~~~~~~~~
@@ -83,7 +84,8 @@ port                  dir    bits   meaning
 ``axil_rresp``        out    2
 ``axil_rvalid``       out    1
 ``axil_rready``       in     1
-``irq``               out    1      interrupt, level, high while any enabled status bit is set
+``irq``               out    1      interrupt, level, high while any enabled status bit is set;
+                                    follows STATUS and IRQ_EN within three ``clk_core`` cycles
 ====================  =====  =====  ====================================
 
 Clocks, resets and test
@@ -99,7 +101,7 @@ port              dir    bits   meaning
 ``test_mode``     in     1      1 in scan test: clock gates open, reset synchronizers bypassed
 ``scan_en``       in     1      scan shift enable
 ``scan_in``       in     8      scan chain inputs
-``scan_out``      out    8      scan chain outputs (0 in functional operation)
+``scan_out``      out    8      scan chain outputs (undefined in functional operation)
 ================  =====  =====  ==================================================================
 
 In functional operation ``test_mode`` and ``scan_en`` must be 0.
@@ -110,7 +112,8 @@ Registers
 Addresses are byte offsets on the AXI4-Lite port. Every register is 32 bits
 and lives in the core domain. Writes honour ``axil_wstrb`` byte by byte.
 A write to a read-only field, or to an address not listed, is ignored with
-OKAY, and a read of an unlisted address returns 0 with OKAY.
+OKAY, and a read of an unlisted address returns 0 with OKAY. Bits outside the
+listed fields read 0 and ignore writes.
 
 =================  =========  ======  ======================================================  ==============
 address            name       access  fields                                                  reset value
@@ -132,13 +135,16 @@ address            name       access  fields                                    
 =================  =========  ======  ======================================================  ==============
 
 Registers marked F steer a frame. A write goes to a pending copy, which is
-what reads return; the engine loads all pending copies at once when it starts
-its next frame, so a write in mid-frame never changes the current frame.
+what reads return; the engine loads the pending copies of PENALTY and the
+tracks when it starts its next frame, so a write in mid-frame never changes
+the current frame. FRAME travels with the frame instead: each ingress unit
+takes the frame size at its own start of frame, and the engine runs the frame
+at the size that the left camera's unit took, also when the frame waited in
+the ring while FRAME was written again.
 
 * WIDTH must be a multiple of 16 from 64 to 640, HEIGHT from 16 to 480. Other
   values give undefined output. Change FRAME only while both cameras are
-  between frames, because each ingress unit takes the frame size at its own
-  start of frame.
+  between frames, so that both take the same size.
 * FRAME_DONE is set when the last pixel of a frame, or of an abandoned frame
   that produced any output row, has left the disparity stream. OVERRUN_L and OVERRUN_R are set when a frame
   is abandoned because of that camera (see Overrun and abandoned frames).
@@ -147,11 +153,14 @@ its next frame, so a write in mid-frame never changes the current frame.
 * POSITION.ROW is the output row whose offset entry was read last, and
   FRAMES counts frames started since the core reset, wrapping at 65,536.
   Entry r of the offset table is read once a frame, at the start of row
-  step r, so a pose estimator can refill entries up to ROW - 1 for the
-  next frame.
-* Setting ENABLE lets each camera start at its next start of frame. Clearing
-  it stops the ingress units at their next start of frame; a frame under way
-  completes.
+  step r. A frame is counted when it reads entry 0, so FRAMES and ROW change
+  on the same edge, and a pose estimator can refill entries up to ROW for
+  the next frame.
+* ENABLE acts on the first frame that neither camera has begun when it is
+  written, and on both cameras alike. Setting it starts the engine at that
+  frame, and clearing it drops that frame and the ones after it; a frame
+  that either camera has begun is completed or dropped on both as it was
+  begun.
 
 Where requests meet
 -------------------
@@ -181,7 +190,8 @@ Resets
 while                           behaviour
 ==============================  ==============================================================================
 ``rst_core_n`` low              ``cam_*_tready`` and ``disp_tvalid`` fall on the second ``clk_core`` edge
-                                after ``rst_core_n`` falls and stay low. Every register returns to its
+                                after ``rst_core_n`` falls and stay low. The ingress units enter reset on
+                                that edge, so every beat accepted is taken. Every register returns to its
                                 reset value, every frame under way is dropped, and the status clears. Every
                                 AXI4-Lite access completes with SLVERR, returns 0 and changes nothing. The
                                 offset table keeps its contents; its contents after power-up are undefined.
@@ -196,8 +206,9 @@ An access that is in flight when a reset arrives either completes whole or
 has no effect: an offset-table or register write is made with all its
 strobed bytes or not at all, and no response is given for a request that a
 reset dropped. An access that has reached the core when ``rst_core_n`` falls
-is answered SLVERR whether or not its write was made, so software must read
-back an entry that it wrote around a core reset. After ``rst_ctrl_n`` alone the master must restart its
+is answered either OKAY, with its write made, or SLVERR, whether or not its
+write was made, so software must read back an entry that it wrote around a
+core reset. After ``rst_ctrl_n`` alone the master must restart its
 outstanding transfers.
 
 Each reset must be held low for at least 16 ``clk_core`` cycles (8
@@ -205,23 +216,26 @@ Each reset must be held low for at least 16 ``clk_core`` cycles (8
 synchronizer, the synchronous assertion of two ``clk_ctrl`` edges, and the
 deepest pipeline and handshake that the reset clears. The first access may be presented in the first cycle after a reset is
 released. After ``rst_ctrl_n`` it is held off by ``ready`` until the control
-logic is out of reset and then completes normally. After ``rst_core_n`` an
-AXI4-Lite access is answered SLVERR, with no effect, for about the first 5
-``clk_core`` cycles, while the core side is still in reset, and normally
-after that. Camera beats are held off by ``tready``.
+logic is out of reset and then completes normally. After ``rst_core_n``, an
+access presented within the first 5 ``clk_core`` cycles after the release
+may be answered SLVERR, with no effect; later ones are answered normally.
+Camera beats are held off by ``tready``.
 
 Overrun and abandoned frames
 ----------------------------
 
-The camera's row period must be at least W x S core cycles (2,560 cycles or
-21.79 us at 640 pixels and 24 disparities) averaged over the line buffer's
-spare rows. The ring holds 24 rows, and a row's slot is free once no step
+The row period must be at least one row step, W x S core cycles when W is a
+multiple of 80 and (W + 3) x S otherwise, and the frame period at least the
+frame's time, both averaged over the line buffer's spare rows. At 640 x 480
+and 24 disparities that is 2,560 cycles (21.79 us) a row and 1,236,516 cycles
+a frame (see the specification, section Throughput). The ring holds 24 rows, and a row's slot is free once no step
 still needs the row that it holds: at the start of a frame a camera may be
 23 rows ahead of the first step, and while row y is gathered it may be 16
 rows ahead of it.
 
 A camera overruns when a row's first beat finds its ring slot still needed,
-or when a start of frame arrives before the frame's H-th row. The engine then
+or when a start of frame arrives before the last beat (TLAST) of the frame's
+H-th row. The engine then
 abandons the frame: it sets that camera's OVERRUN bit, finishes the current
 row step and its output row, which ends with TLAST, and emits nothing more
 of the frame. FRAME_DONE is set after that row. Both ingress units drop their
@@ -229,12 +243,27 @@ input until each has seen its next start of frame, so the next output frame,
 which starts with TUSER, pairs the same frame of both cameras.
 
 A start of frame whose row 0 finds its ring slot still needed also overruns.
-The new frame produces no output, both cameras drop it, and the frame that
-follows it on both cameras is the next output frame. If that start of frame
-also arrives before the H-th row of the frame under way, the frame under way
-is abandoned as described above and the new frame is dropped as well. In
+The new frame produces no output. It is dropped on both cameras, also by a
+camera that has not begun it yet, and the frame that follows it on both
+cameras is the next output frame. If that start of frame also arrives before
+the last beat of the H-th row of the frame under way, the frame under way is
+abandoned as described above and the new frame is dropped as well. In
 both cases the OVERRUN bit of the camera that sent the start of frame is set,
 and a dropped frame is not counted in POSITION.FRAMES.
 
 A low ``disp_tready`` stalls the engine without loss; the cameras keep
 running, and a stall longer than the spare rows can absorb overruns.
+
+Frame pairing
+-------------
+
+The engine pairs the n-th start of frame of one camera with the n-th of the
+other, counting from the release of ``rst_core_n``. Release the reset while
+the next start of frame of both cameras belongs to the same frame. A frame
+that one camera has begun and the other has not is taken or dropped by the
+other camera as it was by the first, whatever ENABLE holds by then, and a
+frame that was dropped on both cameras before one of them began it is
+dropped by that camera when it arrives. The cameras may be up to seven
+frames apart. Setting ENABLE keeps at most one frame of that difference, so
+after a camera has stopped for longer and started again, clearing and
+setting ENABLE pairs the cameras' next frames again.

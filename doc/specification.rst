@@ -38,14 +38,20 @@ One disparity leaves every S cycles. At D = 24 that is 34.04 ns a pixel, or
 18.43 Mpixel/s that two 640 x 480 cameras need at 60 fps. Rows follow each
 other with no empty slot when the frame width is a multiple of 80 pixels, so
 a 640-pixel row takes exactly W x S cycles: 2,560 cycles (21.79 us) at D = 24
-and 3,200 (27.23 us) at D = 32. A frame takes H + 3 row steps (see Row
-steps), or 1,236,480 cycles (10.52 ms) at 640 x 480 and D = 24, inside the
-16.67 ms of a 60 fps frame.
+and 3,200 (27.23 us) at D = 32. At other widths a row step takes
+(W + 3) x S cycles. A frame takes H + 3 row steps and the empty slots
+before the next frame (see Row steps). Frames start (H + 3) x W x S + 36
+cycles apart at D = 24 (+ 40 at D = 32) when W is a multiple of 80, which is
+1,236,516 cycles (10.52 ms) at 640 x 480 and D = 24, inside the 16.67 ms of
+a 60 fps frame. At other widths the extra is 24 cycles (25 at D = 32) on top
+of H + 3 row steps of (W + 3) x S cycles.
 
-The camera's row period must therefore be at least W x S cycles averaged
-over the line buffer's spare rows. Standard 640 x 480 timing at 60 fps gives
-31.78 us (3,734 cycles). A sensor that delivers rows faster than W x S
-cycles on average overruns the ring (see Overrun).
+The row period must therefore be at least one row step, W x S core cycles
+when W is a multiple of 80 and (W + 3) x S otherwise, and the frame period at
+least the frame's time, both averaged over the line buffer's spare rows.
+Standard 640 x 480 timing at 60 fps gives 31.78 us (3,734 cycles) a row. A
+sensor that delivers rows faster than that on average overruns the ring (see
+Overrun).
 
 The throughput figure ``cycles_per_disparity`` is measured on the engine, not
 the camera: both cameras deliver rows slightly faster than the engine
@@ -68,7 +74,8 @@ Each camera delivers rows of W pixels as W/2 beats of two pixels
 (``tdata[7:0]`` at the even column, ``tdata[15:8]`` at the odd one). Row r
 of the frame is stored in ring slot ``s = (b + r) mod 24`` of its camera's
 24-row ring, where b is the slot of the frame's row 0 (the ring continues
-across frames). The slot selects the bank by its parity, and the column
+across frames). b is the slot after the last row stored of the frame before,
+whole or cut short. The slot selects the bank by its parity, and the column
 parity selects the other bank bit:
 
 ===================  ==========================================
@@ -226,8 +233,9 @@ output. Each step issues W pixel slots, one slot every S cycles.
 Step t with t < H starts only when both cameras have written every source
 row up to ``min(t + 9, H - 1)`` of the frame. That is one row more than the
 step reads, so that a step which ends an abandoned frame is always ready. Steps H and beyond start
-without waiting. The first step of the next frame follows the last step of
-this one under the same rules.
+without waiting. Between the last slot of a frame and the first slot of the
+next, 9 slots at D = 24 (8 at D = 32) stay empty while the pipeline drains,
+and the next frame's first step then starts under the same rules.
 
 The top-down path reads and writes its memory on a fixed cadence (see Memories),
 which only holds if a new row starts either in the slot straight after the
@@ -306,12 +314,13 @@ gathering step of a frame, no row of that frame is needed. A camera may
 therefore run up to 16 rows ahead of the row being gathered.
 
 When a camera's row finds no free slot, or a start of frame arrives before
-the frame's last row, that camera's overrun bit is set and the frame is
-abandoned. If the frame is the one being processed, the scheduler finishes
+the last beat (TLAST) of the frame's H-th row, that camera's overrun bit is
+set and the frame is abandoned. If the frame is the one being processed, the scheduler finishes
 the current step (or the next one, if it has already been committed),
 including its output row, and ends the frame there. If the frame has not
-started yet, it is dropped on both cameras and produces no output, while the
-frame being processed completes. Both ingress units drop their input until
+started yet, it is dropped on both cameras, also by a camera that has not
+begun it yet, and produces no output, while the frame being processed
+completes. Both ingress units drop their input until
 each has seen its next start of frame, and the scheduler then starts the next
 frame with both cameras. An early start of frame that finds a free slot
 starts that camera's next frame, so the pair stays matched. The output frame
@@ -320,14 +329,25 @@ with TUSER. A frame abandoned before its fourth step has no output row.
 
 A start of frame can also find the slot for row 0 of the new frame still
 needed. The new frame is then lost at its start. That camera's overrun bit is
-set, the new frame is dropped on both cameras and produces no output, and the
-frame that follows it on both cameras is the next to start. If the same start
-of frame arrives before the last row of the frame under way, both frames are
-lost. The frame cut short is abandoned like any other short frame, at the
+set, the new frame is dropped on both cameras, also by a camera that has not
+begun it yet, and produces no output, and the frame that follows it on both
+cameras is the next to start. If the same start of frame arrives before the
+last beat of the H-th row of the frame under way, both frames are lost.
+The frame cut short is abandoned like any other short frame, at the
 step under way if the scheduler is processing it, and the new frame is
 dropped as above. The ingress unit reports the frame cut short one cycle
 ahead of the new frame, so each loss reaches the scheduler and the other
 camera as an ordinary overrun.
+
+The two frame queues never slip against each other. The top level counts the
+starts of frame of both cameras and keeps, for each frame that only one
+camera has begun, whether it was taken, so ENABLE acts on the same frame of
+both cameras. Each ingress unit adds every frame that a flush drops before
+it has begun it to the frames that it still owes, and drops that many at
+their starts of frame. Each queued frame carries the size that its ingress
+unit took at its start of frame, and the scheduler and the census, cost and
+path units run the frame at the left camera's size. The interface
+specification, section Frame pairing, gives the limits.
 
 Memories
 --------
@@ -383,7 +403,8 @@ constraints add it to the uncertainty between the clocks in both directions.
 The control domain holds only the AXI4-Lite protocol logic and the interrupt
 register. Every configuration register lives in the core domain, is written
 over the synchronous path, and is read back from the same flops. Registers
-that steer a frame take effect from a pending copy at the next frame start.
+that steer a frame take effect from a pending copy at the next frame start,
+except the frame size, which travels with the frame (see Overrun).
 
 Each domain has an active-low reset, ``rst_core_n`` and ``rst_ctrl_n``,
 asserted asynchronously and released through its own two-stage synchronizer.
@@ -391,14 +412,19 @@ Every flop that launches into the other domain, drives an AXI4-Lite write
 into ``u_ofs``, or drives an output port takes a second reset that also
 asserts synchronously on its own clock, two edges after the raw reset falls,
 so a reset never changes a signal that the other domain, the macro or the
-chip is sampling inside its window. The engine's own row read of ``u_ofs``
+chip is sampling inside its window. The ingress units take that reset as
+well, and the ready and valid flops of the stream ports clear one edge
+earlier, on the second edge, so that no camera beat is accepted into logic
+that is already in reset. The engine's own row read of ``u_ofs``
 is enabled by flops with the asynchronous reset, because a reset that cuts
 it can only lose a read of an entry, never change one. The interface specification gives what each reset does and its
 minimum length. In ``test_mode`` both synchronizers pass the raw reset.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1, both clock ports are driven at 25 MHz by the tester, and
-the clock gates pass the clock through their test enable.
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1, both
+clock ports are driven at 25 MHz by the tester, and the clock gates pass the
+clock through their test enable. ``scan_en`` is timed there against its port
+budget, so its switch before and after each capture edge is checked at every
+scan-enable pin.
 
 Scan
 ----
@@ -515,7 +541,7 @@ figure                              derivation
 ==================================  ===========================================================
 pixel slot                          G + 1 = 4 cycles at D = 24, 5 at D = 32
 row                                 W x S = 2,560 cycles = 21.79 us at 640 and D = 24
-frame                               (H + 3) x W x S = 1,236,480 cycles = 10.52 ms
+frame                               (H + 3) x W x S + 9 x S = 1,236,516 cycles = 10.52 ms
 line-buffer rows in use             rows y - 7 to y + 9 = 17 of 24; 7 spare rows
 line-buffer words                   12 rows x 40 words = 480 a bank
 census ring                         6 rows x 80 words = 480
@@ -576,9 +602,10 @@ its inputs' hold need, which repair meets with about as much delay on the
 inputs, so a lag must not exceed the macro's input slack. The flow stops at
 the tree stage when a macro misses either.
 
-``scan_en`` is static in ``func`` and switches only at the 40 ns shift
-clock, so the implementation constraints time it, like ``test_mode``, from
-the clock edge. Its net is still buffered as a data net.
+``scan_en`` is 0 in ``func`` and switches only at the 40 ns shift clock,
+where sign-off's ``shift`` mode times it against half that period. The
+grade's implementation constraints therefore time it, like ``test_mode``,
+from the clock edge, and its net is still buffered as a data net.
 
 Hold is judged at both corners with 60 ps, and the flow repairs it with
 50 ps more in hand at the tree stage and after global routing. The SRAM
