@@ -65,7 +65,7 @@
       "+test=reset_sweep +then=drops",
       "+test=config +then=position",
       "+test=registers +then=enable_skew",
-      "+test=borders"
+      "+test=borders +then=enable_lead"
     ]
   },
   "spec": "doc/specification.rst",

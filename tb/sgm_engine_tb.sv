@@ -2732,6 +2732,69 @@ module sgm_engine_tb;
             drops_case(0, 5);
         endtask
 
+        // The camera ahead begins frame `dropped` with ENABLE clear and the
+        // next frame with ENABLE set, and ENABLE is cleared before the other
+        // camera begins either. The other camera must drop the first and take
+        // the second, as the camera ahead did.
+        static task automatic lead_case(input int ahead, input int dropped);
+            string names [2] = '{"left", "right"};
+            int behind;
+            int taken;
+            int base;
+            int frames_before;
+            logic [31:0] position;
+            logic [31:0] status;
+
+            behind = 1 - ahead;
+            taken = dropped + 1;
+            wait_idle();
+            enable_engine(1'b0);
+            configure_frame(taken, 1'b0);
+            fill_offsets(taken, 0);
+            register_write(ADDR_STATUS, 32'h7);
+            register_read(ADDR_POSITION, position);
+            frames_before = int'(position[31:16]);
+            base = monitor_done;
+            expect_frame(taken, MODE_WHOLE);
+            fault_note = $sformatf("the %s camera dropped frame %0d and took frame %0d, and the %s camera must do the same",
+                                   names[ahead], dropped, taken, names[behind]);
+
+            // Send rows back to back. One frame of 16 rows fits the ring
+            // whole, so the camera ahead never overruns.
+            set_cameras(32, PACE_BURST, 0);
+            note($sformatf("the %s camera sends frame %0d with ENABLE clear and frame %0d with it set",
+                           names[ahead], dropped, taken));
+            send_one(ahead, dropped);
+            enable_engine(1'b1);
+            send_one(ahead, taken);
+            enable_engine(1'b0);
+
+            // send the same two frames behind
+            note($sformatf("ENABLE cleared, the %s camera sends frames %0d and %0d", names[behind], dropped, taken));
+            send_one(behind, dropped);
+            send_one(behind, taken);
+            wait_frames(base, 1, 20000, $sformatf("frame %0d", taken));
+
+            status_read(status);
+            if (status[2:1] !== 2'b00)
+                fail($sformatf("STATUS %h, an overrun with the %s camera two frames ahead", status, names[ahead]));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != frames_before + 1)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d over one taken frame", frames_before,
+                               position[31:16]));
+            register_write(ADDR_STATUS, 32'h7);
+            fault_note = "";
+        endtask
+
+        // run each camera two frames ahead in turn
+        static task automatic test_enable_lead();
+            load_case("enable_skew");
+            watchdog_cycles = core_cycle + 100000;
+            agent_stop();
+            lead_case(0, 0);
+            lead_case(1, 2);
+        endtask
+
         static task automatic run_test(input string name);
             case (name)
                 "workload": test_workload();
@@ -2750,6 +2813,7 @@ module sgm_engine_tb;
                 "reset_edges": test_reset_edges();
                 "enable_skew": test_enable_skew();
                 "drops": test_drops();
+                "enable_lead": test_enable_lead();
                 default: fail($sformatf("unknown test %s", name));
             endcase
         endtask
