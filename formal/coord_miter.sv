@@ -17,6 +17,7 @@ module scheduler_side #(
     output logic         frame_load,
     output logic         busy,
     output logic [8:0]   position_row,
+    output logic         frame_counted,
     output logic         ev_overrun_l,
     output logic         ev_overrun_r,
     input  logic         ofs_req,
@@ -156,6 +157,7 @@ module coord_miter #(
     logic         frame_load [2];
     logic         busy [2];
     logic [8:0]   position_row [2];
+    logic         frame_counted [2];
     logic         ev_overrun_l [2];
     logic         ev_overrun_r [2];
     logic         ofs_ack [2];
@@ -233,6 +235,7 @@ module coord_miter #(
             .frame_load      (frame_load[c]),
             .busy            (busy[c]),
             .position_row    (position_row[c]),
+            .frame_counted   (frame_counted[c]),
             .ev_overrun_l    (ev_overrun_l[c]),
             .ev_overrun_r    (ev_overrun_r[c]),
             .ofs_req         (ofs_req),
@@ -437,6 +440,7 @@ module coord_miter #(
         assert (frame_load[1] == frame_load[0]);
         assert (busy[1] == busy[0]);
         assert (position_row[1] == position_row[0]);
+        assert (frame_counted[1] == frame_counted[0]);
         assert (ev_overrun_l[1] == ev_overrun_l[0]);
         assert (ev_overrun_r[1] == ev_overrun_r[0]);
         assert (ofs_ack[1] == ofs_ack[0]);
