@@ -384,7 +384,7 @@ set routed [eco_route $unrouted $route_args]
 # Repair antennas on the new wires by layer jumpers alone, because the ECO
 # may add only buffers. The jumpers change guides, so the nets that fail
 # are routed again from them.
-for {set round 1} {$round <= 3 && [check_antennas -report_violating_nets]} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     set failing {}
     foreach net $routed {
         if {[check_antennas -net $net]} {
