@@ -121,8 +121,10 @@ Macros have no other size. A pass then works in these steps:
    finds no room keeps its old master. New cells are legalized next, again
    with every other cell locked.
 #. The nets of new and resized cells are routed again (see below). A net
-   that then breaks the antenna rule gets layer jumpers in its global route
-   and is routed again, with no cell added.
+   that then breaks the antenna rule is split at its failing gate by an
+   ``sg13g2_buf_16`` placed beside it, whose input gate is about six times
+   a small cell's, and both halves are routed again. Layer jumpers in the
+   global route were tried first and left the same nets over the rule.
 #. Fill cells are placed again, and the database is written before the
    result is extracted and reported.
 
