@@ -245,37 +245,48 @@ plans. The cases G1 to G7 came from that review.
        notes, and the 3% stays sign-off's bar.
      - Sign-off of run 21, ``ir`` (0.14% on VDD, 0.12% on VSS).
 
-Mutants that survived run 09
-----------------------------
+Surviving mutants
+-----------------
 
 The sign-off draws its mutants from the RTL text, so the numbers below hold
-for the default seed. The bench catches 27 of 30 mutants and 19 of 20 in
-control logic.
+for the default seed and the RTL after the port repair. The bench catches 27
+of 30 mutants and 19 of 20 in control logic.
 
 ======  =====================================================  ==========================================
 mutant  change                                                 outcome
 ======  =====================================================  ==========================================
-15      ``skip == 2'd0`` stuck at 1 in ``frame_start`` of      caught by ``test=overrun +then=ring_slot``
-        ``u_ingress_l``
-29      ``ring_request`` inverted in the memory enable of      equivalent at the ports
-        ``u_cen_r``
+11      ``lead_base == 4'd0`` stuck at 1 where a right start   caught by ``test=borders +then=enable_lead``
+        of frame pushes a choice in the frame pairing
+23      the owed-frame count of ``u_ingress_r`` saturates at   no port shows it within the seven frames
+        5 instead of 7                                         that the cameras may be apart
 90      ``step_next < act_height`` stuck at 1 before the row   equivalent at the ports
         window update in ``sgm_coord``
 8       ``test_mode`` inverted in the ``rst_n`` select of      no port shows it
         ``u_rst_core``
-11      ``test_mode`` inverted at ``SCE`` of the               equivalent at the ports in ``func``; no
+12      ``test_mode`` inverted at ``SCE`` of the               equivalent at the ports in ``func``; no
         ``u_resample_r`` clock gate                            RTL port shows it in test mode
 ======  =====================================================  ==========================================
 
-Mutant 15 lets a frame that the ingress unit skips open its data path at the
-start of frame. That only matters when the first row of the skipped frame is
-one beat long, because the beat then also ends the row and the ring count
-advances for a row that is never stored. The overrun test drops a frame on
-one camera through the other camera's overrun, starts it with such a row,
-and then fills the ring to its last free slot. The extra ring position
-overruns that slot, so the next frame is lost.
+Mutant 11 makes a right start of frame push a choice while the right camera
+is behind, so a later start of frame of the right camera reads a newer
+choice. The ``enable_lead`` test has the camera ahead begin one frame with
+ENABLE clear and the next with it set, and clears ENABLE before the other
+camera begins either; the mutant then drops on the right the frame that the
+left took.
 
-Mutant 29 moves the census ring access of a slot from the cycle after the
+Mutant 23 differs only when the right camera owes eight or more frames. A
+camera owes a frame only when a flush drops a frame that the other camera
+has begun and it has not, and it stops owing it at its own start of frame
+for it, so owing eight frames needs the cameras eight starts of frame apart.
+The interface allows seven (section Frame pairing). Beyond that limit the
+mutant shows: with eight frames of the left camera dropped before the right
+begins them, the original drops seven of the right's and pairs the next
+ones, and the mutant drops five and loses the pairing. The bench does not
+test behaviour that the interface leaves open, so the mutant stays a
+survivor.
+
+The census ring's memory enable inverted in ``u_cen_r`` (mutant 29 of the
+draw before the port repair, no longer drawn) moves the census ring access of a slot from the cycle after the
 pixel column to the S - 1 run cycles that follow it. Address, write enable
 and data are registers clocked only at pixel columns, so the repeated access
 reads or writes the same word with the same data. A read then reaches the
@@ -332,7 +343,7 @@ interface allows either outcome. What the synchronizer prevents is metastability
 does not model. The synchronizer structure is held by the sign-off reset
 crossing check.
 
-Mutant 11 keeps the clock of ``u_resample_r`` running through stalls. The
+Mutant 12 keeps the clock of ``u_resample_r`` running through stalls. The
 resampler's inputs come from registers stopped by the stall, so its state
 settles on the frozen neighbourhood. Run falls only after a push into the
 full output buffer, and pushes come at one phase of the slot, so the last run
