@@ -416,7 +416,7 @@ for {set round 1} {$round <= 3} {incr round} {
             error "ECO: the antenna report names $name, which is not a pin"
         }
         set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        lassign [pin_xy $iterm] x y
+        lassign [$inst getLocation] x y
         set buffer eco_antenna_${pass}_$splits
         insert_buffer -load_pins [sta::find_pin [pin_name $iterm]] -buffer_cell sg13g2_buf_16 \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -433,6 +433,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set locked [lock_all_but $fresh]
     detailed_placement
     unlock $locked
+    check_placement
     set nets [dict keys [signal_nets [dict values $fresh]]]
     global_route -start_incremental
     eco_reconnect $nets

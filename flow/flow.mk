@@ -62,8 +62,12 @@ finish: route
 		-- $(ORFS) do-finish do-gds
 
 # Timing closure ECO on the routed database, finished as the flow variant
-# "closure", which sign-off reads. A second pass on the first one's routing
-# repairs the nets that the first pass added, whose load it could not see.
+# "closure", which sign-off reads. Between the two passes, flow/slew_eco.tcl
+# puts repeaters along the way round the SRAMs on each net with a pin over
+# 0.8 ns, clock nets included; in run 30 five leaf-buffer inputs of
+# u_path_td's gated clock, fed from 450 um away across column C, reached
+# 1.11 ns. The second pass then repairs the nets that the first pass and
+# the repeaters added, and the hold that the repeaters' clock delay moves.
 # Each pass reads parasitics that flow/extract.tcl wrote in a session of its
 # own, and a last session reports the result on its own extraction.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/closure
@@ -73,14 +77,22 @@ closure_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_REPORTS)/$(2) $(OPENRO
 # Repair database $(1) on the SPEF stem $(2) into the database stem $(3)
 closure_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc $(OPENROAD) flow/closure_eco.tcl
+# Put repeaters on database $(1) with the SPEF stem $(2) into the database stem $(3)
+closure_slew = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc SLEW_THRESHOLD=0.8 $(OPENROAD) flow/slew_eco.tcl && \
+	env ECO_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_REPORTS=$(ECO_REPORTS) \
+	$(OPENROAD) flow/stale_guides.tcl
 closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
-		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl -- \
+		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/slew_eco.tcl \
+		flow/stale_guides.tcl -- \
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
 		$(call closure_pass,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_eco1.odb,6_1_eco1) && \
-		$(call closure_pass,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_fill) && \
+		$(call closure_slew,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_slew) && \
+		$(call closure_extract,$(ECO_RESULTS)/6_1_slew.odb,6_1_slew) && \
+		$(call closure_pass,$(ECO_RESULTS)/6_1_slew,6_1_slew,6_1_fill) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_fill.odb,6_1_fill) && \
 		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 		ECO_SPEF=$(ECO_REPORTS)/6_1_fill $(OPENROAD) flow/closure_eco.tcl'

@@ -71,7 +71,7 @@ g125-placed-timing:
 # each pass, the nets that it left on stale guides are routed again. A third
 # pass stopped OpenROAD twice in run 23 (a segmentation fault in
 # repair_timing's buffer removal), and the second had already found nothing
-# left that it could repair. A last step (g125/flow/slew_eco.tcl) then puts
+# left that it could repair. A last step (flow/slew_eco.tcl) then puts
 # repeaters on the nets that routing took round the SRAMs, along the way
 # round them, and takes SRAM read buffers off failing paths where the
 # routed load does not need them; it ends with the stale-guide step too.
@@ -81,16 +81,16 @@ g125_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(G125_FINAL_REPORTS)/$(2) $(G1
 g125_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(G125_FINAL_REPORTS)/$(2) ECO_REPORTS=$(G125_FINAL_REPORTS) \
 	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc $(G125_OPENROAD) flow/closure_eco.tcl && \
 	env ECO_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_REPORTS=$(G125_FINAL_REPORTS) \
-	$(G125_OPENROAD) g125/flow/stale_guides.tcl
+	$(G125_OPENROAD) flow/stale_guides.tcl
 g125_slew = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(G125_FINAL_REPORTS)/$(2) ECO_REPORTS=$(G125_FINAL_REPORTS) \
-	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc $(G125_OPENROAD) g125/flow/slew_eco.tcl && \
+	ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_SDC=$(G125_FINAL)/$(3).sdc SLEW_THRESHOLD=0.6 $(G125_OPENROAD) flow/slew_eco.tcl && \
 	env ECO_ODB=$(G125_FINAL)/$(3).odb ECO_OUT_ODB=$(G125_FINAL)/$(3).odb ECO_REPORTS=$(G125_FINAL_REPORTS) \
-	$(G125_OPENROAD) g125/flow/stale_guides.tcl
+	$(G125_OPENROAD) flow/stale_guides.tcl
 g125-closure: g125-finish
 	@mkdir -p $(G125_FINAL) $(G125_FINAL_REPORTS)
 	@flow/stage.sh g125-closure $(G125_FINAL)/6_1_fill.odb $(G125_RESULTS)/6_final.inputs.sha256 \
-		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl g125/flow/stale_guides.tcl \
-		g125/flow/slew_eco.tcl -- \
+		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/stale_guides.tcl \
+		flow/slew_eco.tcl -- \
 		sh -c '$(call g125_extract,$(G125_RESULTS)/5_route.odb,6_1_start) && \
 		$(call g125_pass,$(G125_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_eco1.odb,6_1_eco1) && \

@@ -7,8 +7,9 @@
 # from the channel between u_td0 and u_td1, out at its west end, down past
 # the column's foot and up its east side into the channel between u_td2 and
 # u_td3, 440 um below the driver; a buf_8 drove 0.643 pF, and its load saw
-# 1.297 ns. Here each net with a pin over 0.6 ns (80% of the limit) at
-# the slow corner, on the extracted wires, gains repeaters on the shortest
+# 1.297 ns. Here each net with a pin over SLEW_THRESHOLD (80% of the
+# limit: 0.6 ns for the grade, 0.8 ns for the base revision) at the slow
+# corner, on the extracted wires, gains repeaters on the shortest
 # way round the macros and the keep-out, at equal steps, driving the loads
 # that lie past the middle of that way. Then only those nets are routed
 # again.
@@ -43,7 +44,7 @@ report_state "before:"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set threshold 0.6
+set threshold $::env(SLEW_THRESHOLD)
 set step_um 600.0
 set pass [file rootname [file tail $::env(ECO_OUT_ODB)]]
 
@@ -167,10 +168,8 @@ proc iterm_cell {iterm} {
     return [grid_cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Note each net's pins, to route again the nets that change. These three
-# procedures repeat flow/closure_eco.tcl's: that script is an input of the
-# 117.5 MHz revisions' closure stage, which must stay byte for byte, so
-# they are not moved into a file that both would source.
+# Note each net's pins, to route again the nets that change, as
+# flow/closure_eco.tcl does
 proc net_shape {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -334,8 +333,8 @@ check_placement
 report_state "after repeaters, estimated:"
 
 # Route again only the changed nets, as the closure passes do
-source [file join [file dirname [info script]] ../../flow/fastroute.tcl]
-source [file join [file dirname [info script]] ../../flow/eco_route.tcl]
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set touched [changed_nets $before]
 puts "Slew ECO: [llength $touched] nets touched"
 # A net that a repeater split keeps its name and the guides of its old
@@ -345,7 +344,7 @@ puts "Slew ECO: [llength $touched] nets touched"
 # column's east end to its old load at (2116, 1231) and back to its
 # repeater at (1945, 1032), 0.57 pF, and the repeater's input saw 1.34 ns.
 # So every touched net loses its guides and is routed as a new net, as
-# g125/flow/stale_guides.tcl does.
+# flow/stale_guides.tcl does.
 foreach name $touched {
     set net [$block findNet $name]
     if {![llength [$net getBTerms]]} {

@@ -6,8 +6,8 @@
 # shorts on one net in run 23's first closure pass). Such nets lose their
 # guides and wires here and are routed again as new nets.
 read_db $::env(ECO_ODB)
-source [file join [file dirname [info script]] ../../flow/fastroute.tcl]
-source [file join [file dirname [info script]] ../../flow/eco_route.tcl]
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set block [ord::get_db_block]
 
 # Find the nets with a pin over 20 um from every guide. Legalization moves
