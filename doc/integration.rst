@@ -40,37 +40,10 @@ views of both revisions, and both are signed off.
 
 The 125 MHz grade is a third revision, built from source under the B
 stepping's rules at 8.0 ns (``clk_ctrl`` at 16.0 ns), with the same outline,
-pins, supply straps and function. Its views are written by ``make views``
+pins, supply straps and function. It has not been laid out from the RTL of
+the port repair, so no views of it are handed off. ``make views`` writes them
 into ``build/views/g125_closure/`` from the flow variant ``g125_closure``,
-with the constraints of ``g125/constraints``. The grade is not signed off
-yet, so its views are for trial integration only. The figures below are
-from release 1.1's release run (run 26, commit 84e7d2e), whose grade
-database is run 23's again and fails sign-off on one setup endpoint
-(-0.001 ns) and 8 transitions (see the README). Run 26 wrote the grade's 11
-views (``views: PASS 11 views for each of closure eco g125_closure``). The
-transition step of commit c751719 (run 27) adds 32 repeaters and changes
-163 nets of that database. Four of the repeaters sit on the two clock nets
-that feed the channel between ``u_td1`` and ``u_td0``, so the insertion of
-the clock pins behind them changes; run 27's views have not been written.
-
-============  =======  ============================  ====================
-clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
-============  =======  ============================  ====================
-``clk_core``  slow     2.109 / 2.416 / 3.317         1.656 to 2.693
-``clk_core``  typical  1.373 / 1.573 / 2.225         1.078 to 1.734
-``clk_core``  fast     0.915 / 1.054 / 1.483         0.717 to 1.162
-``clk_ctrl``  slow     2.296 / 2.314 / 2.329
-``clk_ctrl``  typical  1.533 / 1.550 / 1.566
-``clk_ctrl``  fast     1.068 / 1.084 / 1.100
-============  =======  ============================  ====================
-
-The grade's tree is its own, about 0.6 ns shorter than the base revision's
-at the slow corner, so the chip must balance the grade's clock ports
-against these figures and not the base's. Sign-off's port skew in run 26
-is 0.315 ns (``clk_core``, slow), and its static drop in sign-off's IR
-check was 1.76 mV (0.15%) at 67.0 mW, within the block's 1% share of the
-3% per rail. On run 27's database they are 0.304 ns and 1.68 mV (0.14%) at
-66.9 mW.
+with the constraints of ``g125/constraints``, once the grade is built.
 
 Clocks
 ------

@@ -76,7 +76,13 @@ proc diode_names {} {
     }
     return $names
 }
+# Diodes need rows free of fill, which goes back after them
+set filled 1
 for {set round 1} {$round <= 3 && [llength $stale] && [check_antennas]} {incr round} {
+    if {$filled} {
+        remove_fillers
+        set filled 0
+    }
     set before [diode_names]
     global_route -start_incremental
     repair_antennas
@@ -91,6 +97,11 @@ for {set round 1} {$round <= 3 && [llength $stale] && [check_antennas]} {incr ro
     set unrouted [eco_unroute_all $nets]
     global_route -end_incremental
     eco_route $unrouted [list -output_drc $::env(ECO_REPORTS)/stale_guides_route_drc.rpt -verbose 0]
+}
+if {!$filled} {
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    global_connect
+    check_placement
 }
 
 write_db $::env(ECO_OUT_ODB)

@@ -109,9 +109,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the reference model and the committed vectors, runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the RTL, proves
-mutants 29 and 90 equivalent at unit scope and shows the same miters failing
-on a mutation that is not (`make formal-survivors`,
-`make formal-survivors-fault`), takes
+two surviving mutations equivalent at unit scope (the census ring's memory
+enable, mutant 29 of the draw before the port repair, and mutant 90) and
+shows the same miters failing on a mutation that is not
+(`make formal-survivors`, `make formal-survivors-fault`), takes
 the design through global placement with the flow's own gate (unconstrained
 endpoints, unmatched constraints, illegal macros, open supply pins), holds
 the placed database to the floorplan and scan targets, shows that check
@@ -122,31 +123,25 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of fe7129f
-with an empty home and with the grade's flow sharing the base steps' 7
-CPUs, passed 14 of 14 in 16.5 minutes; a second one, of 0d2a764, took
-15 minutes, and a third, of d5a60e8, 14 of 14 in 20 minutes beside a
-sign-off run on CPUs 8 to 11.
+`ci: N passed, N failed`.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
-to 7 and the 125 MHz grade through its own closure ECO on CPUs 8 to 14 at
-the same time (`make signoff-build`). It then starts the base and grade
-sign-offs (`SIGNOFF_BASE_CPUS`, `SIGNOFF_G125_CPUS`) while it builds the B
-stepping's hold-and-transition ECO on CPUs 0 to 7 (`make eco`), compares the
-three databases of release 1.0 with `runs/release-1.0.md5`
-(`make release-md5`), signs off the B revision, and runs the own checks on
-all three databases (`make own-checks`: scan shift through every chain with
-each flop checked against the stitching report, four-state reset in Icarus,
-hold-buffer share, utilization without the keep-out), the ECO's own figures
-(`make eco-checks`), the hand-off views of the three revisions
-(`make views`) and the pictures. It fails if any of them fails. Run it in a
-clean checkout to rebuild everything from source; in run 15 the base
-through the closure ECO took about 80 minutes, the ECO an hour and each
-sign-off about an hour, most of it in DRC. This form of `make signoff`, with
-the grade, ran whole once, in run 26 at commit 84e7d2e (3 h 09 min, record
-22), and failed at the MD5 check of the B database. The scan-shift check compares each
-chain's shifted pattern with the stitcher's chain order flop by flop; it
-simulates shift only, with zero delays and stubbed SRAMs.
+to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
+14 (`SIGNOFF_BASE_CPUS`) while it builds the B stepping's
+hold-and-transition ECO on CPUs 0 to 7 (`make eco`), signs off the B
+revision, and runs the own checks on both databases (`make own-checks`:
+scan shift through every chain with each flop checked against the stitching
+report, four-state reset in Icarus, hold-buffer share, utilization without
+the keep-out), the ECO's own figures (`make eco-checks`), the hand-off
+views of both revisions (`make views VIEW_VARIANTS="closure eco"`) and the
+picture. It fails if any of them fails. Run it in a clean checkout to
+rebuild everything from source. The scan-shift check compares each chain's
+shifted pattern with the stitcher's chain order flop by flop; it simulates
+shift only, with zero delays and stubbed SRAMs. The 125 MHz grade is not
+part of it while the grade's closure waits (see Closed and open); its
+targets below still build and sign it off. `make release-md5` compares
+databases built at release 1.0's commit with that release's MD5s
+(`runs/release-1.0.md5`); the repaired RTL gives other databases.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make finish`, `make closure`,
