@@ -15,7 +15,7 @@ NET = r"(\\\S+ |[A-Za-z_][\w$]*(?:\[\d+\])?|1'b[01])"
 def verilog_name(name):
     """Turn a database instance name into its Verilog spelling."""
     name = name.replace("\\[", "[").replace("\\]", "]")
-    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
         return name
     return "\\" + name + " "
 

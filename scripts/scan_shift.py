@@ -48,7 +48,7 @@ def read_chains(path):
 def verilog_name(name):
     """Spell a database instance name as the netlist does."""
     name = name.replace("\\[", "[").replace("\\]", "]")
-    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
         return name
     return "\\" + name + " "
 
