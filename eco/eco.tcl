@@ -381,70 +381,10 @@ set unrouted [eco_unroute_all [dict keys $touched]]
 global_route -end_incremental
 set routed [eco_route $unrouted $route_args]
 
-# Split each net that breaks the antenna rule at its failing gate, because
-# the ECO may add only buffers. An sg13g2_buf_16 goes beside the gate, so the
-# long wire ends at the buffer's input, whose gate is about six times a small
-# cell's; layer jumpers in the global route were tried first and left the
-# same nets over the rule after three rounds. Both halves are routed again.
-proc antenna_pins {report} {
-    check_antennas -report_file $report
-    set pins {}
-    set pin ""
-    set stream [open $report]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-            continue
-        }
-        if {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
-            lappend pins $pin
-        }
-    }
-    close $stream
-    return $pins
-}
-set splits 0
-for {set round 1} {$round <= 3} {incr round} {
-    set pins [antenna_pins $reports/${pass}_antenna_$round.rpt]
-    if {![llength $pins]} {
-        break
-    }
-    set existing [cell_table $block]
-    foreach name $pins {
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "ECO: the antenna report names $name, which is not a pin"
-        }
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        lassign [$inst getLocation] x y
-        set buffer eco_antenna_${pass}_$splits
-        insert_buffer -load_pins [sta::find_pin [pin_name $iterm]] -buffer_cell sg13g2_buf_16 \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name $buffer -net_name eco_antenna_net_${pass}_$splits
-        incr splits
-    }
-    set fresh [dict create]
-    foreach inst [$block getInsts] {
-        if {![dict exists $existing [$inst getName]]} {
-            dict set fresh [$inst getName] $inst
-        }
-    }
-    puts "ECO: $pass antenna round $round split [llength $pins] nets"
-    set locked [lock_all_but $fresh]
-    detailed_placement
-    unlock $locked
-    check_placement
-    set nets [dict keys [signal_nets [dict values $fresh]]]
-    global_route -start_incremental
-    eco_reconnect $nets
-    set unrouted [eco_unroute_all $nets]
-    global_route -end_incremental
-    lappend routed {*}[eco_route $unrouted $route_args]
-}
+# Count the nets over the antenna rule, which eco/eco_antenna.tcl splits
+# in a session of its own after the pass
 set antenna_nets [check_antennas]
-if {$antenna_nets} {
-    puts "ECO: $pass leaves $antenna_nets nets over the antenna rule"
-}
+puts "ECO: $pass leaves $antenna_nets nets over the antenna rule"
 
 # List the nets routed again
 set routed [lsort -unique $routed]

@@ -9,7 +9,7 @@ ECO_VARIANT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/sgm_engine/eco
 ECO_THREADS ?= 8
-ECO_INPUTS = eco/eco.tcl flow/extract.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
+ECO_INPUTS = eco/eco.tcl eco/eco_antenna.tcl flow/extract.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
 	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc flow/fastroute.tcl flow/eco_route.tcl eco/eco_route.tcl mk/eco.mk
 ECO_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
@@ -18,11 +18,14 @@ eco_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_VARIANT_REPORTS)/$(2) \
 	$(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(2)_extract.log flow/extract.tcl
 
 # Run pass $(1) from $(2) on the SPEF stem $(3), with setup and hold
-# margins $(5) and $(6), into the database stem $(7)
+# margins $(5) and $(6), into the database stem $(7), then split its nets
+# over the antenna rule in a session of its own
 eco_pass = env ECO_PASS=$(1) ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_START=$(2) \
 	ECO_SPEF=$(ECO_VARIANT_REPORTS)/$(3) ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) \
 	ECO_REPORTS=$(ECO_VARIANT_REPORTS) ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb \
-	ECO_OUT_SDC=$(ECO_VARIANT_RESULTS)/$(7).sdc $(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1).log eco/eco.tcl
+	ECO_OUT_SDC=$(ECO_VARIANT_RESULTS)/$(7).sdc $(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1).log eco/eco.tcl && \
+	env ECO_PASS=$(1) ECO_REPORTS=$(ECO_VARIANT_REPORTS) ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb \
+	$(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1)_antenna.log eco/eco_antenna.tcl
 
 .PHONY: eco eco-stage eco-checks eco-checks-fault
 
