@@ -78,9 +78,9 @@ set routed {}
 # long wire ends at the buffer's input, whose gate is about six times a small
 # cell's; layer jumpers in the global route were tried first and left the
 # same nets over the rule after three rounds. Both halves are routed again.
-# The split runs in a session of its own after the pass: routed in the
-# pass's session after its own detailed route, the split nets stopped the
-# router with a segmentation fault in pin access twice (runs 30 and 31).
+# Each round of splits runs in a session of its own after the pass: a
+# detailed route after another one in the same session stopped the router
+# with a segmentation fault in pin access three times (runs 30 to 32).
 proc antenna_pins {report} {
     check_antennas -report_file $report
     set pins {}
@@ -98,7 +98,7 @@ proc antenna_pins {report} {
     return $pins
 }
 set splits 0
-for {set round 1} {$round <= 3} {incr round} {
+foreach round [list $::env(ECO_ANTENNA_ROUND)] {
     set pins [antenna_pins $reports/${pass}_antenna_$round.rpt]
     if {![llength $pins]} {
         break

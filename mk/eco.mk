@@ -19,13 +19,14 @@ eco_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_VARIANT_REPORTS)/$(2) \
 
 # Run pass $(1) from $(2) on the SPEF stem $(3), with setup and hold
 # margins $(5) and $(6), into the database stem $(7), then split its nets
-# over the antenna rule in a session of its own
+# over the antenna rule in up to three rounds, each in a session of its own
 eco_pass = env ECO_PASS=$(1) ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_START=$(2) \
 	ECO_SPEF=$(ECO_VARIANT_REPORTS)/$(3) ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) \
 	ECO_REPORTS=$(ECO_VARIANT_REPORTS) ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb \
 	ECO_OUT_SDC=$(ECO_VARIANT_RESULTS)/$(7).sdc $(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1).log eco/eco.tcl && \
-	env ECO_PASS=$(1) ECO_REPORTS=$(ECO_VARIANT_REPORTS) ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb \
-	$(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1)_antenna.log eco/eco_antenna.tcl
+	for round in 1 2 3; do env ECO_PASS=$(1) ECO_ANTENNA_ROUND=$$round ECO_REPORTS=$(ECO_VARIANT_REPORTS) \
+	ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb $(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1)_antenna$$round.log \
+	eco/eco_antenna.tcl || exit 1; done
 
 .PHONY: eco eco-stage eco-checks eco-checks-fault
 
