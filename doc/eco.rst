@@ -58,7 +58,7 @@ ports, pins and outline
 No clock cell may be added, resized or moved, and no antenna diode may be
 added. A move is the straight-line distance between a cell's place in the
 base and its place after the ECO. The base's cells are counted
-without fill cells (62,967 on the run-09 database, so 3% is 1,889 cells).
+without fill cells.
 
 The ECO must keep setup at or above zero in every mode and corner, hold at or
 above zero at every corner with 60 ps, and every data pin at or under
@@ -120,13 +120,15 @@ Macros have no other size. A pass then works in these steps:
    six sites and one row, with every other cell locked. A resized cell that
    finds no room keeps its old master. New cells are legalized next, again
    with every other cell locked.
-#. The nets of new and resized cells are routed again (see below). A net
-   that then breaks the antenna rule is split at its failing gate by an
-   ``sg13g2_buf_16`` placed beside it, whose input gate is about six times
-   a small cell's, and both halves are routed again. Layer jumpers in the
-   global route were tried first and left the same nets over the rule.
+#. The nets of new and resized cells are routed again (see below).
 #. Fill cells are placed again, and the database is written before the
    result is extracted and reported.
+#. In a session of its own (``eco/eco_antenna.tcl``), each net that breaks
+   the antenna rule is split at its failing gate by an ``sg13g2_buf_16``
+   placed beside it, whose input gate is about six times a small cell's,
+   and both halves are routed again, up to three rounds. Layer jumpers in
+   the global route were tried first and left the same nets over the rule,
+   and the split routed in the pass's own session stopped the router.
 
 ==========  ====================  ==============
 pass        starts from           margins
@@ -159,8 +161,8 @@ two of them:
    closure ECO's procedure builds again only the nets that repair created,
    because a net without a guide is otherwise ignored, and joins each other
    touched net to its first pin again. Such a net keeps its old guide where
-   its pins stay in place, which is why run 14's B ECO failed: see
-   Figures.)
+   its pins stay in place, and the router then left shorts on Metal5 over
+   the SRAMs in run 14, record 14.)
 #. The touched nets lose their wires ahead of
    ``global_route -end_incremental``, which writes their guides.
 #. ``detailed_route`` routes them. Where it stops on nets that it names,
@@ -178,139 +180,17 @@ in a session of their own, neither came back.
 Figures
 -------
 
-The ECO ran on the closure database of run 13 (tries 1 to 5) and on those
-of runs 14 (try 6) and 15 (try 7), the same database byte for byte.
-Each try ran on its own extraction at the slow, typical and fast corners
-with the B-stepping constraints. The base has 64,037 standard cells without
-fill, so 3% is 1,921. "Pins over 0.75 ns" is sign-off's count where a
-sign-off ran (tries 4, 6 and 7), and otherwise the pass's own count on the
-extraction that the next pass read, or its in-session estimate where no
-pass followed.
-
-=====================================  ==========  ==========  ==========  ==========  ==============  ====================
-figure                                 try 1       try 2       try 3/4     try 5       try 6 (run 14)  try 7 (run 15)
-=====================================  ==========  ==========  ==========  ==========  ==============  ====================
-passes                                 2           2 (1 run)   2           2           3               4
-slew margin in repair                  15%         30%         30%         30%         30%             30%
-drivers buffered on extracted slew     no          no          yes         yes         yes             yes
-repeaters on extracted near-misses     no          no          no          1 a net     300 um chains   300 um chains
-touched nets built again               new only    new only    new only    new only    new only        all
-cells added                            117         not read    300         363         394             428
-cells resized                          51          not read    216         191         194             201
-cells moved, largest move (um)         18, 4.04    not read    71, 4.75    74, 4.75    74, 4.75        78, 4.75
-nets routed again, by pass             290 / 22    979 / 52    991 / 47    1009 / 88   1033 / 91 / 10  1031 / 109 / 14 / 11
-setup WNS, slow (ns)                   +0.046      +0.048      +0.037      +0.046      +0.043          +0.040
-hold WNS, fast, 60 ps (ns)             +0.020      +0.013      +0.011      +0.019      +0.020          +0.009
-pins over 0.75 ns                      70          42          21          3 (est.)    1               0 (worst 0.681 ns)
-routing violations                     not read    not read    0           not read    25 shorts       0
-=====================================  ==========  ==========  ==========  ==========  ==============  ====================
-
-Try 2 was stopped during its second pass once its first pass had shown
-42 pins over the limit, so its figures are those of the first pass. Before
-the ECO the base had 63 pins over 0.75 ns on the same extraction. Try 4
-reran try 3 with the orientation fix below and gave the same figures.
-Try 5 was not finished or signed off: its figures are the second pass's
-in-session report.
-
-Tries 1 to 4 left pins far along nets whose drivers are within the limit
-(worst ``wire30977/A``, 0.94 ns), and fanout buffers that had no room for a
-larger size within 5 um. Repair judges such nets by their shortest tree
-and sees them under the limit, and a buffer beside the driver does not
-help a load whose slew comes from the wire. The routed wires of these nets
-are far heavier than the estimate (about twice its resistance and five
-times its capacitance on a 446 um wire), so tries 5 and 6 put repeaters on
-them from the extraction before repair (see Method). Try 6 left one pin
-over the limit at the slow corner, ``u_path_td/eco_repeater_eco1_2132117/A``
-at 0.767 ns, the input of a repeater that the first pass added, and none at
-the typical or fast corner.
-
-Try 6's first pass routed ``u_path_td/net26651`` and
-``u_path_td/net26652`` again after putting repeaters on them, and the
-router ended with 25 shorts on Metal5, to the ``VDD`` and ``VSS`` straps
-over the top-down path's SRAMs and between the two nets. The stage counted
-only open nets then, so the shorts reached sign-off, whose routing check
-fails on them. ``eco/eco_route.tcl`` now reads the router's violation
-report after each detailed route, routes the nets that it names again, and
-fails the stage if any violation remains after 20 attempts. Tried on the B
-database alone, its first attempt left 26 violations on the same two nets.
-
-The cause was the nets' guides. The first pass had put a repeater on each
-of the two nets before incremental global routing started, so the nets
-kept their pins in global routing's view, and the closure ECO's way of
-marking them changed (joining the first pin again) did not route them
-again: in run 14's B database both still had the base's guides, which end
-at their old loads 220 um below the SRAM column, while their new load, the
-repeater, stands to its right. The detailed router left the guides to
-reach the repeater, ran upright on Metal5 across two SRAMs and their
-horizontal supply straps, and could not clear the shorts. A trial on run
-14's B database (``u_path_td/net26651``, ``net26652`` and ``net30988``
-rerouted alone, 4 threads) compared the two ways:
-
-=========================================  ====================  =================
-way of marking the nets changed            new guides            router violations
-=========================================  ====================  =================
-join the first pin again (run 14)          none, base's kept     31
-build the net again                        round the column's    0
-                                           right side, to the
-                                           repeater's pin
-=========================================  ====================  =================
-
-A global-routing region adjustment that removed Metal2 to Metal4 over the
-SRAMs was tried beside each and changed neither the guides nor the count,
-so it was left out. The B-stepping ECO now builds every touched net again.
-Run 15 (try 7) built every touched net again: no pass left a router
-violation, the first pass took 18 minutes against 80, and sign-off's
-routing and LVS checks passed. Stale guides do not explain all of the
-slew, though: after run 15's first pass the inputs of repeaters were
-still the worst pins (``u_path_td/eco_repeater_eco1_932105/A`` at
-0.89 ns by the pass's own extraction, 10 pins over in all), and the
-second pass's repeaters closed them.
-
-Try 3 stopped in its final report (``PSM-0069``): a cell that had taken
-back its master and place after a refused resize kept the orientation that
-a legalization attempt had flipped, so its VDD pin lay on a VSS rail. The
-stage puts the orientation back too since commit 3ba6762.
+The ECO has not yet run whole on the closure database of the repaired RTL.
+Runs 30 to 32 stopped with a segmentation fault in the router while routing
+the antenna splits (record 23). Run 32's first pass, before its splits,
+left setup met at every corner, one hold endpoint and 12 pins over 0.75 ns
+for the later passes, and 22 nets over the antenna rule; it added 334
+cells and resized 170. The tries that shaped the method ran on release
+1.0's databases and are in records 11 to 16.
 
 Sign-off of the B revision
 --------------------------
 
-Run 15, the release run: ``make signoff`` at commit 931a8cd ran
-``signoff run signoff/sgm_engine_eco.toml --record`` on its B database and
-gave ``SIGNOFF FAIL sgm_engine_eco (not signed off): 27 passed; failed:
-routing, lvs, electrical``, each only on its pending items: the four rows
-that ``signoff/pending`` held for run 14's misses had nothing under them.
-Commit 80f1181 removed them, and the same command at that commit, on the
-same database, gave ``SIGNOFF PASS sgm_engine_eco: 30 passed``. Its
-figures:
-
-- slack: setup +0.040 ns at slow, hold +0.009 ns with 60 ps at fast, in
-  both modes;
-- electrical: no pin over 0.75 ns at any corner, the worst
-  ``u_path_td/_4186_/A1`` at 0.681 ns at slow; SRAM outputs at most
-  43.3 fF against 64 fF;
-- routing: 0 router violations, 0 shorts, 0 of 64,766 signal nets open;
-- LVS: 298,179 instances, 65,268 nets and 191 ports compared, no open, no
-  short; DRC: 0 markers; antenna: no net over a rule;
-- frozen (clock tree, ports, pins, pin order, outline and logic), equiv,
-  rtl, bench, coverage, gatesim, mutants, clocks (port skew 0.291 ns), IR
-  (0.18% at 66.3 mW), sdc, constrained, exceptions and the rest pass.
-
-Run 14, before the routing fix: ``signoff run
-signoff/sgm_engine_eco.toml`` on run 14's B database gave ``SIGNOFF FAIL
-sgm_engine_eco (not signed off): 27 passed; failed: routing, lvs, record;
-open: electrical``.
-
-- Passed: frozen (no change to the clock tree, ports, pins, pin order,
-  outline or logic), equiv (63 outputs, 8,144 registers and 4,416 macro
-  inputs proved equal to the synthesized netlist; 32 compare points rest
-  on random cycles, as in the base), rtl, bench, coverage, gatesim,
-  mutants, slack (setup +0.043 ns, hold +0.020 ns with 60 ps), clocks
-  (port skew 0.281 ns), antenna, DRC (0 markers), IR (0.18% at 66.2 mW),
-  sdc, constrained, exceptions and the rest.
-- Open (listed in ``signoff/pending``): electrical, one pin over 0.75 ns at
-  the slow corner.
-- Failed: routing (25 Metal5 shorts) and LVS (the ``VDD`` to ``VSS`` short
-  that they make), both listed in ``signoff/pending``; and record, because
-  ``make signoff`` ran this sign-off without ``--record``, so
-  ``runs/signoff.csv`` has no row for ``sgm_engine_eco``. The target now
-  passes ``--record``.
+The B revision of the repaired RTL is not signed off, because its ECO has
+not finished. Release 1.0's B revision (run 15, record 15), of the RTL
+before the repair, was the last one signed off.

@@ -8,13 +8,12 @@ TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
 the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
-The clock, IR-drop, pin and strap figures come from the closure database
-of run 13, which is signed off; the pin and strap positions were read from
-its abstract by ``scripts/lef_pins.py``, and the abstracts of both
-revisions of run 14 give the same. Run 15, the release run, rebuilt the
-same base database byte for byte. Figures marked (run 09) were
-measured on the closure database of run 09, which had the same outline, and
-have not been measured again.
+The clock and IR-drop figures come from the closure database of run 31,
+which is signed off and was built from the RTL of the port repair. The pin
+and strap positions were read from its abstract by ``scripts/lef_pins.py``
+and are those of run 13 before it. Figures marked (run 09) were measured on
+the closure database of run 09, which had the same outline, and have not
+been measured again.
 
 Revisions and steppings
 -----------------------
@@ -32,8 +31,9 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 15, the release run of release 1.0, wrote the
-views of both revisions, and both are signed off.
+below hold for both. Run 31 wrote the base revision's views from the
+repaired RTL. The B revision of the repaired RTL has not been built yet
+(see the README), so it has no views.
 
 125 MHz speed grade
 ~~~~~~~~~~~~~~~~~~~
@@ -67,41 +67,22 @@ models.
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.675 / 3.045 / 3.599         2.001 to 3.422        3.287
-``clk_core``  typical  1.725 / 1.956 / 2.354         1.311 to 2.155        2.089
-``clk_core``  fast     1.138 / 1.309 / 1.575         0.901 to 1.413        1.416
-``clk_ctrl``  slow     3.592 / 3.615 / 3.644                               3.661
-``clk_ctrl``  typical  2.366 / 2.380 / 2.398                               2.407
-``clk_ctrl``  fast     1.624 / 1.633 / 1.644                               1.700
+``clk_core``  slow     2.650 / 2.984 / 3.789         2.019 to 3.427        3.124
+``clk_core``  typical  1.700 / 1.906 / 2.366         1.298 to 2.141        1.986
+``clk_core``  fast     1.127 / 1.266 / 1.569         0.868 to 1.376        1.346
+``clk_ctrl``  slow     3.420 / 3.439 / 3.459                               3.485
+``clk_ctrl``  typical  2.257 / 2.268 / 2.279                               2.294
+``clk_ctrl``  fast     1.548 / 1.556 / 1.562                               1.624
 ============  =======  ============================  ====================  ======================
 
-All figures are from run 13, and runs 14 and 15 gave the same for the
-base revision. The first two columns come from ``make views``
-and ``clk_core`` reaches 8,030 flops and the 16 SRAMs, ``clk_ctrl`` 115
+All figures are from run 31. The first two columns come from ``make views``
+and ``clk_core`` reaches 8,101 flops and the 16 SRAMs, ``clk_ctrl`` 115
 flops. The last column is sign-off's mean arrival at the port registers,
 which includes the ``sg13g2_buf_4`` that the constraints put on every
-input. Note that ``clk_ctrl`` arrives about 0.57 ns after the mean of
-``clk_core`` at the slow corner. The block times that difference itself,
-so the chip only has to hold the two ports within 100 ps.
-
-The B revision's tree is the base's, unchanged, and its insertion differs
-from the base's by at most 0.031 ns (``clk_ctrl`` at the slow corner), from
-the ECO's wires beside the tree (run 15, ``make views``):
-
-============  =======  ============================  ====================
-clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)
-============  =======  ============================  ====================
-``clk_core``  slow     2.660 / 3.030 / 3.593         1.984 to 3.425
-``clk_core``  typical  1.708 / 1.944 / 2.348         1.298 to 2.154
-``clk_core``  fast     1.128 / 1.301 / 1.571         0.893 to 1.410
-``clk_ctrl``  slow     3.561 / 3.584 / 3.613
-``clk_ctrl``  typical  2.337 / 2.351 / 2.369
-``clk_ctrl``  fast     1.602 / 1.611 / 1.622
-============  =======  ============================  ====================
-
-Sign-off's mean arrival at the ``clk_core`` port registers of the B
-revision is 3.272 ns at the slow corner, with a port skew of 0.291 ns
-(run 15).
+input, with a port skew of 0.252 ns (``clk_core``, slow). Note that
+``clk_ctrl`` arrives about 0.36 ns after the mean of ``clk_core`` at the
+slow corner. The block times that difference itself, so the chip only has
+to hold the two ports within 100 ps.
 
 Resets
 ------
@@ -121,7 +102,7 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, and
-every port register sits within 300 ps of that mean (285 ps in run 13). The
+every port register sits within 300 ps of that mean (252 ps in run 31). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -188,9 +169,9 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 13 the block's own drop was 1.83 mV (0.15%)
-on ``VDD`` and 2.18 mV (0.18%) on ``VSS`` at 66.2 mW, with every TopMetal1
-pin shape taken as an ideal source.
+block's TopMetal1 straps. In run 31 the block's own drop was at most
+1.86 mV (0.16%) at 65.8 mW, with every TopMetal1 pin shape taken as an
+ideal source.
 
 Keep-out
 --------
@@ -204,11 +185,12 @@ the keep-out open on every layer.
 Antennas
 --------
 
-The block passed sign-off's antenna check with no net over a rule (run 13),
+The block passed sign-off's antenna check with no net over a rule (run 31),
 and its diodes are in the netlist. The abstract has no antenna figures (no
 gate or diffusion area on any pin), so a chip-level antenna check cannot see
-the gates behind the block's inputs, and only 2 of its 118 input pins
-(``scan_in[3]`` and ``scan_in[7]``) have a diode on the port net. Before
+the gates behind the block's inputs, and in run 13 only 2 of its 118
+input pins (``scan_in[3]`` and ``scan_in[7]``) had a diode on the port net;
+run 31's netlist was not counted. Before
 global routing, place an ``sg13g2_antennanp`` beside each input pin of the
 block, and beside each chip gate that a block output drives. Then check the
 chip's GDS with the kit's antenna deck, because the router's check reads only
@@ -220,8 +202,7 @@ Hand-off views
 ``make views`` writes the views of the closure and ECO databases, and fails
 if either database or any view is missing or empty. Give
 ``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
-and ``VIEW_THREADS``) and took 147 s for the base revision and 123 s for the
-B revision (run 15).
+and ``VIEW_THREADS``) and took 185 s for the base revision in run 31.
 
 =================================  ==============================================================
 file                               contents

@@ -43,4 +43,11 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 26   release run 1.1, B-stepping ECO    ECO, MD5 failed  not run     not run    not run              0           not run    1,055,941
 26   release run 1.1, grade             sign-off (open)  -0.001      -0.001     +0.038 (60 ps)       0           0          1,103,569
 27   grade, transition step             sign-off (pass)  +0.083      0.00       +0.036 (60 ps)       0           0          1,104,404
+28   port repair, base build            closure          +0.054      0.00       +0.051 (impl.)       0           not run    not read
+29   port repair, ECO first pass trial  ECO first pass   not read    not read   not read             not run     not run    not read
+30   port repair, base revision         sign-off (fail)  not read    not read   not read             0           stopped    not read
+30   port repair, B-stepping ECO        ECO, stopped     not run     not run    not run              not run     not run    not run
+31   port repair, base revision         sign-off (pass)  +0.042      0.00       +0.036               0           0          1,054,041
+31   port repair, B-stepping ECO        ECO, stopped     not run     not run    not run              not run     not run    not run
+32   port repair, B-stepping ECO        ECO, stopped     +0.112      0.00       -0.003 (60 ps)       not run     not run    not read
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

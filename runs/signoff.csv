@@ -1,18 +1,18 @@
 name,figure,value
 sgm_engine,bench_cycles_per_disparity,4
-sgm_engine,cell_area_um2,1.04743e+06
+sgm_engine,cell_area_um2,1.05404e+06
 sgm_engine,core_area_um2,6.4271e+06
 sgm_engine,die_area_um2,6.51608e+06
-sgm_engine,excepted_endpoints,2718
-sgm_engine,exceptions,8
-sgm_engine,hold_slack_ns,0.038956
-sgm_engine,max_delays_ns,172.19
+sgm_engine,excepted_endpoints,2748
+sgm_engine,exceptions,7
+sgm_engine,hold_slack_ns,0.035943
+sgm_engine,max_delays_ns,171.512
 sgm_engine,period_ns,8.51
-sgm_engine,power_mw,66.1886
-sgm_engine,setup_slack_ns,0.031298
-sgm_engine,synth_cells,45123
-sgm_engine,timed_endpoints,37641
-sgm_engine,wire_length_um,3.59298e+06
+sgm_engine,power_mw,65.8064
+sgm_engine,setup_slack_ns,0.041656
+sgm_engine,synth_cells,46032
+sgm_engine,timed_endpoints,46169
+sgm_engine,wire_length_um,3.60375e+06
 sgm_engine_125,bench_cycles_per_disparity,4
 sgm_engine_125,cell_area_um2,1.10357e+06
 sgm_engine_125,core_area_um2,6.4271e+06
