@@ -28,7 +28,7 @@ eco_pass = env ECO_PASS=$(1) ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_START=$(2) 
 	ECO_OUT_ODB=$(ECO_VARIANT_RESULTS)/$(7).odb $(ECO_OPENROAD) -log $(ECO_VARIANT_LOGS)/6_1_$(1)_antenna$$round.log \
 	eco/eco_antenna.tcl || exit 1; done
 
-.PHONY: eco eco-stage eco-checks eco-checks-fault
+.PHONY: eco eco-stage eco-checks eco-checks-fault eco-wire-changes
 
 # The first pass keeps 0.1 ns of setup and 0.05 ns of hold in hand for the
 # routing of its new nets, and the later ones repair what is left on their
@@ -74,6 +74,18 @@ eco-checks:
 		echo "eco-figures FAIL openroad stopped with status $$status"; \
 	fi; \
 	exit $$status
+
+# Report the nets of the base whose wires the ECO changed, and the clock
+# nets among them; a report, not a check
+eco-wire-changes:
+	@mkdir -p $(ECO_CHECK_OUT)
+	@WIRES_BASE=$(ECO_CHECK_BASE) WIRES_ECO=$(ECO_CHECK_ODB) \
+		WIRES_REROUTED="$(wildcard $(ECO_VARIANT_REPORTS)/eco*_rerouted.txt)" \
+		$(ECO_CHECK_OPENROAD) scripts/wire_changes.tcl > $(ECO_CHECK_OUT)/wire_changes.full.log 2>&1; \
+	status=$$?; grep '^wire-changes' $(ECO_CHECK_OUT)/wire_changes.full.log | tee $(ECO_CHECK_OUT)/wire_changes.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'clock nets with changed wires' $(ECO_CHECK_OUT)/wire_changes.log; then \
+		echo "wire-changes: FAIL openroad stopped with status $$status or wrote no count"; exit 1; \
+	fi
 
 # Each check must fail on a copy of the base with one fault of its kind, and
 # every check must pass on the base against itself first. The database needs

@@ -39,6 +39,7 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory own-checks OWN_OUT=build/own/closure || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb OWN_OUT=build/own/eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-wire-changes || status=1; \
 	$(MAKE) --no-print-directory views VIEW_VARIANTS="closure eco" || status=1; \
 	$(MAKE) --no-print-directory layout-image-final || status=1; \
 	exit $$status

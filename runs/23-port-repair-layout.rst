@@ -1,4 +1,4 @@
-Port repair and a new layout of both revisions (runs 28 to 30)
+Port repair and a new layout of both revisions (runs 28 to 33)
 ==============================================================
 
 Directed tests at the ports of ``sgm_engine`` broke its interface in five
@@ -150,13 +150,101 @@ in a session of its own (commit 775b7c3). Tried on a copy of run 32's
 first-pass database, the three sessions split 22 nets, then 1, then none,
 and routed them without a fault.
 
+Run 33 was ``make signoff`` at commit 84a7090, which holds 775b7c3. The
+base stages were kept from run 31 (the same closure database), and the base
+sign-off ran again on CPUs 8 to 14 with run 31's result. The ECO ran whole
+on CPUs 0 to 7 with 8 threads:
+
+==============================  ==========  ==========
+stage (run 33)                  CPUs        time
+==============================  ==========  ==========
+synthesis to closure            0 to 7      kept from run 31
+base sign-off                   8 to 14     about 60 min
+B stepping's ECO, four passes   0 to 7      3,408 s
+ECO final report and GDS        0 to 7      243 s
+B sign-off                      0 to 7      about 75 min (DRC 3,772 s)
+own checks, ECO figures, views  9 to 14     about 15 min
+==============================  ==========  ==========
+
+Each antenna round ran in its own session and none stopped. The first pass
+left 19 nets over the rule; its rounds split 22 gates, then 1, then none.
+The second pass's first round split 1 more, and the last two passes found
+none. By the ECO's own extraction the passes ended at:
+
+=====  ==========  ===================  ==========  ===========  =======
+pass   setup (ns)  hold (ns), 60 ps     slew over   cells added  resized
+=====  ==========  ===================  ==========  ===========  =======
+eco1   +0.112      -0.003               12          334          170
+eco2   +0.116      +0.022               0           386          185
+eco3   +0.113      +0.022               0           391          186
+eco4   +0.113      +0.022               0           392          186
+=====  ==========  ===================  ==========  ===========  =======
+
+The counts are against the base and include the antenna splits. The B
+sign-off, with ``--record``::
+
+    SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==========================  ===================================================
+figure                      run 33, B revision
+==========================  ===================================================
+setup slack                 +0.199 ns (``func``, slow); +15.86 ns in ``shift``
+hold slack                  +0.022 ns with 60 ps (fast, both modes)
+transition                  no pin over 0.75 ns; worst ``u_gather/_3223_/A`` at
+                            0.691 ns (slow)
+port skew                   0.243 ns (``clk_core``, slow, ``func``); 0.723 ns
+                            in ``shift`` (bar 1.2 ns)
+IR drop                     0.15% (1.85 mV) at 65.9 mW
+DRC, LVS, antenna, routing  0 markers, clean, no net over, 0 violations
+frozen                      392 added, 0 removed, 186 resized, 68 moved,
+                            1,365 nets routed again; clock tree, ports, pins,
+                            pin order, outline and logic unchanged
+cells, area                 64,736 placed, 1,062,937 um2 of standard cells
+==========================  ===================================================
+
+``make eco-checks`` passed: 392 cells added (0.61% of 64,344), all buffers
+and delay cells, no diode; 186 resized; 68 moved, the largest 4.75 um;
+10,942 clock-tree cells, registers and macros unchanged. The own checks
+passed 4 of 4 on both databases (utilization 53.70% and 53.84%), and
+``make views`` wrote 11 views of each revision (203 s and 183 s). The ECO
+database's MD5 is cd5d9a6fb9b08f313c384df99e57eb6f.
+
+The ECO was run a second time while the B sign-off ran, in a clone of
+84a7090 with a copy of the same base and closure results, on CPUs 8 to 14
+with 8 threads (``make eco-stage FLOW_CPUS=8-14``). Every pass's database
+had the same MD5 as in the first run, the final one included.
+
+Reading the B figures against the base's turned up two things:
+
+- ``clk_ctrl`` reaches its flops about 0.08 ns earlier in the B revision
+  (3.362 ns mean at slow, against 3.439 ns), and ``clk_core``'s latest flop
+  0.09 ns earlier, though sign-off's ``frozen`` check finds the clock tree
+  unchanged. A timing report of one ``clk_ctrl`` register in both databases
+  showed the same cells with 44 fF and 19 fF less on two root wires, whose
+  shapes had not changed. A comparison of every net's wire, now ``make
+  eco-wire-changes``, found 977 of the base's 64,692 signal nets with
+  changed wires, 233 of them in no pass's list of nets routed again, and 14
+  of them clock nets: the router moved wires beside the nets that it routed.
+  The integration notes now give the B revision's clock figures apart.
+- The ECO's figures gave 2.43% of the cell area in hold buffers and the own
+  check 1.14%. The own check matched only top-level names (``hold<N>``),
+  while hold repair names buffers inside a unit ``u_linebuf_r/hold<N>`` and so
+  on. The check now matches both, and gives 2.37% for the base and 2.43%
+  for the B revision; its damaged copy now adds its buffers inside
+  ``u_cost``, which the old script passed (0.94%) and the new one fails
+  (15.10%). The own-checks figures of runs 13 to 31 were counted the old
+  way.
+
 What failed or went unchecked
 -----------------------------
 
-- The B stepping of the repaired RTL has no database, so its sign-off, the
-  ECO's figures, its own checks and its views did not run; ``make signoff``
-  failed. The per-round sessions were tried only on run 32's first-pass
-  database, not in a whole ECO.
+- Runs 30 to 32 stopped in the B stepping's ECO, as described above; run 33
+  built and signed off the B revision.
 - The 125 MHz grade was not laid out from the repaired RTL.
 - DRC of run 30's database was stopped; run 30's other base checks passed
   except ``electrical``.
+- ``make signoff`` in run 33 ran the hold-share check before its
+  correction; the corrected script was run by itself on both databases
+  afterwards, and ``make eco-wire-changes`` was run by hand on run 33's
+  databases before it joined ``make signoff``.
+- The router's moves of clock wires in the ECO are reported, not prevented.

@@ -50,4 +50,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 31   port repair, base revision         sign-off (pass)  +0.042      0.00       +0.036               0           0          1,054,041
 31   port repair, B-stepping ECO        ECO, stopped     not run     not run    not run              not run     not run    not run
 32   port repair, B-stepping ECO        ECO, stopped     +0.112      0.00       -0.003 (60 ps)       not run     not run    not read
+33   port repair, base revision         sign-off (pass)  +0.042      0.00       +0.036               0           0          1,054,041
+33   port repair, B-stepping ECO        sign-off (pass)  +0.199      0.00       +0.022 (60 ps)       0           0          1,062,937
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

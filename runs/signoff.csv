@@ -28,16 +28,16 @@ sgm_engine_125,synth_cells,45141
 sgm_engine_125,timed_endpoints,37641
 sgm_engine_125,wire_length_um,3.86424e+06
 sgm_engine_eco,bench_cycles_per_disparity,4
-sgm_engine_eco,cell_area_um2,1.05593e+06
+sgm_engine_eco,cell_area_um2,1.06294e+06
 sgm_engine_eco,core_area_um2,6.4271e+06
 sgm_engine_eco,die_area_um2,6.51608e+06
-sgm_engine_eco,excepted_endpoints,2722
-sgm_engine_eco,exceptions,8
-sgm_engine_eco,hold_slack_ns,0.00943
-sgm_engine_eco,max_delays_ns,172.099
+sgm_engine_eco,excepted_endpoints,2748
+sgm_engine_eco,exceptions,7
+sgm_engine_eco,hold_slack_ns,0.021631
+sgm_engine_eco,max_delays_ns,171.339
 sgm_engine_eco,period_ns,8.51
-sgm_engine_eco,power_mw,66.2511
-sgm_engine_eco,setup_slack_ns,0.040402
-sgm_engine_eco,synth_cells,45123
-sgm_engine_eco,timed_endpoints,37643
-sgm_engine_eco,wire_length_um,3.58723e+06
+sgm_engine_eco,power_mw,65.8699
+sgm_engine_eco,setup_slack_ns,0.198627
+sgm_engine_eco,synth_cells,46032
+sgm_engine_eco,timed_endpoints,46169
+sgm_engine_eco,wire_length_um,3.59173e+06

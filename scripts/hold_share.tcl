@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters [$master getName]
@@ -72,7 +72,7 @@ if {$cell_count == 0 || $cell_area <= 0.0} {
 
 # Report the share against the limit
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "hold-share: %d hold buffers (instances named hold<N>), %.1f um2" $hold_count $hold_area]
+puts [format "hold-share: %d hold buffers (instances named hold<N>, at any module path), %.1f um2" $hold_count $hold_area]
 dict for {name count} $hold_masters {
     puts "hold-share:   $name $count"
 }

@@ -18,10 +18,11 @@ set free_area [expr {([$core dx] / $dbu) * ([$core dy] / $dbu) - 350.0 * 350.0}]
 # Choose the cells to add
 switch $::env(FAULT_KIND) {
     hold {
-        # Use delay cells under the names that hold repair gives
+        # Use delay cells under the names that hold repair gives inside a
+        # unit, so that a count of top-level names alone misses them
         set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
         set wanted [expr {0.15 * $cell_area}]
-        set prefix hold
+        set prefix u_cost/hold
         set first 900000
     }
     area {

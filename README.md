@@ -15,23 +15,27 @@ from the repaired RTL (see Closed and open).
 
 The RTL was repaired after release 1.1 for five faults at the ports, and
 two checks were brought back to the requirements: `scan_en` is timed in
-`shift`, and the B stepping's ECO adds no antenna diode (record 23). Run
-31, `make signoff` at commit b76f9c0, laid out the base revision again from
-the repaired RTL and signed it off, but not yet the B revision:
+`shift`, and the B stepping's ECO adds no antenna diode (record 23). Both
+117.5 MHz revisions were laid out again from the repaired RTL and signed
+off:
 
-- The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
-  with setup +0.042 ns, hold +0.036 ns, no pin over its transition limit,
-  and DRC, LVS and antennas clean. The own checks passed 4 of 4 (with the
-  check scripts of commit ec1e051, which spell top-level flop names as the
-  netlist does), and `make views VIEW_VARIANTS=closure` wrote its 11 views.
-- The B stepping is not built. Its ECO stopped with a segmentation fault in
-  the router's pin access while routing the nets that it had split for the
-  antenna rule, in run 30, in run 31 and in run 32, where the split ran in a
-  session of its own after the pass but its second round still followed a
-  first detailed route in that session. Each round of splits now runs in a
-  session of its own (commit 775b7c3); that has not yet run inside a whole
-  ECO. So the B revision of the repaired RTL is not signed off, and
-  `make signoff` failed on the ECO and on the checks of its database.
+- The base revision (A stepping), run 31 (`make signoff` at commit
+  b76f9c0): `SIGNOFF PASS sgm_engine: 29 passed`, with setup +0.042 ns,
+  hold +0.036 ns, no pin over its transition limit, and DRC, LVS and
+  antennas clean. Run 33 signed off the same database again with the same
+  result.
+- The B revision (B stepping), run 33 (`make signoff` at commit 84a7090):
+  the hold-and-transition ECO ran whole on run 31's closure database, and
+  `SIGNOFF PASS sgm_engine_eco: 30 passed`, with setup +0.199 ns, hold
+  +0.022 ns at 60 ps, no data pin over 0.75 ns, and DRC, LVS and antennas
+  clean. The ECO added 392 cells (0.61%) and no diode, resized 186 and moved
+  68 by at most 4.75 um. A second run of the ECO at the same thread count
+  gave a database with the same MD5.
+- `make signoff` passed whole in run 33: both sign-offs, the own checks on
+  both databases (4 of 4 each), the ECO's figures, the 11 views of each
+  revision and the picture. Its hold-share check still counted only
+  top-level buffers; the corrected script, run on both databases after it,
+  gives 2.37% and 2.43% (see Closed and open).
 
 Release 1.0 (commit d3080a3, run 15, record 15) and release 1.1 (commit
 84e7d2e, run 26, record 22) were built from the RTL before the repair.
@@ -44,31 +48,32 @@ stages that run on the new layout, and the grade's steps wait with it.
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
-`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 31's
-databases with extracted parasitics, unless the row says otherwise. Where
+`signoff run signoff/sgm_engine_eco.toml` for the B revision, on the
+databases of run 31 (base) and run 33 (B) with extracted parasitics,
+unless the row says otherwise. Where
 the two revisions have different limits, the B limit is in brackets.
 
-| target | required | base revision (A), run 31 | ECO revision (B) | source |
+| target | required | base revision (A), run 31 | ECO revision (B), run 33 | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.042 ns setup slack (`func`); `shift` +15.67 ns at 40 ns | not built | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.036 ns worst hold slack, both modes (fast corner) | not built | sign-off |
-| `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | not built | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[53]` at 0.533 ns (SRAM limit 0.595 ns); clock pins within 96 ps at typical | not built | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 47.3 fF | not built | sign-off |
-| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | ECO not finished | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.650 / 2.984 / 3.789 ns at slow (least, mean, greatest; `make views`); the closure's repeater step added a buffer on each of two clock feeds of `u_path_td`'s gated clock | not built | as stated |
-| port skew | 0.5 ns at the port registers | 0.252 ns (`clk_core`, slow, `func`) | not built | sign-off |
-| hold buffers | at most 10% of cell area | 1.08% | not built | `make own-checks` |
-| utilization | 54% | 53.7% of the core less the keep-out | not built | `make own-checks` |
+| clock | 8.51 ns, setup at the slow corner | +0.042 ns setup slack (`func`); `shift` +15.67 ns at 40 ns | +0.199 ns setup slack (`func`); `shift` +15.86 ns at 40 ns | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.036 ns worst hold slack, both modes (fast corner) | +0.022 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
+| `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | timed in `shift` as in the base, within the slacks above | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[53]` at 0.533 ns (SRAM limit 0.595 ns); clock pins within 96 ps at typical | no pin over; worst data pin `u_gather/_3223_/A` at 0.691 ns of 0.75 ns (slow); clock pins within 95 ps at typical | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 47.3 fF | no pin over, worst 52.9 fF | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 392 cells added (0.61%), 0 removed, 186 resized, 68 moved by at most 4.75 um, no antenna diode; clock-tree cells, registers and macros (10,942) unchanged; 14 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.650 / 2.984 / 3.789 ns at slow (least, mean, greatest; `make views`); the closure's repeater step added a buffer on each of two clock feeds of `u_path_td`'s gated clock | cells as in the base; `clk_core` flops 2.641 / 2.974 / 3.697 ns at slow, `clk_ctrl` about 0.08 ns earlier than the base (integration notes) | as stated |
+| port skew | 0.5 ns at the port registers | 0.252 ns (`clk_core`, slow, `func`) | 0.243 ns (`clk_core`, slow, `func`) | sign-off |
+| hold buffers | at most 10% of cell area | 2.37% (run 33's count; run 31's 1.08% missed buffers inside units) | 2.43% | `make own-checks`, `make eco-checks` |
+| utilization | 54% | 53.7% of the core less the keep-out | 53.8% | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,076 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.16% (1.86 mV) at 65.8 mW | not built | sign-off |
-| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | not built | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (3,450 s), LVS clean, no net over an antenna rule, 0 router violations | not built | sign-off |
-| equivalence | the ECO changes no function | synthesized netlist against RTL passes (25 of 29,247 compare points on 20,000 random cycles) | not built | sign-off `equiv`, `rtl` |
+| static IR drop | 3% per rail | 0.16% (1.86 mV) at 65.8 mW | 0.15% (1.85 mV) at 65.9 mW | sign-off |
+| port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | pass | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (3,450 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (3,772 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
+| equivalence | the ECO changes no function | synthesized netlist against RTL passes (25 of 29,247 compare points on 20,000 random cycles) | passes as for the base; sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.3% of lines, 96.7% of branches | the same RTL | sign-off |
 | mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 23, 90) are argued in the review table | the same RTL | sign-off |
-| scan | 8 chains, balanced | 8 chains of 1,026 or 1,027 flops; every flop holds its place in the stitching report, with four-state reset in Icarus | not built | `make own-checks` |
+| scan | 8 chains, balanced | 8 chains of 1,026 or 1,027 flops; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift check passes on the ECO database | `make own-checks` |
 
 ## Using the repository
 
@@ -102,7 +107,8 @@ hold-and-transition ECO on CPUs 0 to 7 (`make eco`), signs off the B
 revision, and runs the own checks on both databases (`make own-checks`:
 scan shift through every chain with each flop checked against the stitching
 report, four-state reset in Icarus, hold-buffer share, utilization without
-the keep-out), the ECO's own figures (`make eco-checks`), the hand-off
+the keep-out), the ECO's own figures (`make eco-checks`), a report of the
+nets whose wires the ECO changed (`make eco-wire-changes`), the hand-off
 views of both revisions (`make views VIEW_VARIANTS="closure eco"`) and the
 picture. It fails if any of them fails. Run it in a clean checkout to
 rebuild everything from source. The scan-shift check compares each chain's
@@ -118,6 +124,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make closure-finish` (each reruns only when the content of its inputs
 changes), `make views VIEW_VARIANTS=closure`, `make placed-timing`,
 `make layout-image`, `make own-checks-fault`, `make eco-checks-fault`,
+`make eco-wire-changes`,
 `make model` (regenerates `tests/cases` from the reference model),
 `make bench` and `make mutants`. The grade's stages are `make g125-synth`
 to `make g125-final` (`G125_CPUS`, 7 threads), with `make g125-placed-timing`,
@@ -154,33 +161,33 @@ the bench; the reference model and the testbench; the constraints by mode,
 with `scan_en` timed in `shift`; the flow from synthesis through scan, the
 clock tree, routing, the closure ECO with its repeater step round the
 SRAMs, and the GDS; the B stepping's hold-and-transition ECO, which adds
-only buffers and resized cells; the own sign-off scripts and the ECO's
-figures, each seen failing on a damaged copy (the ECO's figures also on an
-added antenna diode); the placement gate; the hand-off views of both
-revisions.
+only buffers and resized cells, splits nets over the antenna rule with a
+buffer instead of a diode, and runs each round of splits in an OpenROAD
+session of its own; sign-off of both 117.5 MHz revisions of the repaired
+RTL (runs 31 and 33); the own sign-off scripts and the ECO's figures, each
+seen failing on a damaged copy (the ECO's figures also on an added antenna
+diode); the placement gate; the hand-off views of both revisions.
 
 Open, each with its reason:
 
-- The B stepping of the repaired RTL is not built or signed off. Its ECO
-  stopped in the first pass of run 31, and after the first pass of run 32
-  (which left setup met, one hold endpoint and 12 pins over 0.75 ns for the
-  later passes), with a segmentation fault in the router's pin access
-  (`FlexPA::genInstRowPattern`) on the nets of the antenna splits. Every crash came in a detailed route that followed another one in
-  the same OpenROAD session after new cells were legalized; each first
-  round in a fresh session routed cleanly (run 29 and run 32's first round).
-  Each round now runs in a session of its own, which has been tried on run
-  32's first-pass database but not in a whole ECO. The antenna check is
-  therefore restored and met in the ECO's figures only as far as that trial
-  goes; `signoff/pending` has no row for it, because the B sign-off did not
-  run.
-- Release 1.0's B revision (run 15) remains the last signed-off B
-  database, of the RTL before the repair.
 - The 125 MHz grade has not been laid out from the repaired RTL. Its
   closure waits, and `make signoff` leaves it out. Its bench, coverage and
   mutants run on the repaired RTL at 8.0 ns, and CI takes it through
   global placement. Its last sign-off, `SIGNOFF PASS sgm_engine_125: 30
   passed` in run 27 on a hand-finished database, was of the RTL before the
   repair (record 21).
+- The B stepping's ECO keeps every clock cell, but its detailed routing
+  moved the wires of 14 clock nets beside the nets that it routed again,
+  and `clk_ctrl` arrives about 0.08 ns earlier than in the base because its
+  root wires' neighbours changed (run 33, `make eco-wire-changes`). Nothing
+  in the flow locks clock wires; sign-off's `frozen` check compares cells
+  and connections, and passes. The B revision's views and clock figures
+  are its own (integration notes).
+- The own check of the hold-buffer share counted only buffers at the top
+  level until this revision, so runs 13 to 31 reported about half the
+  share (1.08% for run 31's base, 2.37% by the corrected count). The
+  corrected script was run on both databases of run 33 after `make
+  signoff`, and its damaged copy now hides the buffers inside a unit.
 - Mutant 23 survives: the owed-frame count saturating at 5 shows only when
   the cameras are more than seven frames apart, which the interface does
   not allow (review table, Surviving mutants). Mutants 8, 12 and 90
@@ -199,12 +206,13 @@ Open, each with its reason:
   logic in reset is not visible at the ports.
 - Sign-off's equivalence check rests 25 of 29,247 compare points on 20,000
   random cycles rather than a proof (`u_resample_l.lower[*]`), as its own
-  note says.
+  note says, in both revisions.
 - The scan-shift check simulates shift only, with zero cell and wire delays
   and stubbed SRAMs, so it sees neither the shift timing nor capture.
 - The cell count is 43,256 against the planned 30,000, mostly in the
   census and cost units, at the smaller accepted disparity range.
-- The B stepping's ECO legalization was not repeatable from run to run in
-  release 1.1's run (record 22); the cause in the placer was not found,
-  and run 31's B database was built once.
+- In release 1.1's run the B stepping's ECO did not repeat release 1.0's
+  database (record 22), and the cause was not found. In run 33 two runs of
+  the ECO on the same closure database at 8 threads, on different CPUs,
+  gave the same MD5 after every pass.
 - No locked limit was found to misstate the requirements.
