@@ -97,8 +97,8 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of 877dfe6
-with an empty home, passed 14 of 14 in 29 minutes.
+`ci: N passed, N failed`. Its last dry run, from a clean clone of 6bf8666
+with an empty home, passed 14 of 14 in 22 minutes.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
