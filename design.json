@@ -57,8 +57,8 @@
       "+test=workload",
       "+test=min_period",
       "+test=widths +then=frame_size",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=1 +then=reset_between",
+      "+test=stalls +seed=2 +then=enable_resync",
       "+test=overrun +then=ring_slot",
       "+test=resets +seed=1 +then=reset_edges",
       "+test=resets +seed=2",

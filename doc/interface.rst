@@ -158,9 +158,10 @@ the ring while FRAME was written again.
   the next frame.
 * ENABLE acts on the first frame that neither camera has begun when it is
   written, and on both cameras alike. Setting it starts the engine at that
-  frame, and clearing it drops that frame and the ones after it; a frame
+  frame, and clearing it drops that frame and the ones after it. A frame
   that either camera has begun is completed or dropped on both as it was
-  begun.
+  begun. Setting ENABLE also pairs the cameras again from the frames they
+  are in (see Frame pairing).
 
 Where requests meet
 -------------------
@@ -257,13 +258,44 @@ running, and a stall longer than the spare rows can absorb overruns.
 Frame pairing
 -------------
 
-The engine pairs the n-th start of frame of one camera with the n-th of the
-other, counting from the release of ``rst_core_n``. Release the reset while
-the next start of frame of both cameras belongs to the same frame. A frame
+The engine pairs each start of frame of one camera with a start of frame of
+the other. Two starts of frame belong to the same frame when the camera that
+began first has sent fewer than H/2 rows of it (rows ended with TLAST, H from
+FRAME) by the time the other camera begins. The starts of the same frame of
+the two cameras must therefore be fewer than H/2 rows apart, counted in rows
+of the camera ahead. At 640 x 480 and 60 fps the bound is 240 rows, and
+cameras a few rows apart meet it with a wide margin.
+
+While both cameras run, the engine counts their starts of frame. A frame
 that one camera has begun and the other has not is taken or dropped by the
 other camera as it was by the first, whatever ENABLE holds by then, and a
 frame that was dropped on both cameras before one of them began it is
-dropped by that camera when it arrives. The cameras may be up to seven
-frames apart. Setting ENABLE keeps at most one frame of that difference, so
-after a camera has stopped for longer and started again, clearing and
-setting ENABLE pairs the cameras' next frames again.
+dropped by that camera when it arrives. A camera can fall up to seven frames
+behind the other and catch up.
+
+Setting ENABLE pairs the cameras again from where they stand. If the latest
+start of frame of either camera began the frame that the other camera is
+in, the next start of frame of each camera begins a new frame. If it began a
+frame that the other camera has not begun, the other camera's next start of
+frame is paired with that frame, which is taken or dropped on both as it was
+begun. Frames that a camera is further ahead are not kept. After a camera
+has stopped and started again, or after the cameras have fallen out of line
+for any other reason, clearing and setting ENABLE therefore pairs the
+cameras' next frames again.
+
+A core reset clears ENABLE, and when it is released a camera can be in a
+frame that it began before the release. The first start of frame of one
+camera after the release is then matched against the other camera's first
+one. If the other camera begins fewer than H/2 rows later, both starts
+belong to the same frame. If it begins later than that, the first camera's
+start belonged to the frame that the other camera was in at the release,
+and the other camera's start begins a new frame. Either way the frames
+begun before ENABLE is set again are dropped on both cameras, and the
+frames after them are paired.
+
+Set ENABLE after a core reset no sooner than one frame time after the
+release, so that a camera has begun a frame since. If it is set before
+either camera has begun one, while a camera is in a frame that it began
+before the release, the other camera's next start of frame is taken as a
+new frame, and the two cameras can be paired a frame apart until ENABLE is
+cleared and set again.

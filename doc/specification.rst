@@ -342,12 +342,21 @@ camera as an ordinary overrun.
 The two frame queues never slip against each other. The top level counts the
 starts of frame of both cameras and keeps, for each frame that only one
 camera has begun, whether it was taken, so ENABLE acts on the same frame of
-both cameras. Each ingress unit adds every frame that a flush drops before
-it has begun it to the frames that it still owes, and drops that many at
-their starts of frame. Each queued frame carries the size that its ingress
-unit took at its start of frame, and the scheduler and the census, cost and
-path units run the frame at the left camera's size. The interface
-specification, section Frame pairing, gives the limits.
+both cameras. Each ingress unit counts the rows that its camera has sent
+since its latest start of frame, and the top level records, at each start of
+frame, whether the other camera had sent fewer than H/2 rows of its own
+latest frame, which makes the two starts the same frame. Setting ENABLE
+takes the count difference from that record, 0 or one frame either way,
+with the choice made for the leading camera's latest frame. After a core
+reset, a start of frame of one camera that comes while ENABLE is 0 and
+before the other camera's first is dropped without being counted, and the
+other camera's first start of frame is dropped with it when it comes
+fewer than H/2 rows later. Each ingress unit adds every frame that a flush
+drops before it has begun it to the frames that it still owes, and drops
+that many at their starts of frame. Each queued frame carries the size that
+its ingress unit took at its start of frame, and the scheduler and the
+census, cost and path units run the frame at the left camera's size. The
+interface specification, section Frame pairing, gives the limits.
 
 Memories
 --------

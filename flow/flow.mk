@@ -10,7 +10,8 @@ OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -threads 8 -exit
 
 # Stage inputs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/synth.mk \
+SYNTH_DESIGN := $(FLOW_WORK)/synth_design.json
+SYNTH_INPUTS = $(SYNTH_DESIGN) $(RTL_FILES) flow/config.mk flow/synth.mk \
 	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan_post.tcl flow/keepout.tcl \
 	flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/query.tcl \
@@ -22,7 +23,11 @@ ROUTE_INPUTS = flow/route.mk
 
 .PHONY: synth floorplan global-place place cts grt route finish closure closure-finish layout-image-final synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
 
+# Hash only the parts of design.json that synthesis reads, so that a change
+# to the bench's runs keeps the layout
 synth:
+	@mkdir -p $(FLOW_WORK)
+	@python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "clocks", "reset")}, indent=1))' > $(SYNTH_DESIGN)
 	@flow/stage.sh synth $(FLOW_RESULTS)/1_synth.odb "" $(SYNTH_INPUTS) -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@$(MAKE) --no-print-directory synth-report

@@ -118,8 +118,31 @@ module sgm_engine #(
     logic [3:0]   lead_next;
     logic [2:0]   lag;
     logic [6:0]   choice;
+    logic [6:0]   choice_base;
     logic [6:0]   choice_next;
     logic         oldest;
+    logic         active_l;
+    logic         active_r;
+    logic [8:0]   rows_l;
+    logic [8:0]   rows_r;
+    logic         near_l;
+    logic         near_r;
+    logic         fresh_l;
+    logic         fresh_r;
+    logic         open_l;
+    logic         open_r;
+    logic         kept_l;
+    logic         kept_r;
+    logic         took_l;
+    logic         took_r;
+    logic [1:0]   place;
+    logic [1:0]   place_next;
+    logic         hold_l;
+    logic         hold_r;
+    logic         match_l;
+    logic         match_r;
+    logic         count_l;
+    logic         count_r;
 
     // ingress to line buffers
     logic         wr_load_l;
@@ -225,39 +248,77 @@ module sgm_engine #(
     // lead is the left count less the right one, and choice holds whether
     // each frame that only the leading camera has begun was taken, newest
     // in bit 0. The other camera follows that choice when it begins the
-    // frame, so ENABLE acts on the same frame of both. Setting ENABLE keeps
-    // at most one such frame, so a camera that fell further behind is
-    // brought back into line.
+    // frame, so ENABLE acts on the same frame of both.
+    //
+    // Two starts of frame are the same frame when the camera that began
+    // first had sent fewer than H/2 rows since its start of frame when the
+    // other began (near). place records that for the latest start of frame:
+    // 0 when it began the frame that the other camera is in, 1 when the
+    // left camera began a frame that the right has not, 2 the reverse.
+    // Setting ENABLE sets lead from place, and hands the other camera
+    // whether the leading camera kept its latest frame, so the cameras' next
+    // frames pair again whatever the count held.
+    //
+    // After a core reset (fresh: no start of frame since), a camera may be
+    // in a frame that it began before the release. A start of frame of the
+    // other camera while ENABLE is 0 may be that frame, so it is dropped
+    // and left open without counting. The other camera's first start of
+    // frame then pairs with it when near, and counts as a new frame when not.
     assign rebase = cfg_enable && !enable_seen;
+    assign near_l = active_l && rows_l < {1'b0, cfg_height[8:1]};
+    assign near_r = active_r && rows_r < {1'b0, cfg_height[8:1]};
 
     always_comb begin
-        lead_base = lead;
-        if (rebase && !lead[3] && lead > 4'd1)
-            lead_base = 4'd1;
-        if (rebase && lead[3] && lead < 4'hf)
-            lead_base = 4'hf;
+        lead_base   = lead;
+        choice_base = choice;
+        if (rebase) begin
+            lead_base   = place == 2'd1 ? 4'd1 : place == 2'd2 ? 4'hf : 4'd0;
+            choice_base = {choice[6:1], place == 2'd1 ? took_l : took_r};
+        end
         lag    = lead_base[3] ? 3'(-lead_base) : lead_base[2:0];
-        oldest = lag == 3'd0 ? 1'b0 : choice[lag - 3'd1];
+        oldest = lag == 3'd0 ? 1'b0 : choice_base[lag - 3'd1];
+
+        // hold or match a start of frame after a core reset
+        hold_l  = start_of_frame_l && !start_of_frame_r && fresh_r && !cfg_enable;
+        hold_r  = start_of_frame_r && !start_of_frame_l && fresh_l && !cfg_enable;
+        match_l = start_of_frame_l && !start_of_frame_r && !hold_l && open_r && near_r;
+        match_r = start_of_frame_r && !start_of_frame_l && !hold_r && open_l && near_l;
+
         take_l = lead_base[3] ? oldest : cfg_enable;
         take_r = !lead_base[3] && lead_base != 4'd0 ? oldest : cfg_enable;
+        if (hold_l || match_l)
+            take_l = 1'b0;
+        if (hold_r || match_r)
+            take_r = 1'b0;
 
         // step the count, saturating seven frames apart
+        count_l     = start_of_frame_l && !hold_l && !match_l;
+        count_r     = start_of_frame_r && !hold_r && !match_r;
         lead_next   = lead_base;
-        choice_next = choice;
-        if (start_of_frame_l && start_of_frame_r) begin
+        choice_next = choice_base;
+        if (count_l && count_r) begin
             if (lead_base != 4'd0)
-                choice_next = {choice[5:0], cfg_enable};
-        end else if (start_of_frame_l) begin
+                choice_next = {choice_base[5:0], cfg_enable};
+        end else if (count_l) begin
             if (!lead_base[3])
-                choice_next = {choice[5:0], cfg_enable};
+                choice_next = {choice_base[5:0], cfg_enable};
             if (lead_base != 4'd7)
                 lead_next = lead_base + 4'd1;
-        end else if (start_of_frame_r) begin
+        end else if (count_r) begin
             if (lead_base[3] || lead_base == 4'd0)
-                choice_next = {choice[5:0], cfg_enable};
+                choice_next = {choice_base[5:0], cfg_enable};
             if (lead_base != 4'h9)
                 lead_next = lead_base - 4'd1;
         end
+
+        // where the latest start of frame stands against the other camera
+        place_next = place;
+        if (start_of_frame_l && start_of_frame_r)
+            place_next = 2'd0;
+        else if (start_of_frame_l)
+            place_next = hold_l || near_r ? 2'd0 : 2'd1;
+        else if (start_of_frame_r)
+            place_next = hold_r || near_l ? 2'd0 : 2'd2;
     end
 
     always_ff @(posedge clk_core or negedge rst_sync_n) begin
@@ -265,10 +326,30 @@ module sgm_engine #(
             enable_seen <= 1'b0;
             lead        <= '0;
             choice      <= '0;
+            place       <= '0;
+            fresh_l     <= 1'b1;
+            fresh_r     <= 1'b1;
+            open_l      <= 1'b0;
+            open_r      <= 1'b0;
+            took_l      <= 1'b0;
+            took_r      <= 1'b0;
         end else begin
             enable_seen <= cfg_enable;
             lead        <= lead_next;
             choice      <= choice_next;
+            place       <= place_next;
+            if (start_of_frame_l) begin
+                fresh_l <= 1'b0;
+                open_l  <= hold_l;
+                open_r  <= 1'b0;
+                took_l  <= kept_l;
+            end
+            if (start_of_frame_r) begin
+                fresh_r <= 1'b0;
+                open_r  <= hold_r;
+                open_l  <= 1'b0;
+                took_r  <= kept_r;
+            end
         end
     end
 
@@ -292,6 +373,9 @@ module sgm_engine #(
         .flush         (flush),
         .flush_pos     (flush_pos),
         .start_of_frame    (start_of_frame_l),
+        .frame_kept        (kept_l),
+        .active            (active_l),
+        .rows              (rows_l),
         .frame_pending     (frame_pending_l),
         .frame_base        (frame_base_l),
         .frame_width_head  (frame_width_l),
@@ -326,6 +410,9 @@ module sgm_engine #(
         .flush         (flush),
         .flush_pos     (flush_pos),
         .start_of_frame    (start_of_frame_r),
+        .frame_kept        (kept_r),
+        .active            (active_r),
+        .rows              (rows_r),
         .frame_pending     (frame_pending_r),
         .frame_base        (frame_base_r),
         .frame_width_head  (),

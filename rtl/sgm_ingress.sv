@@ -24,6 +24,9 @@ module sgm_ingress (
     input  logic [1:0]  flush_pos,
 
     output logic        start_of_frame,
+    output logic        frame_kept,
+    output logic        active,
+    output logic [8:0]  rows,
     output logic        frame_pending,
     output logic [5:0]  frame_base,
     output logic [9:0]  frame_width_head,
@@ -88,7 +91,6 @@ module sgm_ingress (
     logic [3:0]  skip_sum;
 
     logic        frame_start;
-    logic        frame_kept;
     logic        frame_open;
     logic        frame_live;
     logic [8:0]  row_index;
@@ -122,6 +124,22 @@ module sgm_ingress (
             beat_valid <= 1'b0;
         else
             beat_valid <= cam_tvalid && cam_tready;
+    end
+
+    // Count the rows that the camera has sent since its latest start of
+    // frame, or since the reset before its first, for the frame pairing.
+    // active says that a beat has come since the reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            rows   <= '0;
+        end else if (beat_valid) begin
+            active <= 1'b1;
+            if (beat_user)
+                rows <= 9'(beat_last);
+            else if (beat_last && rows != 9'h1ff)
+                rows <= rows + 9'd1;
+        end
     end
 
     always_ff @(posedge clk) begin

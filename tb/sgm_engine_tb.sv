@@ -165,6 +165,10 @@ module sgm_engine_tb;
     int monitor_done = 0;
     longint monitor_beats = 0;
 
+    // Where pairing is undefined, unexpected frames are counted, not judged
+    bit loose_output = 1'b0;
+    int loose_frames = 0;
+
     // throughput window
     int measure_frame = -1;
     int measure_first_row = 0;
@@ -201,6 +205,13 @@ module sgm_engine_tb;
     longint mark_cycle [2] = '{-1, -1};
     int frame_gap = 1000;
     bit [1:0] camera_busy = '0;
+
+    // latest start of frame of each camera, and whether a frame whose first
+    // start of frame comes now is to be output
+    int start_frame [2] = '{-1, -1};
+    longint start_cycle [2] = '{-1, -1};
+    longint start_period [2] = '{0, 0};
+    bit take_frames = 1'b0;
 
     // camera requests
     int camera_request [2] = '{-1, -1};
@@ -393,6 +404,13 @@ module sgm_engine_tb;
                 monitor_done++;
                 monitor_frame = -1;
             end
+            if (monitor_frame < 0 && expect_frames.size() == 0 && loose_output) begin
+                if (disp_tuser) begin
+                    loose_frames++;
+                    note("a frame starts on the stream while the pairing is undefined");
+                end
+                return;
+            end
             if (monitor_frame < 0)
                 start_output_frame();
             if (monitor_frame < 0)
@@ -528,6 +546,12 @@ module sgm_engine_tb;
                     cam_tlast[camera] = (index == count - 1);
                     if (row == mark_row[camera] && index == 0)
                         mark_cycle[camera] = core_cycle;
+                    if (row == 0 && index == 0) begin
+                        if (start_cycle[camera] >= 0)
+                            start_period[camera] = core_cycle - start_cycle[camera];
+                        start_frame[camera] = frame;
+                        start_cycle[camera] = core_cycle;
+                    end
                     @(posedge clk_core);
                     cycle++;
 
@@ -2795,6 +2819,294 @@ module sgm_engine_tb;
             lead_case(1, 2);
         endtask
 
+        // wait until both cameras have begun `frame` of the stream
+        static task automatic wait_begun(input int frame);
+            while (start_frame[0] < frame || start_frame[1] < frame)
+                @(posedge clk_core);
+        endtask
+
+        // A register write takes 10 to 20 core cycles. Move on past a start
+        // of frame that falls within 40 cycles of now, so that the frame an
+        // ENABLE write acts on is known.
+        static task automatic away_from_starts();
+            longint next;
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int camera = 0; camera < 2; camera++) begin
+                    next = start_cycle[camera] + start_period[camera];
+                    if (core_cycle < start_cycle[camera] + 8)
+                        wait_until_cycle(start_cycle[camera] + 8);
+                    else if (core_cycle + 40 > next && core_cycle < next + 8)
+                        wait_until_cycle(next + 8);
+                end
+            end
+        endtask
+
+        // Wait for a random moment within the next frame time, or with
+        // `between` for one between the cameras' starts of the next frame,
+        // the `ahead` camera's first.
+        static task automatic enable_moment(input int ahead, input bit between);
+            longint next;
+            if (between) begin
+                while (start_frame[ahead] <= start_frame[1 - ahead])
+                    @(posedge clk_core);
+                next = start_cycle[1 - ahead] + start_period[1 - ahead];
+                wait_until_cycle(start_cycle[ahead] + $urandom_range(8, int'(next - start_cycle[ahead]) - 40));
+            end else begin
+                repeat ($urandom_range(0, int'(start_period[ahead]) - 1)) @(posedge clk_core);
+            end
+            away_from_starts();
+        endtask
+
+        // Expect each frame of a stream from 0 to last that finds
+        // take_frames set at its first start of frame, on either camera.
+        static task automatic follow_enable(input int last);
+            for (int frame = 0; frame <= last; frame++) begin
+                while (start_frame[0] < frame && start_frame[1] < frame)
+                    @(posedge clk_core);
+                if (take_frames)
+                    expect_frame(frame, MODE_WHOLE);
+                else
+                    note($sformatf("frame %0d begun with ENABLE clear or while the pairing is undefined, so left out", frame));
+            end
+        endtask
+
+        // wait for every expected frame, and name the first one missing
+        static task automatic drain_output(input longint timeout_cycles, input string what);
+            logic [31:0] status;
+            logic [31:0] position;
+            longint limit;
+            int missing;
+            limit = core_cycle + timeout_cycles;
+            while (expect_frames.size() != 0 || monitor_frame >= 0) begin
+                if (core_cycle > limit) begin
+                    missing = expect_frames.size() + (monitor_frame >= 0 ? 1 : 0);
+                    status_read(status);
+                    register_read(ADDR_POSITION, position);
+                    fail($sformatf("%s: %0d frames from frame %0d on did not come out within %0d cycles after the cameras stopped (STATUS %h, POSITION %h)",
+                                   what, missing, monitor_frame >= 0 ? monitor_frame : expect_frames[0], timeout_cycles,
+                                   status, position));
+                    return;
+                end
+                @(posedge clk_core);
+            end
+        endtask
+
+        // Both cameras stream frames 0 to 11 at 64 x 16, a row every 288
+        // cycles and a frame every 5,680, the right camera `skew` cycles
+        // behind. rst_core_n falls `fall` cycles after the left camera's
+        // start of frame 3 and is released 24 cycles later, before the right
+        // camera's. Frame 3 must be lost and frames from 4 on must pair.
+        // ENABLE is then cleared at a random moment once both cameras have
+        // begun frame 5, and set again at one after frame 6 or 7.
+        static task automatic reset_between_case(input int fall, input int skew, input bit between);
+            int period;
+            int base;
+            int done_at_reset;
+            int resume;
+            logic [31:0] status;
+            logic [31:0] position;
+
+            period = 288;
+            wait_idle();
+            configure_frame(0, 1'b0);
+            fill_offsets(0, 0);
+            enable_engine(1'b1);
+            register_write(ADDR_STATUS, 32'h7);
+            base = monitor_done;
+            done_at_reset = base;
+            set_cameras(period, PACE_BURST, 0);
+            start_delay[1] = skew;
+            start_frame = '{-1, -1};
+            start_cycle = '{-1, -1};
+            take_frames = 1'b1;
+            fault_note = $sformatf("rst_core_n released between the cameras' starts of frame 3, the right camera %0d cycles behind, so frame 3 must be lost and every later frame must pair the same frame of both cameras",
+                                   skew);
+            note($sformatf("cameras stream frames 0 to 11, the right camera %0d cycles behind, core reset %0d cycles into frame 3 of the left",
+                           skew, fall));
+            fork
+                camera_stream(0, 11, 1070);
+                camera_stream(1, 11, 1070);
+                follow_enable(11);
+                begin
+                    // A frame leaves the stream about 8,200 cycles after its
+                    // start of frame, so the reset cuts frame 2 short.
+                    while (start_frame[0] < 3)
+                        @(posedge clk_core);
+                    if (monitor_done != base + 2 || monitor_frame != 2)
+                        fail($sformatf("%0d of frames 0 and 1 out and frame %0d on the stream by the left camera's start of frame 3",
+                                       monitor_done - base, monitor_frame));
+                    done_at_reset = monitor_done;
+                    wait_until_cycle(start_cycle[0] + fall - 1);
+                    take_frames = 1'b0;
+                    reset_pulse(1'b1, 1'b0, real'($urandom_range(10, 90)) / 100.0, 24);
+                    if (start_frame[1] >= 3)
+                        fail("the right camera began frame 3 before the release, so the trial misses its case");
+                    note($sformatf("rst_core_n released %0d cycles after the left camera's start of frame 3",
+                                   core_cycle - start_cycle[0]));
+
+                    // Registers are back at reset values and the offset table
+                    // is kept. The engine cannot know the frame that the left
+                    // camera began before the reset, so ENABLE is set once
+                    // the right camera has begun frame 3 too.
+                    configure_frame(4, 1'b0);
+                    wait_begun(3);
+                    take_frames = 1'b1;
+                    enable_engine(1'b1);
+                    note($sformatf("frame registers written again, ENABLE set %0d cycles after the right camera's start of frame 3",
+                                   core_cycle - start_cycle[1]));
+
+                    // clear ENABLE once both have begun frame 5
+                    wait_begun(5);
+                    enable_moment(0, 1'b0);
+                    take_frames = 1'b0;
+                    enable_engine(1'b0);
+                    note($sformatf("ENABLE cleared in frame %0d of the left camera and %0d of the right", start_frame[0],
+                                   start_frame[1]));
+
+                    // set it again a frame or two later
+                    resume = 6 + $urandom_range(0, 1);
+                    wait_begun(resume);
+                    enable_moment(0, between);
+                    take_frames = 1'b1;
+                    enable_engine(1'b1);
+                    note($sformatf("ENABLE set in frame %0d of the left camera and %0d of the right", start_frame[0],
+                                   start_frame[1]));
+                end
+            join
+            drain_output(20000, "frames after the core reset");
+
+            status_read(status);
+            if (status[2:1] !== 2'b00)
+                fail($sformatf("STATUS %h, an overrun after the core reset", status));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != monitor_done - done_at_reset)
+                fail($sformatf("POSITION.FRAMES is %0d, but %0d frames came out after the core reset", position[31:16],
+                               monitor_done - done_at_reset));
+            register_write(ADDR_STATUS, 32'h7);
+            fault_note = "";
+        endtask
+
+        // The report's run, a fall after the left camera's row 0 with the
+        // right camera farther behind and ENABLE set again between the
+        // cameras' starts of frame, and the right camera 100 cycles behind
+        static task automatic test_reset_between();
+            int fall;
+            load_case("enable_skew");
+            watchdog_cycles = core_cycle + 300000;
+            agent_stop();
+            reset_between_case(17, 325, 1'b0);
+            fall = $urandom_range(60, 200);
+            reset_between_case(fall, $urandom_range(fall + 60 > 250 ? fall + 60 : 250, 400), 1'b1);
+            reset_between_case(17, 100, 1'b0);
+        endtask
+
+        // The left camera sends nine frames of 64 x 32 alone at a beat a
+        // cycle. Row 24 of each finds its slot still needed, so each is
+        // dropped on both cameras, and the left camera ends more frames ahead
+        // than the engine keeps. Both cameras then send frames 0 to `last`, a
+        // row every 284 cycles and a frame every 10,160, the `behind` camera
+        // `skew` cycles late. ENABLE is cleared once both have begun frame 1
+        // and set at a random moment within the frame time after both have
+        // begun frame `resume`, with `between` while only one camera has
+        // begun the next frame.
+        static task automatic resync_case(input int behind, input int skew, input int resume, input int last,
+                                          input bit between);
+            string names [2] = '{"left", "right"};
+            int frames_before;
+            int done_at_set;
+            int first_free;
+            logic [31:0] status;
+            logic [31:0] position;
+
+            wait_idle();
+            configure_frame(0, 1'b0);
+            fill_offsets(0, 0);
+            enable_engine(1'b1);
+            register_write(ADDR_STATUS, 32'h7);
+            register_read(ADDR_POSITION, position);
+            frames_before = int'(position[31:16]);
+            done_at_set = monitor_done;
+            first_free = 0;
+            fault_note = $sformatf("the left camera sent nine frames alone, and clearing and setting ENABLE must pair the cameras' next frames again, the %s camera %0d cycles behind",
+                                   names[behind], skew);
+
+            // rows back to back
+            set_cameras(32, PACE_BURST, 0);
+            note("the left camera sends nine frames alone");
+            for (int frame = 0; frame < 9; frame++)
+                send_one(0, frame);
+            repeat (100) @(posedge clk_core);
+            status_read(status);
+            if (status[2:0] !== 3'b010)
+                fail($sformatf("STATUS %h after the left camera overran alone, expected only OVERRUN_L", status));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != frames_before)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d over nine dropped frames", frames_before,
+                               position[31:16]));
+
+            // both cameras, with no frame expected until ENABLE is set again
+            set_cameras(284, PACE_BURST, 0);
+            start_delay[behind] = skew;
+            start_frame = '{-1, -1};
+            start_cycle = '{-1, -1};
+            take_frames = 1'b0;
+            loose_frames = 0;
+            loose_output = 1'b1;
+            note($sformatf("both cameras stream frames 0 to %0d, the %s camera %0d cycles behind", last, names[behind], skew));
+            fork
+                camera_stream(0, last, 1070);
+                camera_stream(1, last, 1070);
+                follow_enable(last);
+                begin
+                    wait_begun(1);
+                    away_from_starts();
+                    enable_engine(1'b0);
+                    note($sformatf("ENABLE cleared in frame %0d of the left camera and %0d of the right", start_frame[0],
+                                   start_frame[1]));
+
+                    // set it at a random moment of the next frame time
+                    wait_begun(resume);
+                    enable_moment(1 - behind, between);
+                    loose_output = 1'b0;
+                    take_frames = 1'b1;
+                    done_at_set = monitor_done;
+                    enable_engine(1'b1);
+                    first_free = (start_frame[0] > start_frame[1] ? start_frame[0] : start_frame[1]) + 1;
+                    note($sformatf("ENABLE set in frame %0d of the left camera and %0d of the right, so frames %0d to %0d must pair",
+                                   start_frame[0], start_frame[1], first_free, last));
+
+                    // A frame stored before the set may still overrun, so
+                    // clear STATUS once both cameras are past it.
+                    wait_begun(first_free);
+                    register_write(ADDR_STATUS, 32'h7);
+                end
+            join
+            drain_output(30000, $sformatf("frames %0d to %0d after ENABLE was set", first_free, last));
+
+            status_read(status);
+            if (status[2:0] !== 3'b001)
+                fail($sformatf("STATUS %h after frames %0d to %0d, expected FRAME_DONE alone", status, first_free, last));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != frames_before + loose_frames + monitor_done - done_at_set)
+                fail($sformatf("POSITION.FRAMES went from %0d to %0d, but %0d frames came out", frames_before,
+                               position[31:16], loose_frames + monitor_done - done_at_set));
+            register_write(ADDR_STATUS, 32'h7);
+            fault_note = "";
+        endtask
+
+        // Frames 0 to 7 with ENABLE set after frame 3, so frames 5 to 7 and
+        // often 4 are checked, once with each camera behind. In the second
+        // trial frame 4 is begun by the right camera alone when ENABLE is
+        // set. The report's run set it after frame 10 and checked frames 11
+        // to 19.
+        static task automatic test_enable_resync();
+            load_case("drops");
+            watchdog_cycles = core_cycle + 400000;
+            agent_stop();
+            resync_case(1, $urandom_range(0, 400), 3, 7, 1'b0);
+            resync_case(0, $urandom_range(200, 400), 3, 7, 1'b1);
+        endtask
+
         static task automatic run_test(input string name);
             case (name)
                 "workload": test_workload();
@@ -2814,6 +3126,8 @@ module sgm_engine_tb;
                 "enable_skew": test_enable_skew();
                 "drops": test_drops();
                 "enable_lead": test_enable_lead();
+                "reset_between": test_reset_between();
+                "enable_resync": test_enable_resync();
                 default: fail($sformatf("unknown test %s", name));
             endcase
         endtask

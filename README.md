@@ -194,11 +194,14 @@ Open, each with its reason:
   survive as before; two parts of the formal arguments stay unchecked (the
   census ring word written before the first pixel column, and the census
   masking below the frame for mutant 90).
-- The frame pairing counts starts of frame from the release of
-  `rst_core_n`, so a reset released while one camera has begun a frame
-  that the other has not pairs the cameras a frame apart until ENABLE is
-  cleared and set again (interface, Frame pairing). A camera more than
-  seven frames behind the other is out of line in the same way.
+- The frame pairing takes two starts of frame as the same frame only when
+  they are fewer than H/2 rows apart. If ENABLE is set after a core reset
+  before either camera has begun a frame since the release, while a camera
+  is in a frame that it began before it, the cameras can be paired a frame
+  apart until ENABLE is cleared and set again (interface, Frame pairing).
+  The engine cannot tell from its inputs alone whether a camera began its
+  frame before the release. A camera more than seven frames behind the
+  other is also out of line until ENABLE is cleared and set again.
 - The POSITION test sees the old fault only when a read falls in its 4 to
   8 cycle window; its frames' blanking grows by 3 cycles a frame so that
   every phase comes up, and 3 to 5 of 8 frame starts caught it on the old
