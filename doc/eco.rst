@@ -181,80 +181,75 @@ in a session of their own, neither came back.
 Figures
 -------
 
-Run 33 ran the ECO whole on run 31's closure database of the repaired RTL
-(``make signoff`` at commit 84a7090, CPUs 0 to 7, 8 threads): 3,408 s for
-the four passes and 243 s for the final report and GDS. ``make eco-checks``
+Run 34 ran the ECO whole on the closure database of the mended RTL
+(``make signoff`` at commit 99e432c, CPUs 0 to 7, 8 threads): 3,503 s for
+the four passes and 283 s for the final report and GDS. ``make eco-checks``
 passed:
 
 ==========================  ====================================================
-figure                      run 33
+figure                      run 34
 ==========================  ====================================================
-cells added                 392 (0.61% of the base's 64,344), 0 removed: 159
-                            ``sg13g2_buf_4``, 117 ``sg13g2_buf_8``, 33
-                            ``sg13g2_buf_16``, 56 ``sg13g2_dlygate4sd3_1`` and
-                            27 ``sg13g2_dlygate4sd1_1``
-cells resized               186
-cells moved                 68, the largest 4.75 um (``u_csr/_5395_``)
-frozen set                  10,942 clock-tree cells, registers and macros,
+cells added                 338 (0.52% of the base's 64,664), 0 removed: 136
+                            ``sg13g2_buf_4``, 71 ``sg13g2_buf_8``, 46
+                            ``sg13g2_buf_16``, 42 ``sg13g2_dlygate4sd3_1`` and
+                            43 ``sg13g2_dlygate4sd1_1``
+cells resized               227
+cells moved                 91, the largest 4.75 um (``u_path_td/place25463``)
+frozen set                  10,883 clock-tree cells, registers and macros,
                             0 changed
 antenna diodes added        none
-hold buffers                1,582 (56 added), 2.43% of the standard-cell area
-nets routed again           1,030, 84, 10 and 2 by the four passes; 41, 2
-                            and 2 by the antenna splits; 1,365 counted by sign-off's
-                            ``frozen`` check
+hold buffers                1,671 (42 added), 2.55% of the standard-cell area
+nets routed again           974, 90, 11 and 0 by the four passes; 72, 3 and 6
+                            by the antenna splits
 ==========================  ====================================================
 
-The first pass left 19 nets over the antenna rule after its routing; its
-split sessions split 22 failing gates and then 1, the second pass's split 1
-more, and the last two passes' found none, so 24 of the 33
-``sg13g2_buf_16`` are antenna splits. No session stopped. By the ECO's own extraction the first
-pass ended at setup +0.112 ns and hold -0.003 ns (60 ps) with 12 pins over
-0.75 ns, and the second pass at setup +0.116 ns, hold +0.022 ns and no pin
-over; the third and fourth passes added 4 and 1 cells.
+The first pass's split sessions split 38 failing gates and then 2, the
+second pass's split 3 more, and the last two passes' found none, so 43 of
+the 46 ``sg13g2_buf_16`` are antenna splits. No session stopped. By the
+ECO's own extraction the first pass ended at setup +0.054 ns and hold
+-0.024 ns (60 ps) with 2 pins over 0.75 ns, and the second pass at setup
++0.053 ns, hold +0.028 ns and no pin over; the third pass added 3 cells
+and the fourth none.
 
 Sign-off's ``frozen`` check counts no change in the clock tree, ports, pins,
 pin order, outline or logic. The router did move wires of nets that the ECO
 had not touched, beside the nets that it routed again. ``make
 eco-wire-changes`` compares every signal net's wire between the two
-databases, entry by entry, and reports; it judges nothing. In run 33, 977
-of the base's 64,692 signal nets have changed wires, and 233 of them are
+databases, entry by entry, and reports; it judges nothing. In run 34, 979
+of the base's 65,002 signal nets have changed wires, and 215 of them are
 in no pass's list of nets routed again (the antenna splits' nets among
-them). Fourteen are clock nets, with no cell or connection changed: three
-of ``clk_core``'s register tree (``clknet_6_22__leaf_clk_core_regs`` and two
-leaf nets), six of ``u_path_td``'s gated clock, two of ``u_census_l``'s
-gated clocks, one each of the gated clocks of ``u_cost`` and
-``u_census_r``, and one clock-delay net. The root wires of ``clk_ctrl``
-kept their shapes, but with their neighbours routed again two of them read
-44 fF and 19 fF less at the slow corner (a timing report of both databases
-by hand), and ``clk_ctrl`` reaches its flops about 0.08 ns earlier than in
-the base. The B revision's insertion delays are therefore its own, and the
-integration notes give them.
+them). Fifteen are clock nets, with no cell or connection changed, among
+them one leaf net of ``clk_ctrl`` and nets of ``clk_core``'s register tree
+and of the gated clocks of ``u_coord``, ``u_census_l``, ``u_census_r``,
+``u_path_td`` and ``u_linebuf_l``. The B revision's insertion delays differ
+from the base's by up to 0.03 ns; they are its own, and the integration
+notes give them.
 
-The ECO repeats exactly at a fixed thread count: a second run of the stage
-in a clone of commit 84a7090, on CPUs 8 to 14 with 8 threads and a copy of
-the same closure database, wrote databases with the same MD5 after each
-pass as run 33's (final ``6_1_fill.odb`` cd5d9a6fb9b08f313c384df99e57eb6f).
+The ECO repeated exactly at a fixed thread count in run 33: a second run of
+the stage on CPUs 8 to 14 with 8 threads and a copy of the same closure
+database wrote databases with the same MD5 after each pass. Run 34's ECO
+has not been run a second time.
 The earlier tries that shaped the method ran on release 1.0's databases and
 are in records 11 to 16.
 
 Sign-off of the B revision
 --------------------------
 
-Run 33, ``signoff run signoff/sgm_engine_eco.toml --record`` on the ECO
+Run 34, ``signoff run signoff/sgm_engine_eco.toml --record`` on the ECO
 database: ``SIGNOFF PASS sgm_engine_eco: 30 passed``.
 
 ==========================  ====================================================
-figure                      run 33, B revision
+figure                      run 34, B revision
 ==========================  ====================================================
-setup slack                 +0.199 ns (``func``, slow); +15.86 ns in ``shift``
-hold slack                  +0.022 ns with 60 ps (fast, both modes)
-transition                  no pin over 0.75 ns; worst ``u_gather/_3223_/A`` at
-                            0.691 ns (slow)
-SRAM output load            worst 52.9 fF of 64 fF
-port skew                   0.243 ns (``clk_core``, slow, ``func``)
-IR drop                     0.15% (1.85 mV) at 65.9 mW
-DRC, LVS, antenna, routing  0 markers (3,772 s), clean, no net over, 0 violations
-cells, area                 64,736 placed, 1,062,937 um2 of standard cells
-own checks                  4 of 4 (hold share 2.43%, utilization 53.84%)
-views                       11, in 183 s
+setup slack                 +0.151 ns (``func``, slow); +15.80 ns in ``shift``
+hold slack                  +0.028 ns with 60 ps (fast, both modes)
+transition                  no pin over 0.75 ns; worst ``u_path_td/_7151_/B1``
+                            at 0.697 ns (slow)
+SRAM output load            worst 39.4 fF of 64 fF
+port skew                   0.328 ns (``clk_core``, slow, ``func``)
+IR drop                     0.15% (1.80 mV) at 66.5 mW
+DRC, LVS, antenna, routing  0 markers (4,451 s), clean, no net over, 0 violations
+cells, area                 64,986 placed, 1,068,275 um2 of standard cells
+own checks                  4 of 4 (hold share 2.55%, utilization 53.92%)
+views                       11, in 219 s
 ==========================  ====================================================

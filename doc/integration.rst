@@ -9,9 +9,9 @@ the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
 The clock and IR-drop figures of the base revision come from the closure
-database of run 31, and those of the B revision from the ECO database of
-run 33, which was built on it. Both are signed off and were built from the
-RTL of the port repair. The pin
+database of run 34, and those of the B revision from the ECO database of
+the same run, which was built on it. Both are signed off and were built
+from the RTL of the frame-pairing mend. The pin
 and strap positions were read from its abstract by ``scripts/lef_pins.py``
 and are those of run 13 before it. Figures marked (run 09) were measured on
 the closure database of run 09, which had the same outline, and have not
@@ -33,11 +33,10 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 33 wrote the views of both revisions from the
-repaired RTL. The ECO's router moved the wires of 14 clock nets beside the
-nets that it routed again, and the clock roots' neighbours changed, so the
-B revision's insertion delays differ from the base's by up to 0.1 ns and
-are given separately below.
+below hold for both. Run 34 wrote the views of both revisions from the
+mended RTL. The ECO's router moved the wires of 15 clock nets beside the
+nets that it routed again, so the B revision's insertion delays differ from
+the base's by up to 0.03 ns and are given separately below.
 
 125 MHz speed grade
 ~~~~~~~~~~~~~~~~~~~
@@ -68,38 +67,38 @@ midway between the early and late arrival, and match the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models.
 
-Base revision (A stepping), run 31:
+Base revision (A stepping), run 34:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.650 / 2.984 / 3.789         2.019 to 3.427        3.124
-``clk_core``  typical  1.700 / 1.906 / 2.366         1.298 to 2.141        1.986
-``clk_core``  fast     1.127 / 1.266 / 1.569         0.868 to 1.376        1.346
-``clk_ctrl``  slow     3.420 / 3.439 / 3.459                               3.485
-``clk_ctrl``  typical  2.257 / 2.268 / 2.279                               2.294
-``clk_ctrl``  fast     1.548 / 1.556 / 1.562                               1.624
+``clk_core``  slow     2.800 / 3.172 / 3.637         2.124 to 3.355        3.452
+``clk_core``  typical  1.822 / 2.050 / 2.395         1.392 to 2.157        2.201
+``clk_core``  fast     1.209 / 1.379 / 1.613         0.940 to 1.454        1.498
+``clk_ctrl``  slow     3.571 / 3.603 / 3.746                               3.649
+``clk_ctrl``  typical  2.328 / 2.353 / 2.442                               2.379
+``clk_ctrl``  fast     1.587 / 1.608 / 1.667                               1.669
 ============  =======  ============================  ====================  ======================
 
-B revision (B stepping), run 33:
+B revision (B stepping), run 34:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.641 / 2.974 / 3.697         2.019 to 3.327        3.114
-``clk_core``  typical  1.695 / 1.900 / 2.361         1.298 to 2.082        1.981
-``clk_core``  fast     1.114 / 1.264 / 1.568         0.864 to 1.351        1.342
-``clk_ctrl``  slow     3.343 / 3.362 / 3.385                               3.408
-``clk_ctrl``  typical  2.199 / 2.210 / 2.222                               2.236
-``clk_ctrl``  fast     1.506 / 1.514 / 1.520                               1.577
+``clk_core``  slow     2.776 / 3.166 / 3.647         2.100 to 3.349        3.446
+``clk_core``  typical  1.805 / 2.046 / 2.406         1.376 to 2.154        2.197
+``clk_core``  fast     1.198 / 1.377 / 1.617         0.930 to 1.452        1.495
+``clk_ctrl``  slow     3.554 / 3.587 / 3.728                               3.632
+``clk_ctrl``  typical  2.315 / 2.340 / 2.429                               2.366
+``clk_ctrl``  fast     1.577 / 1.598 / 1.657                               1.658
 ============  =======  ============================  ====================  ======================
 
 The first two columns come from ``make views``, and ``clk_core`` reaches
-8,101 flops and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last column is
+8,129 flops and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last column is
 sign-off's mean arrival at the port registers, which includes the
 ``sg13g2_buf_4`` that the constraints put on every input, with a port skew
-of 0.252 ns in the base and 0.243 ns in the B revision (``clk_core``,
-slow). Note that ``clk_ctrl`` arrives about 0.36 ns (B: 0.29 ns) after the
+of 0.332 ns in the base and 0.328 ns in the B revision (``clk_core``,
+slow). Note that ``clk_ctrl`` arrives about 0.43 ns (B: 0.42 ns) after the
 mean of ``clk_core`` at the slow corner. The block times that difference
 itself, so the chip only has to hold the two ports within 100 ps.
 
@@ -121,8 +120,8 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, and
-every port register sits within 300 ps of that mean (252 ps in run 31, 243 ps
-in the B revision of run 33). The
+every port register sits within 350 ps of that mean (332 ps in run 34's
+base, 328 ps in its B revision). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -189,9 +188,9 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 31 the block's own drop was at most
-1.86 mV (0.16%) at 65.8 mW, and in the B revision of run 33 1.85 mV (0.15%)
-at 65.9 mW, with every TopMetal1 pin shape taken as an ideal source.
+block's TopMetal1 straps. In run 34 the block's own drop was at most
+1.87 mV (0.16%) at 66.3 mW, and in its B revision 1.80 mV (0.15%) at
+66.5 mW, with every TopMetal1 pin shape taken as an ideal source.
 
 Keep-out
 --------
@@ -206,13 +205,13 @@ Antennas
 --------
 
 Both revisions passed sign-off's antenna check with no net over a rule (run
-31 and the B revision of run 33), and the base's diodes are in both
-netlists. The B revision's ECO added no diode: it split 24 nets at their
-failing gates with an ``sg13g2_buf_16``. The abstract has no antenna figures (no
+34), and the base's diodes are in both netlists. The B revision's ECO added
+no diode: it split 43 nets at their failing gates with an
+``sg13g2_buf_16``. The abstract has no antenna figures (no
 gate or diffusion area on any pin), so a chip-level antenna check cannot see
 the gates behind the block's inputs, and in run 13 only 2 of its 118
 input pins (``scan_in[3]`` and ``scan_in[7]``) had a diode on the port net;
-run 31's netlist was not counted. Before
+run 34's netlist was not counted. Before
 global routing, place an ``sg13g2_antennanp`` beside each input pin of the
 block, and beside each chip gate that a block output drives. Then check the
 chip's GDS with the kit's antenna deck, because the router's check reads only
@@ -224,8 +223,8 @@ Hand-off views
 ``make views`` writes the views of the closure and ECO databases, and fails
 if either database or any view is missing or empty. Give
 ``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
-and ``VIEW_THREADS``) and took 203 s for the base revision and 183 s for
-the B revision in run 33.
+and ``VIEW_THREADS``) and took 206 s for the base revision and 219 s for
+the B revision in run 34.
 
 =================================  ==============================================================
 file                               contents

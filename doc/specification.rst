@@ -532,10 +532,11 @@ interrupt, resets  ``clk_ctrl``  50% of the period
 =================  ============  =====================  ================================================
 
 Port budgets count from the mean clock arrival at the registers, and each
-port's register sits beside its pins on the common tree, within 300 ps of
-the mean. The tree from the north-east corner to the south-west channel is
-about 4.3 mm long, so its insertion delay at the slow corner, about 3 ns by
-estimate, is an integration figure.
+port's register sits beside its pins on the common tree. The plan keeps
+each within 300 ps of the mean, and the port skew limit is 0.5 ns. The tree
+from the north-east corner to the south-west channel is about 4.3 mm long,
+so its insertion delay at the slow corner, about 3 ns by estimate, is an
+integration figure.
 
 Max transition is 1.0 ns on data nets and 0.75 ns on clock nets. The
 hold-and-transition ECO tightens hold uncertainty to 60 ps and data

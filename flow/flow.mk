@@ -10,7 +10,7 @@ OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -threads 8 -exit
 
 # Stage inputs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_DESIGN := $(FLOW_WORK)/synth_design.json
+SYNTH_DESIGN := build/flow/synth_design.json
 SYNTH_INPUTS = $(SYNTH_DESIGN) $(RTL_FILES) flow/config.mk flow/synth.mk \
 	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan_post.tcl flow/keepout.tcl \

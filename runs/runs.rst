@@ -52,4 +52,6 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 32   port repair, B-stepping ECO        ECO, stopped     +0.112      0.00       -0.003 (60 ps)       not run     not run    not read
 33   port repair, base revision         sign-off (pass)  +0.042      0.00       +0.036               0           0          1,054,041
 33   port repair, B-stepping ECO        sign-off (pass)  +0.199      0.00       +0.022 (60 ps)       0           0          1,062,937
+34   pairing mend, base revision        sign-off (pass)  +0.118      0.00       +0.034               0           0          1,060,023
+34   pairing mend, B-stepping ECO       sign-off (pass)  +0.151      0.00       +0.028 (60 ps)       0           0          1,068,275
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============

@@ -11,69 +11,66 @@ port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
 and outline is built in the flow variant `g125`; it has not been laid out
 from the repaired RTL (see Closed and open).
 
-![Routed sgm_engine, run 31](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, run 34](doc/img/sgm_engine_routed.png)
 
 The RTL was repaired after release 1.1 for five faults at the ports, and
 two checks were brought back to the requirements: `scan_en` is timed in
-`shift`, and the B stepping's ECO adds no antenna diode (record 23). Both
-117.5 MHz revisions were laid out again from the repaired RTL and signed
-off:
+`shift`, and the B stepping's ECO adds no antenna diode (record 23). The
+frame pairing was then mended, so that the cameras pair again after a core
+reset and whenever ENABLE is set (record 24). Both 117.5 MHz revisions were
+laid out again from the mended RTL and signed off in run 34 (`make signoff`
+at commit 99e432c):
 
-- The base revision (A stepping), run 31 (`make signoff` at commit
-  b76f9c0): `SIGNOFF PASS sgm_engine: 29 passed`, with setup +0.042 ns,
-  hold +0.036 ns, no pin over its transition limit, and DRC, LVS and
-  antennas clean. Run 33 signed off the same database again with the same
-  result.
-- The B revision (B stepping), run 33 (`make signoff` at commit 84a7090):
-  the hold-and-transition ECO ran whole on run 31's closure database, and
-  `SIGNOFF PASS sgm_engine_eco: 30 passed`, with setup +0.199 ns, hold
-  +0.022 ns at 60 ps, no data pin over 0.75 ns, and DRC, LVS and antennas
-  clean. The ECO added 392 cells (0.61%) and no diode, resized 186 and moved
-  68 by at most 4.75 um. A second run of the ECO at the same thread count
-  gave a database with the same MD5.
-- `make signoff` passed whole in run 33: both sign-offs, the own checks on
-  both databases (4 of 4 each), the ECO's figures, the 11 views of each
-  revision and the picture. Its hold-share check still counted only
-  top-level buffers; the corrected script, run on both databases after it,
-  gives 2.37% and 2.43% (see Closed and open).
+- The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
+  with setup +0.118 ns, hold +0.034 ns, no pin over its transition limit,
+  and DRC, LVS and antennas clean.
+- The B revision (B stepping): the hold-and-transition ECO ran whole on run
+  34's closure database, and `SIGNOFF PASS sgm_engine_eco: 30 passed`, with
+  setup +0.151 ns, hold +0.028 ns at 60 ps, no data pin over 0.75 ns, and
+  DRC, LVS and antennas clean. The ECO added 338 cells (0.52%) and no diode, resized 227 and moved
+  91 by at most 4.75 um.
+- `make signoff` passed whole: both sign-offs, the own checks on both
+  databases, the ECO's figures, the 11 views of each revision and the
+  picture.
 
 Release 1.0 (commit d3080a3, run 15, record 15) and release 1.1 (commit
-84e7d2e, run 26, record 22) were built from the RTL before the repair.
-Their figures, their databases and `runs/release-1.0.md5` describe those
-releases only. No ECO script or metal patch of the earlier layout is left
-out of the build: the closure ECO and the B stepping's ECO are scripted
-stages that run on the new layout, and the grade's steps wait with it.
+84e7d2e, run 26, record 22) were built from the RTL before the repair, and
+runs 31 and 33 (record 23) from the RTL before the pairing mend. Their
+figures, their databases and `runs/release-1.0.md5` describe those builds
+only. No ECO script or metal patch of an earlier layout is left out of the
+build: the closure ECO and the B stepping's ECO are scripted stages that
+ran on the new layout unchanged, and the grade's steps wait with it.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
 `signoff run signoff/sgm_engine_eco.toml` for the B revision, on the
-databases of run 31 (base) and run 33 (B) with extracted parasitics,
-unless the row says otherwise. Where
-the two revisions have different limits, the B limit is in brackets.
+databases of run 34 with extracted parasitics, unless the row says
+otherwise. Where the two revisions have different limits, the B limit is in
+brackets.
 
-| target | required | base revision (A), run 31 | ECO revision (B), run 33 | source |
+| target | required | base revision (A), run 34 | ECO revision (B), run 34 | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.042 ns setup slack (`func`); `shift` +15.67 ns at 40 ns | +0.199 ns setup slack (`func`); `shift` +15.86 ns at 40 ns | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.036 ns worst hold slack, both modes (fast corner) | +0.022 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.118 ns setup slack (`func`); `shift` +15.81 ns at 40 ns | +0.151 ns setup slack (`func`); `shift` +15.80 ns at 40 ns | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.034 ns worst hold slack, both modes (fast corner) | +0.028 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
 | `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | timed in `shift` as in the base, within the slacks above | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[53]` at 0.533 ns (SRAM limit 0.595 ns); clock pins within 96 ps at typical | no pin over; worst data pin `u_gather/_3223_/A` at 0.691 ns of 0.75 ns (slow); clock pins within 95 ps at typical | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 47.3 fF | no pin over, worst 52.9 fF | sign-off |
-| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 392 cells added (0.61%), 0 removed, 186 resized, 68 moved by at most 4.75 um, no antenna diode; clock-tree cells, registers and macros (10,942) unchanged; 14 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.650 / 2.984 / 3.789 ns at slow (least, mean, greatest; `make views`); the closure's repeater step added a buffer on each of two clock feeds of `u_path_td`'s gated clock | cells as in the base; `clk_core` flops 2.641 / 2.974 / 3.697 ns at slow, `clk_ctrl` about 0.08 ns earlier than the base (integration notes) | as stated |
-| port skew | 0.5 ns at the port registers | 0.252 ns (`clk_core`, slow, `func`) | 0.243 ns (`clk_core`, slow, `func`) | sign-off |
-| hold buffers | at most 10% of cell area | 2.37% (run 33's count; run 31's 1.08% missed buffers inside units) | 2.43% | `make own-checks`, `make eco-checks` |
-| utilization | 54% | 53.7% of the core less the keep-out | 53.8% | `make own-checks` |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[50]` at 0.445 ns (SRAM limit 0.595 ns); clock pins within 78 ps at typical | no pin over; worst data pin `u_path_td/_7151_/B1` at 0.697 ns of 0.75 ns (slow); clock pins within 79 ps at typical | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 39.3 fF | no pin over, worst 39.4 fF | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 338 cells added (0.52%), 0 removed, 227 resized, 91 moved by at most 4.75 um, no antenna diode; clock-tree cells, registers and macros (10,883) unchanged; 15 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.800 / 3.172 / 3.637 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.776 / 3.166 / 3.647 ns at slow, `clk_ctrl` within 0.02 ns of the base (integration notes) | as stated |
+| port skew | 0.5 ns at the port registers | 0.332 ns (`clk_core`, slow, `func`), over the plan's 300 ps | 0.328 ns (`clk_core`, slow, `func`) | sign-off |
+| hold buffers | at most 10% of cell area | 2.51% | 2.55% | `make own-checks`, `make eco-checks` |
+| utilization | 54% | 53.8% of the core less the keep-out | 53.9% | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,076 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.16% (1.86 mV) at 65.8 mW | 0.15% (1.85 mV) at 65.9 mW | sign-off |
+| static IR drop | 3% per rail | 0.16% (1.87 mV) at 66.3 mW | 0.15% (1.80 mV) at 66.5 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (3,450 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (3,772 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
-| equivalence | the ECO changes no function | synthesized netlist against RTL passes (25 of 29,247 compare points on 20,000 random cycles) | passes as for the base; sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (4,028 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (4,451 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
+| equivalence | the ECO changes no function | synthesized netlist against RTL passes (45 of 29,328 compare points on 20,000 random cycles) | passes as for the base; sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | bench `test=workload` |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.3% of lines, 96.7% of branches | the same RTL | sign-off |
-| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 23, 90) are argued in the review table | the same RTL | sign-off |
-| scan | 8 chains, balanced | 8 chains of 1,026 or 1,027 flops; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift check passes on the ECO database | `make own-checks` |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.5% of lines, 97.4% of branches | the same RTL | sign-off |
+| mutants | as the specification's | 26 of 30, 18 of 20 in control; the survivors (8, 11, 12, 24, 90, 103) are argued in the review table | the same RTL | sign-off |
+| scan | 8 chains, balanced | 8 chains of 1,030 or 1,031 flops; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift check passes on the ECO database | `make own-checks` |
 
 ## Using the repository
 
@@ -97,8 +94,9 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of 6bf8666
-with an empty home, passed 14 of 14 in 22 minutes.
+`ci: N passed, N failed`. Its last dry run, from a clean clone of 99e432c
+with an empty home, on CPUs 8 to 14 (`CI_CPUS` and `CI_G125_CPUS`) beside a
+sign-off, passed 14 of 14 in 36 minutes.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
@@ -156,44 +154,47 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 Closed: the specification, interface and review table; the RTL, with the
 port repair of record 23 (POSITION, the frame size travelling with the
 frame, the port edges of a core reset, frame pairing under ENABLE and under
-drops before a camera has begun a frame), each fault with its own test in
-the bench; the reference model and the testbench; the constraints by mode,
-with `scan_en` timed in `shift`; the flow from synthesis through scan, the
-clock tree, routing, the closure ECO with its repeater step round the
-SRAMs, and the GDS; the B stepping's hold-and-transition ECO, which adds
-only buffers and resized cells, splits nets over the antenna rule with a
-buffer instead of a diode, and runs each round of splits in an OpenROAD
-session of its own; sign-off of both 117.5 MHz revisions of the repaired
-RTL (runs 31 and 33); the own sign-off scripts and the ECO's figures, each
-seen failing on a damaged copy (the ECO's figures also on an added antenna
-diode); the placement gate; the hand-off views of both revisions.
+drops before a camera has begun a frame) and the frame-pairing mend of
+record 24 (pairing again after a core reset and whenever ENABLE is set),
+each fault with its own test in the bench; the reference model and the
+testbench; the constraints by mode, with `scan_en` timed in `shift`; the
+flow from synthesis through scan, the clock tree, routing, the closure ECO
+with its repeater step round the SRAMs, and the GDS; the B stepping's
+hold-and-transition ECO, which adds only buffers and resized cells, splits
+nets over the antenna rule with a buffer instead of a diode, and runs each
+round of splits in an OpenROAD session of its own; sign-off of both
+117.5 MHz revisions of the mended RTL (run 34); the own sign-off scripts
+and the ECO's figures, each seen failing on a damaged copy (the ECO's
+figures also on an added antenna diode); the placement gate; the hand-off
+views of both revisions.
 
 Open, each with its reason:
 
-- The 125 MHz grade has not been laid out from the repaired RTL. Its
-  closure waits, and `make signoff` leaves it out. Its bench, coverage and
-  mutants run on the repaired RTL at 8.0 ns, and CI takes it through
-  global placement. Its last sign-off, `SIGNOFF PASS sgm_engine_125: 30
-  passed` in run 27 on a hand-finished database, was of the RTL before the
-  repair (record 21).
+- The 125 MHz grade has not been laid out from the repaired or the mended
+  RTL. Its closure waits, and `make signoff` leaves it out. Its bench,
+  coverage and mutants run on the mended RTL at 8.0 ns, and CI takes it
+  through global placement. Its last sign-off, `SIGNOFF PASS
+  sgm_engine_125: 30 passed` in run 27 on a hand-finished database, was of
+  the RTL before the repair (record 21).
 - The B stepping's ECO keeps every clock cell, but its detailed routing
-  moved the wires of 14 clock nets beside the nets that it routed again,
-  and `clk_ctrl` arrives about 0.08 ns earlier than in the base because its
-  root wires' neighbours changed (run 33, `make eco-wire-changes`). Nothing
-  in the flow locks clock wires; sign-off's `frozen` check compares cells
-  and connections, and passes. The B revision's views and clock figures
-  are its own (integration notes).
-- The own check of the hold-buffer share counted only buffers at the top
-  level until this revision, so runs 13 to 31 reported about half the
-  share (1.08% for run 31's base, 2.37% by the corrected count). The
-  corrected script was run on both databases of run 33 after `make
-  signoff`, and its damaged copy now hides the buffers inside a unit.
-- Mutant 23 survives: the owed-frame count saturating at 5 shows only when
+  moved the wires of 15 clock nets beside the nets that it routed again
+  (run 34, `make eco-wire-changes`). The insertion delays of the B revision
+  differ from the base's by up to 0.03 ns. Nothing in the flow locks clock
+  wires; sign-off's `frozen` check compares cells and connections, and
+  passes. The B revision's views and clock figures are its own
+  (integration notes).
+- The port registers of `clk_core` sit up to 0.332 ns from the mean clock
+  arrival in run 34 (0.328 ns in the B revision), within sign-off's 0.5 ns
+  but over the 300 ps that the specification's plan gives.
+- Mutant 24 survives: the owed-frame count saturating at 5 shows only when
   the cameras are more than seven frames apart, which the interface does
-  not allow (review table, Surviving mutants). Mutants 8, 12 and 90
-  survive as before; two parts of the formal arguments stay unchecked (the
-  census ring word written before the first pixel column, and the census
-  masking below the frame for mutant 90).
+  not allow. Mutants 11 and 103, in the hold of a right start of frame
+  after a core reset, survive with an argument that no port shows them
+  within the seven-frame limit; that argument was not put to a solver
+  (review table, Surviving mutants). Mutants 8, 12 and 90 survive as
+  before; two parts of the formal arguments stay unchecked (the census ring
+  word written before the first pixel column, and the census masking below
+  the frame for mutant 90).
 - The frame pairing takes two starts of frame as the same frame only when
   they are fewer than H/2 rows apart. If ENABLE is set after a core reset
   before either camera has begun a frame since the release, while a camera
@@ -202,20 +203,30 @@ Open, each with its reason:
   The engine cannot tell from its inputs alone whether a camera began its
   frame before the release. A camera more than seven frames behind the
   other is also out of line until ENABLE is cleared and set again.
+- No bench test holds the left camera's start of frame after a core reset:
+  in every reset test the left camera begins its frame before the release,
+  so coverage finds the line that drops a held or matched left start of
+  frame never reached. The pairing tests keep each ENABLE write at least 40
+  cycles before and 8 cycles after a start of frame, because the interface
+  does not give the cycle in which a write takes effect.
 - The POSITION test sees the old fault only when a read falls in its 4 to
   8 cycle window; its frames' blanking grows by 3 cycles a frame so that
   every phase comes up, and 3 to 5 of 8 frame starts caught it on the old
   RTL. The reset-edge test checks port levels only: that no beat enters
   logic in reset is not visible at the ports.
-- Sign-off's equivalence check rests 25 of 29,247 compare points on 20,000
+- Sign-off's equivalence check rests 45 of 29,328 compare points on 20,000
   random cycles rather than a proof (`u_resample_l.lower[*]`), as its own
-  note says, in both revisions.
+  note says, in both revisions (25 before the mend).
 - The scan-shift check simulates shift only, with zero cell and wire delays
   and stubbed SRAMs, so it sees neither the shift timing nor capture.
-- The cell count is 43,256 against the planned 30,000, mostly in the
+- The cell count is 43,346 against the planned 30,000, mostly in the
   census and cost units, at the smaller accepted disparity range.
 - In release 1.1's run the B stepping's ECO did not repeat release 1.0's
   database (record 22), and the cause was not found. In run 33 two runs of
   the ECO on the same closure database at 8 threads, on different CPUs,
-  gave the same MD5 after every pass.
+  gave the same MD5 after every pass; run 34's ECO has not been run a
+  second time.
+- The synthesis stage's hash now names its design file by a relative path,
+  so in a checkout that holds run 34's results `make signoff` starts again
+  from synthesis.
 - No locked limit was found to misstate the requirements.
