@@ -225,10 +225,10 @@ and of the gated clocks of ``u_coord``, ``u_census_l``, ``u_census_r``,
 from the base's by up to 0.03 ns; they are its own, and the integration
 notes give them.
 
-The ECO repeated exactly at a fixed thread count in run 33: a second run of
-the stage on CPUs 8 to 14 with 8 threads and a copy of the same closure
-database wrote databases with the same MD5 after each pass. Run 34's ECO
-has not been run a second time.
+The ECO repeats exactly at a fixed thread count: a second run of the stage
+in a clone of commit 99e432c, on CPUs 8 to 14 with 8 threads and a copy of
+the same closure database, wrote databases with the same MD5 after each
+pass as run 34's (final ``6_1_fill.odb`` fe66dfdae4f174c1a488a6a891bb9ccc).
 The earlier tries that shaped the method ran on release 1.0's databases and
 are in records 11 to 16.
 

@@ -152,12 +152,19 @@ and no diode; 227 resized; 91 moved, the largest 4.75 um; 10,883 clock-tree
 cells, registers and macros unchanged. ``make eco-wire-changes`` found 979
 of the base's 65,002 signal nets with changed wires, 215 of them in no
 pass's list of nets routed again, and 15 of them clock nets, as in run 33.
-The ECO database's MD5 is fe66dfdae4f174c1a488a6a891bb9ccc.
+The ECO database's MD5 is fe66dfdae4f174c1a488a6a891bb9ccc. A second run
+of the ECO stage after the sign-off, in a clone of 99e432c with a copy of
+the closure database, on CPUs 8 to 14 at 8 threads, gave the same MD5
+after every pass.
 
 The equivalence check now rests 45 compare points on random cycles, all
 in ``u_resample_l.lower[*]`` as before, against 25 in run 33; its note
 names them. A CI dry run from a clean clone of 99e432c with an empty home,
-on CPUs 8 to 14 beside the B sign-off, passed 14 of 14 in 36 minutes.
+on CPUs 8 to 14 beside the B sign-off, passed 14 of 14 in 36 minutes, and
+one of 2960e87, which makes the synthesis stage's hash name its design
+file by a relative path, on CPUs 0 to 7, passed 14 of 14 in 30 minutes.
+A synthesis from a clean clone of 2960e87 gave run 34's netlist byte for
+byte.
 
 What failed or went unchecked
 -----------------------------

@@ -94,9 +94,9 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of 99e432c
-with an empty home, on CPUs 8 to 14 (`CI_CPUS` and `CI_G125_CPUS`) beside a
-sign-off, passed 14 of 14 in 36 minutes.
+`ci: N passed, N failed`. Its last dry run, from a clean clone of 2960e87
+with an empty home, with `CI_CPUS` and `CI_G125_CPUS` both on CPUs 0 to 7,
+passed 14 of 14 in 30 minutes.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
@@ -222,10 +222,9 @@ Open, each with its reason:
 - The cell count is 43,346 against the planned 30,000, mostly in the
   census and cost units, at the smaller accepted disparity range.
 - In release 1.1's run the B stepping's ECO did not repeat release 1.0's
-  database (record 22), and the cause was not found. In run 33 two runs of
-  the ECO on the same closure database at 8 threads, on different CPUs,
-  gave the same MD5 after every pass; run 34's ECO has not been run a
-  second time.
+  database (record 22), and the cause was not found. In run 34 a second run
+  of the ECO on a copy of the same closure database at 8 threads, on CPUs
+  8 to 14, gave the same MD5 after every pass as the first.
 - The synthesis stage's hash now names its design file by a relative path,
   so in a checkout that holds run 34's results `make signoff` starts again
   from synthesis.
