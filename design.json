@@ -61,7 +61,7 @@
       "+test=stalls +seed=2 +then=enable_resync",
       "+test=overrun +then=ring_slot",
       "+test=resets +seed=1 +then=reset_edges",
-      "+test=resets +seed=2",
+      "+test=resets +seed=2 +then=reset_enable",
       "+test=reset_sweep +then=drops",
       "+test=config +then=position",
       "+test=registers +then=enable_skew",

@@ -201,6 +201,12 @@ while                           behaviour
                                 yet passed to the core is dropped. The core runs on with its configuration,
                                 so the disparity stream is unchanged.
 both low                        both of the above
+after ``rst_core_n`` rises      if both cameras are between frames at the release, the first frame that
+                                begins after it is taken as ENABLE says. If either camera is in a frame at
+                                the release, that frame is dropped on both cameras, and so can be the first
+                                frame that each camera begins after the release. The second frame that each
+                                camera begins after the release, and every later one, is taken as ENABLE
+                                says, whole and paired (see Frame pairing)
 ==============================  ==============================================================================
 
 An access that is in flight when a reset arrives either completes whole or
@@ -263,8 +269,10 @@ the other. Two starts of frame belong to the same frame when the camera that
 began first has sent fewer than H/2 rows of it (rows ended with TLAST, H from
 FRAME) by the time the other camera begins. The starts of the same frame of
 the two cameras must therefore be fewer than H/2 rows apart, counted in rows
-of the camera ahead. At 640 x 480 and 60 fps the bound is 240 rows, and
-cameras a few rows apart meet it with a wide margin.
+of the camera ahead. This bound applies to the frames that the cameras are
+in when ENABLE is set and to their first frames after a core reset. At
+640 x 480 and 60 fps it is 240 rows, and cameras a few rows apart meet it
+with a wide margin.
 
 While both cameras run, the engine counts their starts of frame. A frame
 that one camera has begun and the other has not is taken or dropped by the
@@ -284,18 +292,12 @@ for any other reason, clearing and setting ENABLE therefore pairs the
 cameras' next frames again.
 
 A core reset clears ENABLE, and when it is released a camera can be in a
-frame that it began before the release. The first start of frame of one
-camera after the release is then matched against the other camera's first
-one. If the other camera begins fewer than H/2 rows later, both starts
-belong to the same frame. If it begins later than that, the first camera's
-start belonged to the frame that the other camera was in at the release,
-and the other camera's start begins a new frame. Either way the frames
-begun before ENABLE is set again are dropped on both cameras, and the
-frames after them are paired.
-
-Set ENABLE after a core reset no sooner than one frame time after the
-release, so that a camera has begun a frame since. If it is set before
-either camera has begun one, while a camera is in a frame that it began
-before the release, the other camera's next start of frame is taken as a
-new frame, and the two cameras can be paired a frame apart until ENABLE is
-cleared and set again.
+frame that it began before the release. The engine sees this from a beat
+without TUSER that comes before the camera's first start of frame. While one
+camera is in such a frame, the other camera's first start of frame is
+dropped, and the first camera's first start of frame is paired with it if it
+comes fewer than H/2 rows later, or begins a new frame if not. A start of
+frame that comes while the other camera has sent nothing since the release
+is taken as ENABLE says, and is dropped after all if the other camera's next
+beat carries no TUSER. The result does not depend on when ENABLE is set, and
+the Resets section gives the first frame that can come out.

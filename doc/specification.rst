@@ -348,9 +348,12 @@ frame, whether the other camera had sent fewer than H/2 rows of its own
 latest frame, which makes the two starts the same frame. Setting ENABLE
 takes the count difference from that record, 0 or one frame either way,
 with the choice made for the leading camera's latest frame. After a core
-reset, a start of frame of one camera that comes while ENABLE is 0 and
-before the other camera's first is dropped without being counted, and the
-other camera's first start of frame is dropped with it when it comes
+reset, a start of frame of one camera that comes before the other camera's
+first is held, that is dropped without being counted, when the other camera
+has sent a beat since the release or ENABLE is 0. Otherwise it is taken on
+trial, and if the other camera's first beat carries no TUSER, the trial
+frame is withdrawn from both ingress queues and held after all. The other
+camera's first start of frame is dropped with a held one when it comes
 fewer than H/2 rows later. Each ingress unit adds every frame that a flush
 drops before it has begun it to the frames that it still owes, and drops
 that many at their starts of frame. Each queued frame carries the size that

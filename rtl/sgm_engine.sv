@@ -139,6 +139,13 @@ module sgm_engine #(
     logic [1:0]   place_next;
     logic         hold_l;
     logic         hold_r;
+    logic         beat_seen_l;
+    logic         beat_seen_r;
+    logic         stale_l;
+    logic         stale_r;
+    logic         trial_l;
+    logic         trial_r;
+    logic         withdraw;
     logic         match_l;
     logic         match_r;
     logic         count_l;
@@ -260,13 +267,21 @@ module sgm_engine #(
     // frames pair again whatever the count held.
     //
     // After a core reset (fresh: no start of frame since), a camera may be
-    // in a frame that it began before the release. A start of frame of the
-    // other camera while ENABLE is 0 may be that frame, so it is dropped
-    // and left open without counting. The other camera's first start of
-    // frame then pairs with it when near, and counts as a new frame when not.
+    // in a frame that it began before the release, which shows as a beat
+    // without TUSER before its first start of frame (stale). A start of
+    // frame of the other camera is then held: dropped and left open without
+    // counting. It is held also while ENABLE is 0, and otherwise taken on
+    // trial. A trial frame is withdrawn, and held after all, when the first
+    // beat of the fresh camera turns out to be no start of frame. The fresh
+    // camera's first start of frame pairs with a held one when near, and
+    // counts as a new frame when not.
     assign rebase = cfg_enable && !enable_seen;
     assign near_l = active_l && rows_l < {1'b0, cfg_height[8:1]};
     assign near_r = active_r && rows_r < {1'b0, cfg_height[8:1]};
+    assign stale_l = fresh_l && (active_l || beat_seen_l);
+    assign stale_r = fresh_r && (active_r || beat_seen_r);
+    assign withdraw = (trial_l && beat_seen_r && !start_of_frame_r)
+                   || (trial_r && beat_seen_l && !start_of_frame_l);
 
     always_comb begin
         lead_base   = lead;
@@ -279,8 +294,8 @@ module sgm_engine #(
         oldest = lag == 3'd0 ? 1'b0 : choice_base[lag - 3'd1];
 
         // hold or match a start of frame after a core reset
-        hold_l  = start_of_frame_l && !start_of_frame_r && fresh_r && !cfg_enable;
-        hold_r  = start_of_frame_r && !start_of_frame_l && fresh_l && !cfg_enable;
+        hold_l  = start_of_frame_l && !start_of_frame_r && fresh_r && (stale_r || !cfg_enable);
+        hold_r  = start_of_frame_r && !start_of_frame_l && fresh_l && (stale_l || !cfg_enable);
         match_l = start_of_frame_l && !start_of_frame_r && !hold_l && open_r && near_r;
         match_r = start_of_frame_r && !start_of_frame_l && !hold_r && open_l && near_l;
 
@@ -333,11 +348,17 @@ module sgm_engine #(
             open_r      <= 1'b0;
             took_l      <= 1'b0;
             took_r      <= 1'b0;
+            trial_l     <= 1'b0;
+            trial_r     <= 1'b0;
         end else begin
             enable_seen <= cfg_enable;
             lead        <= lead_next;
             choice      <= choice_next;
             place       <= place_next;
+            if (start_of_frame_l || start_of_frame_r) begin
+                trial_l <= start_of_frame_l && !start_of_frame_r && fresh_r && !hold_l;
+                trial_r <= start_of_frame_r && !start_of_frame_l && fresh_l && !hold_r;
+            end
             if (start_of_frame_l) begin
                 fresh_l <= 1'b0;
                 open_l  <= hold_l;
@@ -349,6 +370,16 @@ module sgm_engine #(
                 open_r  <= hold_r;
                 open_l  <= 1'b0;
                 took_r  <= kept_r;
+            end
+
+            // take back a trial frame as if it had been held
+            if (withdraw) begin
+                lead  <= '0;
+                place <= '0;
+                if (trial_l)
+                    open_l <= 1'b1;
+                if (trial_r)
+                    open_r <= 1'b1;
             end
         end
     end
@@ -365,6 +396,7 @@ module sgm_engine #(
         .take          (take_l),
         .rebase        (rebase),
         .rebase_lag    (lead_base[3]),
+        .withdraw      (withdraw),
         .cfg_width     (cfg_width),
         .cfg_height    (cfg_height),
         .keep_valid    (keep_valid),
@@ -373,6 +405,7 @@ module sgm_engine #(
         .flush         (flush),
         .flush_pos     (flush_pos),
         .start_of_frame    (start_of_frame_l),
+        .beat_seen         (beat_seen_l),
         .frame_kept        (kept_l),
         .active            (active_l),
         .rows              (rows_l),
@@ -402,6 +435,7 @@ module sgm_engine #(
         .take          (take_r),
         .rebase        (rebase),
         .rebase_lag    (!lead_base[3] && lead_base != 4'd0),
+        .withdraw      (withdraw),
         .cfg_width     (cfg_width),
         .cfg_height    (cfg_height),
         .keep_valid    (keep_valid),
@@ -410,6 +444,7 @@ module sgm_engine #(
         .flush         (flush),
         .flush_pos     (flush_pos),
         .start_of_frame    (start_of_frame_r),
+        .beat_seen         (beat_seen_r),
         .frame_kept        (kept_r),
         .active            (active_r),
         .rows              (rows_r),

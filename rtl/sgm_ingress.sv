@@ -14,6 +14,7 @@ module sgm_ingress (
     input  logic        take,
     input  logic        rebase,
     input  logic        rebase_lag,
+    input  logic        withdraw,
     input  logic [9:0]  cfg_width,
     input  logic [8:0]  cfg_height,
 
@@ -24,6 +25,7 @@ module sgm_ingress (
     input  logic [1:0]  flush_pos,
 
     output logic        start_of_frame,
+    output logic        beat_seen,
     output logic        frame_kept,
     output logic        active,
     output logic [8:0]  rows,
@@ -186,6 +188,7 @@ module sgm_ingress (
     // this cycle's flush, which keeps the flush off the write path. A beat
     // stored into a frame that the flush kills does no harm.
     always_comb begin
+        beat_seen      = beat_valid;
         start_of_frame = beat_valid && beat_user;
         frame_start    = start_of_frame && take && skip_base == 3'd0;
         frame_kept     = start_of_frame && take && skip_next == 3'd0;
@@ -241,8 +244,11 @@ module sgm_ingress (
             admitted <= 1'b0;
             seq      <= '0;
         end else begin
-            mode <= mode_next;
-            skip <= start_of_frame && skip_next != 3'd0 ? skip_next - 3'd1 : skip_next;
+            mode <= withdraw ? IDLE : mode_next;
+            if (withdraw)
+                skip <= '0;
+            else
+                skip <= start_of_frame && skip_next != 3'd0 ? skip_next - 3'd1 : skip_next;
             if (beat_valid && frame_open) begin
                 admitted <= admit_now;
                 if (beat_last) begin
@@ -310,13 +316,16 @@ module sgm_ingress (
             queued = queued + 2'd1;
     end
 
+    // Empty the queue when the frame pairing withdraws a frame after a core
+    // reset. The scheduler has not started it, since the other camera has
+    // queued nothing since the reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count        <= '0;
             push_pending <= 1'b0;
         end else begin
-            count        <= queued + 2'(push_now);
-            push_pending <= push_later;
+            count        <= withdraw ? 2'd0 : queued + 2'(push_now);
+            push_pending <= push_later && !withdraw;
         end
     end
 

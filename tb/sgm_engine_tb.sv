@@ -41,6 +41,7 @@ module sgm_engine_tb;
     // output frame modes and camera pacing
     localparam int MODE_WHOLE = 0;
     localparam int MODE_SHORT = 1;
+    localparam int MODE_OPTIONAL = 2;
     localparam int PACE_BURST = 0;
     localparam int PACE_SPREAD = 1;
     localparam int PACE_RANDOM = 2;
@@ -136,6 +137,7 @@ module sgm_engine_tb;
     string next_test = "";
     string fault_note = "";
     int seed = 1;
+    int only_trial = -1;
 
     // vectors
     logic [31:0] frame_table [0:2047];
@@ -168,6 +170,7 @@ module sgm_engine_tb;
     // Where pairing is undefined, unexpected frames are counted, not judged
     bit loose_output = 1'b0;
     int loose_frames = 0;
+    bit watching = 1'b0;
 
     // throughput window
     int measure_frame = -1;
@@ -381,6 +384,16 @@ module sgm_engine_tb;
         endfunction
 
         static function automatic void start_output_frame();
+            int begun;
+
+            // Skip an optional frame once both cameras are past it. This needs
+            // every frame to start on the stream before the cameras begin the next.
+            begun = start_frame[0] < start_frame[1] ? start_frame[0] : start_frame[1];
+            while (expect_frames.size() > 1 && expect_modes[0] == MODE_OPTIONAL && expect_frames[0] < begun) begin
+                note($sformatf("frame %0d did not come out, which is allowed here", expect_frames[0]));
+                expect_frames.delete(0);
+                expect_modes.delete(0);
+            end
             if (expect_frames.size() == 0) begin
                 fail($sformatf("output beat %h with no frame expected", disp_tdata));
                 return;
@@ -3107,6 +3120,218 @@ module sgm_engine_tb;
             resync_case(0, $urandom_range(200, 400), 3, 7, 1'b1);
         endtask
 
+        // note each frame that starts on the stream while `watching` is set
+        static task automatic watch_output();
+            while (watching) begin
+                @(posedge clk_core);
+                if (disp_tvalid === 1'b1 && disp_tready && disp_tuser === 1'b1 && core_low_edges == 0)
+                    note($sformatf("a frame starts on the stream, the left camera in frame %0d and the right in frame %0d",
+                                   start_frame[0], start_frame[1]));
+            end
+        endtask
+
+        // Both cameras stream frames 0 to `last` of case `name`, a row every
+        // 288 cycles, the `behind` camera `skew` cycles late, with ENABLE set
+        // from frame 0. rst_core_n falls at `place` and is released with a
+        // register write in the first cycle after it. Software then writes
+        // FRAME, PENALTY, the tracks and ENABLE at once, with ENABLE first,
+        // second or last by `order`.
+        //
+        // Places: 0 just after the left camera's start of frame 1, released
+        // before the right camera's; 1 released in the left camera's gap
+        // between rows 0 and 1 of frame 1, before the right camera's start
+        // of frame 1; 2 with both cameras between frames 0 and 1; 3 with both
+        // cameras in frame 1. Frame 1 must be lost, except at place 2, where
+        // it must come out. Frame 2 may be lost at places 1 and 3. Every other
+        // frame must come out whole and pair the same frame of both cameras.
+        static task automatic reset_enable_case(input string name, input int place, input int ahead, input int skew,
+                                                input int last, input int order);
+            string names [2] = '{"left", "right"};
+            string places [4] = '{"just after the left camera's start of frame 1",
+                                  "in the left camera's gap between rows 0 and 1 of frame 1",
+                                  "with both cameras between frames 0 and 1", "with both cameras in frame 1"};
+            string orders [3] = '{"ENABLE in the first cycle, then the frame registers",
+                                  "FRAME in the first cycle, then ENABLE and the other frame registers",
+                                  "FRAME in the first cycle, then the other frame registers and ENABLE"};
+            string promise;
+            int behind;
+            int period;
+            int first;
+            int done_at_reset;
+            int delay;
+            longint fall;
+            longint released;
+            longint enabled;
+            longint configured;
+            logic [31:0] data;
+            logic [31:0] status;
+            logic [31:0] position;
+
+            behind = 1 - ahead;
+            period = 288;
+            first = (place == 2) ? 1 : 2;
+            done_at_reset = monitor_done;
+
+            // start from an idle engine after a core reset
+            wait_idle();
+            load_case(name);
+            reset_pulse(1'b1, 1'b0, real'($urandom_range(10, 90)) / 100.0);
+            repeat (RELEASE_EDGES) @(posedge clk_core);
+            configure_frame(0, 1'b0);
+            fill_offsets(0, 0);
+            enable_engine(1'b1);
+
+            set_cameras(period, PACE_BURST, 0);
+            start_delay[behind] = skew;
+            start_frame = '{-1, -1};
+            start_cycle = '{-1, -1};
+            expect_frame(0, MODE_WHOLE);
+            expect_frame(1, MODE_WHOLE);
+            fault_note = $sformatf("ENABLE written at once after a core reset %s, the %s camera %0d cycles behind",
+                                   places[place], names[behind], skew);
+            note($sformatf("cameras stream frames 0 to %0d at %0d x %0d, the %s camera %0d cycles behind, core reset %s",
+                           last, frame_width(0), frame_height(0), names[behind], skew, places[place]));
+            watching = 1'b1;
+            fork
+                watch_output();
+            join_none
+            fork
+                camera_stream(0, last, 1070);
+                camera_stream(1, last, 1070);
+                begin
+                    // wait for the place of the fall
+                    case (place)
+                        0, 1: begin
+                            delay = (place == 0) ? $urandom_range(3, 20) : $urandom_range(18, skew - 75);
+                            while (start_frame[0] < 1)
+                                @(posedge clk_core);
+                            wait_until_cycle(start_cycle[0] + delay - 1);
+                        end
+                        2: begin
+                            while (start_frame[behind] < 0 || camera_busy[behind])
+                                @(posedge clk_core);
+                            repeat ($urandom_range(0, 1070 - skew - 400)) @(posedge clk_core);
+                        end
+                        default: begin
+                            delay = $urandom_range(40, (frame_height(1) - 1) * period - 120 - skew);
+                            while (start_frame[behind] < 1)
+                                @(posedge clk_core);
+                            wait_until_cycle(start_cycle[behind] + delay - 1);
+                        end
+                    endcase
+
+                    // hold the reset, then expect the frames after it
+                    fall = core_cycle + 1;
+                    hold_resets(1'b1, 1'b0, real'($urandom_range(10, 90)) / 100.0);
+                    done_at_reset = monitor_done;
+                    for (int frame = first; frame <= last; frame++)
+                        expect_frame(frame, (frame == 2 && (place == 1 || place == 3)) ? MODE_OPTIONAL : MODE_WHOLE);
+
+                    // write the registers as software does after a reset
+                    if (order == 0)
+                        release_with_access(1'b1, 1'b0, ADDR_CTRL, 1'b1, 32'h1, data);
+                    else
+                        release_with_access(1'b1, 1'b0, ADDR_FRAME, 1'b1, frame_register(first, ADDR_FRAME), data);
+                    released = core_cycle - core_high_edges;
+                    enabled = core_cycle;
+                    if (order == 1) begin
+                        enable_engine(1'b1);
+                        enabled = core_cycle;
+                    end
+                    for (int index = (order == 0) ? 0 : 1; index < CONFIG_REGISTERS; index++)
+                        register_write(config_address(index), frame_register(first, config_address(index)));
+                    if (order == 2) begin
+                        enable_engine(1'b1);
+                        enabled = core_cycle;
+                    end
+                    configured = core_cycle;
+                    note($sformatf("rst_core_n fell at cycle %0d and was released at cycle %0d, %0d cycles after the %s camera's latest start of frame; written: %s, ENABLE at cycle %0d, all by cycle %0d",
+                                   fall, released, released - start_cycle[ahead], names[ahead], orders[order], enabled,
+                                   configured));
+
+                    // check that the trial meets its case
+                    if (place == 2 && (start_frame[0] >= 1 || start_frame[1] >= 1))
+                        fail("a camera began frame 1 before the registers were written, so the trial misses its case");
+                    if (place == 3 && (start_frame[0] >= 2 || start_frame[1] >= 2))
+                        fail("a camera began frame 2 before the registers were written, so the trial misses its case");
+                    if (place == 1 && released <= start_cycle[0] + 32)
+                        fail("rst_core_n was released before the end of the left camera's row 0, so the trial misses its case");
+                    if (place < 2) begin
+                        while (start_frame[1] < 1)
+                            @(posedge clk_core);
+                        if (enabled >= start_cycle[1])
+                            fail($sformatf("ENABLE was set at cycle %0d, after the right camera's start of frame 1 at cycle %0d, so the trial misses its case",
+                                           enabled, start_cycle[1]));
+                        if (place == 1 && start_cycle[1] >= start_cycle[0] + period)
+                            fail("the right camera began frame 1 after the left camera's row 1, so the trial misses its case");
+                        note($sformatf("the right camera began frame 1 at cycle %0d, %0d cycles after ENABLE was set",
+                                       start_cycle[1], start_cycle[1] - enabled));
+                    end
+                    if (place == 2)
+                        promise = $sformatf("frames 1 to %0d must come out and", last);
+                    else if (place == 0)
+                        promise = $sformatf("frame 1 must be lost on both cameras and frames 2 to %0d", last);
+                    else
+                        promise = $sformatf("frame 1 must be lost on both cameras, and frame 2 if it comes out and frames 3 to %0d",
+                                            last);
+                    fault_note = $sformatf("ENABLE written %0d cycles after a core reset released %s, the %s camera %0d cycles behind, so %s must each pair the same frame of both cameras without ENABLE being set again",
+                                           enabled - released, places[place], names[behind], skew, promise);
+                end
+            join
+            drain_output(20000, "frames after the core reset");
+            watching = 1'b0;
+
+            // check for overruns and that only the frames out are counted
+            status_read(status);
+            if (status[2:1] !== 2'b00)
+                fail($sformatf("STATUS %h, an overrun after the core reset", status));
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != monitor_done - done_at_reset)
+                fail($sformatf("POSITION.FRAMES is %0d, but %0d frames came out after the core reset", position[31:16],
+                               monitor_done - done_at_reset));
+            check_shadow_registers();
+            note($sformatf("%0d frames came out after the core reset, up to frame %0d", monitor_done - done_at_reset, last));
+            fault_note = "";
+        endtask
+
+        // In trials 0 and 1 the left camera runs about two rows ahead and the
+        // reset falls just after its start of frame, at 64 x 32, which does
+        // not fit the ring, and at 64 x 16. Trials 2 to 4 release the reset
+        // between the left camera's rows, between frames and in mid-frame.
+        // +trial=N runs trial N alone.
+        static task automatic test_reset_enable();
+            int skew;
+            int ahead;
+            int order;
+            longint start;
+            watchdog_cycles = core_cycle + 400000;
+            agent_stop();
+            bready_percent = 100;
+            rready_percent = 100;
+            for (int trial = 0; trial < 5; trial++) begin
+                ahead = (trial < 3) ? 0 : $urandom_range(0, 1);
+                order = $urandom_range(0, trial == 2 ? 1 : 2);
+                case (trial)
+                    0, 1: skew = $urandom_range(540, 620);
+                    2: skew = $urandom_range(100, 250);
+                    3: skew = $urandom_range(0, 300);
+                    default: skew = $urandom_range(0, 400);
+                endcase
+                if (only_trial >= 0 && trial != only_trial)
+                    continue;
+                note($sformatf("trial %0d", trial));
+                start = core_cycle;
+                case (trial)
+                    0: reset_enable_case("drops", 0, ahead, skew, 4, order);
+                    1: reset_enable_case("enable_skew", 0, ahead, skew, 4, order);
+                    2: reset_enable_case("drops", 1, ahead, skew, 5, order);
+                    3: reset_enable_case("enable_skew", 2, ahead, skew, 3, order);
+                    default: reset_enable_case("enable_skew", 3, ahead, skew, 5, order);
+                endcase
+                note($sformatf("trial %0d took %0d core cycles", trial, core_cycle - start));
+            end
+        endtask
+
         static task automatic run_test(input string name);
             case (name)
                 "workload": test_workload();
@@ -3128,6 +3353,7 @@ module sgm_engine_tb;
                 "enable_lead": test_enable_lead();
                 "reset_between": test_reset_between();
                 "enable_resync": test_enable_resync();
+                "reset_enable": test_reset_enable();
                 default: fail($sformatf("unknown test %s", name));
             endcase
         endtask
@@ -3472,6 +3698,7 @@ module sgm_engine_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("then=%s", next_test));
+        void'($value$plusargs("trial=%d", only_trial));
         void'($urandom(seed));
         Bench::reset_register_shadow();
         for (int entry = 0; entry < 512; entry++) begin

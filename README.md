@@ -17,9 +17,11 @@ The RTL was repaired after release 1.1 for five faults at the ports, and
 two checks were brought back to the requirements: `scan_en` is timed in
 `shift`, and the B stepping's ECO adds no antenna diode (record 23). The
 frame pairing was then mended, so that the cameras pair again after a core
-reset and whenever ENABLE is set (record 24). Both 117.5 MHz revisions were
-laid out again from the mended RTL and signed off in run 34 (`make signoff`
-at commit 99e432c):
+reset and whenever ENABLE is set (record 24), and mended again so that the
+pairing after a core reset no longer depends on when ENABLE is set (record
+25). Both 117.5 MHz revisions were laid out from the RTL of record 24 and
+signed off in run 34 (`make signoff` at commit 99e432c); the layout of the
+RTL of record 25 is under way:
 
 - The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
   with setup +0.118 ns, hold +0.034 ns, no pin over its transition limit,
@@ -196,13 +198,12 @@ Open, each with its reason:
   word written before the first pixel column, and the census masking below
   the frame for mutant 90).
 - The frame pairing takes two starts of frame as the same frame only when
-  they are fewer than H/2 rows apart. If ENABLE is set after a core reset
-  before either camera has begun a frame since the release, while a camera
-  is in a frame that it began before it, the cameras can be paired a frame
-  apart until ENABLE is cleared and set again (interface, Frame pairing).
-  The engine cannot tell from its inputs alone whether a camera began its
-  frame before the release. A camera more than seven frames behind the
-  other is also out of line until ENABLE is cleared and set again.
+  they are fewer than H/2 rows apart, in the frames that the cameras are in
+  when ENABLE is set and in their first frames after a core reset. A camera
+  that is in a frame at the release of a core reset can cost the first
+  frame that each camera begins after the release as well (interface,
+  Resets). A camera more than seven frames behind the other is out of line
+  until ENABLE is cleared and set again.
 - No bench test holds the left camera's start of frame after a core reset:
   in every reset test the left camera begins its frame before the release,
   so coverage finds the line that drops a held or matched left start of
