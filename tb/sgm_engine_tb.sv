@@ -3130,6 +3130,57 @@ module sgm_engine_tb;
             end
         endtask
 
+        // Write ENABLE at a random moment between the cameras' starts of
+        // `frame`, the `ahead` camera's first, or without `between` once
+        // both cameras have begun `frame`. The interface does not give the cycle
+        // in which the write takes effect, so the write must begin 8 cycles
+        // or more after the start of frame before it and 40 cycles or more
+        // before the one after it, and the trial fails if it does not.
+        static task automatic enable_in_window(input int ahead, input int frame, input bit enable, input bit between);
+            string names [2] = '{"left", "right"};
+            string what;
+            int opener;
+            int closer;
+            int closing;
+            longint opened;
+            longint latest;
+            longint written;
+            longint answered;
+
+            opener = between ? ahead : 1 - ahead;
+            closer = between ? 1 - ahead : ahead;
+            closing = between ? frame : frame + 1;
+            what = between ? $sformatf("between the cameras' starts of frame %0d", frame)
+                           : $sformatf("after both cameras began frame %0d", frame);
+
+            // wait for the window to open
+            while (start_frame[opener] < frame)
+                @(posedge clk_core);
+            opened = start_cycle[opener];
+            if (start_frame[closer] != closing - 1)
+                fail($sformatf("the %s camera was in frame %0d when the %s camera began frame %0d, so the trial misses its case",
+                               names[closer], start_frame[closer], names[opener], frame));
+            latest = start_cycle[closer] + start_period[closer] - 40;
+            if (latest < opened + 8)
+                fail($sformatf("no room to write ENABLE %s, so the trial misses its case", what));
+
+            // write at a random moment inside it
+            wait_until_cycle(opened + 8 + $urandom_range(0, int'(latest - opened - 8)));
+            written = core_cycle;
+            enable_engine(enable);
+            answered = core_cycle;
+
+            // check the write against the start of frame that closes the window
+            while (start_frame[closer] < closing)
+                @(posedge clk_core);
+            if (written < opened + 8 || written + 40 > start_cycle[closer] || answered >= start_cycle[closer])
+                fail($sformatf("the write of ENABLE %0d ran from cycle %0d to %0d, outside the window %s from cycle %0d to %0d, so the trial misses its case",
+                               enable, written, answered, what, opened + 8, start_cycle[closer] - 40));
+            note($sformatf("ENABLE %s %s, written %0d cycles after the %s camera's start of frame %0d and answered %0d cycles before the %s camera's start of frame %0d",
+                           enable ? string'("set") : string'("cleared"), what, written - opened, names[opener], frame,
+                           start_cycle[closer] - answered, names[closer], closing));
+        endtask
+
         // Both cameras stream frames 0 to `last` of case `name`, a row every
         // 288 cycles, the `behind` camera `skew` cycles late, with ENABLE set
         // from frame 0. rst_core_n falls at `place` and is released with a
@@ -3137,19 +3188,26 @@ module sgm_engine_tb;
         // FRAME, PENALTY, the tracks and ENABLE at once, with ENABLE first,
         // second or last by `order`.
         //
-        // Places: 0 just after the left camera's start of frame 1, released
-        // before the right camera's; 1 released in the left camera's gap
-        // between rows 0 and 1 of frame 1, before the right camera's start
-        // of frame 1; 2 with both cameras between frames 0 and 1; 3 with both
-        // cameras in frame 1. Frame 1 must be lost, except at place 2, where
-        // it must come out. Frame 2 may be lost at places 1 and 3. Every other
-        // frame must come out whole and pair the same frame of both cameras.
+        // Places: 0 just after the start of frame 1 of the camera ahead,
+        // released before that of the camera behind; 1 released in the gap
+        // between rows 0 and 1 of frame 1 of the camera ahead, before the
+        // start of frame 1 of the camera behind; 2 with both cameras between
+        // frames 0 and 1; 3 with both cameras in frame 1. Frame 1 must be
+        // lost, except at place 2, where it must come out. Frame 2 may be
+        // lost at places 1 and 3. Every other frame must come out whole and
+        // pair the same frame of both cameras.
+        //
+        // A nonzero `pause` adds a step with the camera ahead first. ENABLE
+        // is cleared between the cameras' starts of frame `pause`, set again
+        // once both cameras have begun frame `pause` + 1, cleared between
+        // their starts of frame `pause` + 3 and set again between their
+        // starts of frame `pause` + 5. Frames `pause`, `pause` + 2, `pause` + 3
+        // and `pause` + 6 must come out and the others must be lost, so
+        // `last` is `pause` + 6.
         static task automatic reset_enable_case(input string name, input int place, input int ahead, input int skew,
-                                                input int last, input int order);
+                                                input int last, input int order, input int pause = 0);
             string names [2] = '{"left", "right"};
-            string places [4] = '{"just after the left camera's start of frame 1",
-                                  "in the left camera's gap between rows 0 and 1 of frame 1",
-                                  "with both cameras between frames 0 and 1", "with both cameras in frame 1"};
+            string places [4];
             string orders [3] = '{"ENABLE in the first cycle, then the frame registers",
                                   "FRAME in the first cycle, then ENABLE and the other frame registers",
                                   "FRAME in the first cycle, then the other frame registers and ENABLE"};
@@ -3157,6 +3215,7 @@ module sgm_engine_tb;
             int behind;
             int period;
             int first;
+            int kept;
             int done_at_reset;
             int delay;
             longint fall;
@@ -3170,7 +3229,14 @@ module sgm_engine_tb;
             behind = 1 - ahead;
             period = 288;
             first = (place == 2) ? 1 : 2;
+            kept = (pause > 0) ? pause : last;
             done_at_reset = monitor_done;
+            places[0] = $sformatf("just after the %s camera's start of frame 1", names[ahead]);
+            places[1] = $sformatf("in the %s camera's gap between rows 0 and 1 of frame 1", names[ahead]);
+            places[2] = "with both cameras between frames 0 and 1";
+            places[3] = "with both cameras in frame 1";
+            if (pause > 0 && last != pause + 6)
+                fail($sformatf("a trial that pauses at frame %0d must stream up to frame %0d", pause, pause + 6));
 
             // start from an idle engine after a core reset
             wait_idle();
@@ -3203,9 +3269,9 @@ module sgm_engine_tb;
                     case (place)
                         0, 1: begin
                             delay = (place == 0) ? $urandom_range(3, 20) : $urandom_range(18, skew - 75);
-                            while (start_frame[0] < 1)
+                            while (start_frame[ahead] < 1)
                                 @(posedge clk_core);
-                            wait_until_cycle(start_cycle[0] + delay - 1);
+                            wait_until_cycle(start_cycle[ahead] + delay - 1);
                         end
                         2: begin
                             while (start_frame[behind] < 0 || camera_busy[behind])
@@ -3224,7 +3290,7 @@ module sgm_engine_tb;
                     fall = core_cycle + 1;
                     hold_resets(1'b1, 1'b0, real'($urandom_range(10, 90)) / 100.0);
                     done_at_reset = monitor_done;
-                    for (int frame = first; frame <= last; frame++)
+                    for (int frame = first; frame <= kept; frame++)
                         expect_frame(frame, (frame == 2 && (place == 1 || place == 3)) ? MODE_OPTIONAL : MODE_WHOLE);
 
                     // write the registers as software does after a reset
@@ -3254,18 +3320,20 @@ module sgm_engine_tb;
                         fail("a camera began frame 1 before the registers were written, so the trial misses its case");
                     if (place == 3 && (start_frame[0] >= 2 || start_frame[1] >= 2))
                         fail("a camera began frame 2 before the registers were written, so the trial misses its case");
-                    if (place == 1 && released <= start_cycle[0] + 32)
-                        fail("rst_core_n was released before the end of the left camera's row 0, so the trial misses its case");
+                    if (place == 1 && released <= start_cycle[ahead] + 32)
+                        fail($sformatf("rst_core_n was released before the end of the %s camera's row 0, so the trial misses its case",
+                                       names[ahead]));
                     if (place < 2) begin
-                        while (start_frame[1] < 1)
+                        while (start_frame[behind] < 1)
                             @(posedge clk_core);
-                        if (enabled >= start_cycle[1])
-                            fail($sformatf("ENABLE was set at cycle %0d, after the right camera's start of frame 1 at cycle %0d, so the trial misses its case",
-                                           enabled, start_cycle[1]));
-                        if (place == 1 && start_cycle[1] >= start_cycle[0] + period)
-                            fail("the right camera began frame 1 after the left camera's row 1, so the trial misses its case");
-                        note($sformatf("the right camera began frame 1 at cycle %0d, %0d cycles after ENABLE was set",
-                                       start_cycle[1], start_cycle[1] - enabled));
+                        if (enabled >= start_cycle[behind])
+                            fail($sformatf("ENABLE was set at cycle %0d, after the %s camera's start of frame 1 at cycle %0d, so the trial misses its case",
+                                           enabled, names[behind], start_cycle[behind]));
+                        if (place == 1 && start_cycle[behind] >= start_cycle[ahead] + period)
+                            fail($sformatf("the %s camera began frame 1 after the %s camera's row 1, so the trial misses its case",
+                                           names[behind], names[ahead]));
+                        note($sformatf("the %s camera began frame 1 at cycle %0d, %0d cycles after ENABLE was set",
+                                       names[behind], start_cycle[behind], start_cycle[behind] - enabled));
                     end
                     if (place == 2)
                         promise = $sformatf("frames 1 to %0d must come out and", last);
@@ -3274,8 +3342,25 @@ module sgm_engine_tb;
                     else
                         promise = $sformatf("frame 1 must be lost on both cameras, and frame 2 if it comes out and frames 3 to %0d",
                                             last);
-                    fault_note = $sformatf("ENABLE written %0d cycles after a core reset released %s, the %s camera %0d cycles behind, so %s must each pair the same frame of both cameras without ENABLE being set again",
-                                           enabled - released, places[place], names[behind], skew, promise);
+                    if (pause == 0)
+                        fault_note = $sformatf("ENABLE written %0d cycles after a core reset released %s, the %s camera %0d cycles behind, so %s must each pair the same frame of both cameras without ENABLE being set again",
+                                               enabled - released, places[place], names[behind], skew, promise);
+                    else
+                        fault_note = $sformatf("ENABLE written %0d cycles after a core reset released %s, the %s camera %0d cycles behind, then cleared between the cameras' starts of frame %0d, set after both began frame %0d, cleared between their starts of frame %0d and set between their starts of frame %0d, so frame 1 must be lost, frames 2 to %0d, %0d, %0d and %0d must each pair the same frame of both cameras, and frames %0d, %0d and %0d must be lost",
+                                               enabled - released, places[place], names[behind], skew, pause, pause + 1,
+                                               pause + 3, pause + 5, pause, pause + 2, pause + 3, last, pause + 1,
+                                               pause + 4, pause + 5);
+
+                    // clear and set ENABLE between and within frames
+                    if (pause > 0) begin
+                        enable_in_window(ahead, pause, 1'b0, 1'b1);
+                        enable_in_window(ahead, pause + 1, 1'b1, 1'b0);
+                        expect_frame(pause + 2, MODE_WHOLE);
+                        expect_frame(pause + 3, MODE_WHOLE);
+                        enable_in_window(ahead, pause + 3, 1'b0, 1'b1);
+                        enable_in_window(ahead, pause + 5, 1'b1, 1'b1);
+                        expect_frame(last, MODE_WHOLE);
+                    end
                 end
             join
             drain_output(20000, "frames after the core reset");
@@ -3296,24 +3381,27 @@ module sgm_engine_tb;
 
         // In trials 0 and 1 the left camera runs about two rows ahead and the
         // reset falls just after its start of frame, at 64 x 32, which does
-        // not fit the ring, and at 64 x 16. Trials 2 to 4 release the reset
-        // between the left camera's rows, between frames and in mid-frame.
-        // +trial=N runs trial N alone.
+        // not fit the ring, and at 64 x 16. Trial 1 then clears and sets
+        // ENABLE between and within frames up to frame 11. Trials 2 to 4
+        // release the reset between the left camera's rows, between frames
+        // and in mid-frame, and trial 5 between the right camera's rows with
+        // the right camera ahead, so that the left camera's start of frame 1
+        // is taken on trial and withdrawn. +trial=N runs trial N alone.
         static task automatic test_reset_enable();
             int skew;
             int ahead;
             int order;
             longint start;
-            watchdog_cycles = core_cycle + 400000;
+            watchdog_cycles = core_cycle + 450000;
             agent_stop();
             bready_percent = 100;
             rready_percent = 100;
-            for (int trial = 0; trial < 5; trial++) begin
-                ahead = (trial < 3) ? 0 : $urandom_range(0, 1);
-                order = $urandom_range(0, trial == 2 ? 1 : 2);
+            for (int trial = 0; trial < 6; trial++) begin
+                ahead = (trial < 3) ? 0 : (trial == 5) ? 1 : $urandom_range(0, 1);
+                order = $urandom_range(0, (trial == 2 || trial == 5) ? 1 : 2);
                 case (trial)
                     0, 1: skew = $urandom_range(540, 620);
-                    2: skew = $urandom_range(100, 250);
+                    2, 5: skew = $urandom_range(100, 250);
                     3: skew = $urandom_range(0, 300);
                     default: skew = $urandom_range(0, 400);
                 endcase
@@ -3323,10 +3411,11 @@ module sgm_engine_tb;
                 start = core_cycle;
                 case (trial)
                     0: reset_enable_case("drops", 0, ahead, skew, 4, order);
-                    1: reset_enable_case("enable_skew", 0, ahead, skew, 4, order);
+                    1: reset_enable_case("enable_skew", 0, ahead, skew, 11, order, 5);
                     2: reset_enable_case("drops", 1, ahead, skew, 5, order);
                     3: reset_enable_case("enable_skew", 2, ahead, skew, 3, order);
-                    default: reset_enable_case("enable_skew", 3, ahead, skew, 5, order);
+                    4: reset_enable_case("enable_skew", 3, ahead, skew, 5, order);
+                    default: reset_enable_case("drops", 1, ahead, skew, 5, order);
                 endcase
                 note($sformatf("trial %0d took %0d core cycles", trial, core_cycle - start));
             end
