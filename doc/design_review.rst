@@ -249,8 +249,8 @@ Surviving mutants
 -----------------
 
 The sign-off draws its mutants from the RTL text, so the numbers below hold
-for the default seed and the RTL after the frame-pairing mend. The bench
-catches 26 of 30 mutants and 18 of 20 in control logic.
+for the default seed and the RTL after the second frame-pairing mend. The
+bench catches 27 of 30 mutants and 19 of 20 in control logic.
 
 ======  =====================================================  ==========================================
 mutant  change                                                 outcome
@@ -258,12 +258,12 @@ mutant  change                                                 outcome
 93      ``lead_base[3] || lead_base == 4'd0`` inverted where   caught by ``test=borders +then=enable_lead``
         a right start of frame pushes a choice in the frame
         pairing
-24      the owed-frame count of ``u_ingress_r`` saturates at   no port shows it within the seven frames
+103     a held right start of frame counted in the frame       caught by ``test=resets +seed=2
+        pairing                                                +then=reset_enable``
+107     the withdrawal of a right trial frame after a core     caught by ``test=resets +seed=2
+        reset never made                                       +then=reset_enable``
+25      the owed-frame count of ``u_ingress_r`` saturates at   no port shows it within the seven frames
         5 instead of 7                                         that the cameras may be apart
-11      ``hold_r`` set whenever the left camera has begun no   no port shows it within the seven frames
-        frame since a core reset and ENABLE is 0               that the cameras may be apart
-103     a held right start of frame counted in the frame       no port shows it within the seven frames
-        pairing                                                that the cameras may be apart
 90      ``step_next < act_height`` stuck at 1 before the row   equivalent at the ports
         window update in ``sgm_coord``
 8       ``test_mode`` inverted in the ``rst_n`` select of      no port shows it
@@ -279,7 +279,13 @@ ENABLE clear and the next with it set, and clears ENABLE before the other
 camera begins either; the mutant then drops on the right the frame that the
 left took.
 
-Mutant 24 differs only when the right camera owes eight or more frames. A
+Mutant 103 counts a right start of frame that is held after a core reset,
+so the count stays one frame off. While ENABLE stays 1 both cameras take
+every frame and nothing shows. The ``reset_enable`` test's second trial
+clears ENABLE between the cameras' starts of a later frame and sets it
+again, and the mutant then drops on the right a frame that the left took.
+
+Mutant 25 differs only when the right camera owes eight or more frames. A
 camera owes a frame only when a flush drops a frame that the other camera
 has begun and it has not, and it stops owing it at its own start of frame
 for it, so owing eight frames needs the cameras eight starts of frame apart.
@@ -289,20 +295,6 @@ begins them, the original drops seven of the right's and pairs the next
 ones, and the mutant drops five and loses the pairing. The bench does not
 test behaviour that the interface leaves open, so the mutant stays a
 survivor.
-
-Mutants 11 and 103 act only on a right start of frame that comes while
-ENABLE is 0 and the left camera has begun no frame since a core reset.
-Mutant 11 counts only the left camera when both begin such a frame in the
-same cycle, and mutant 103 counts a right start of frame that the original
-holds open. Either way the two counts end one frame apart, and the two
-choice records differ by one choice of 0 at their newest end, so each later
-start of frame reads the same choice in both, and a frame begun while
-ENABLE stays 0 is taken only where the original takes it. Setting ENABLE
-replaces the count from the position record, which the mutants do not
-change, so from then on both behave alike. The two differ only when the
-count saturates seven frames apart, which the interface does not allow.
-This argument was not put to a solver, and the sign-off's proof did not
-decide either mutant within its time.
 
 The census ring's memory enable inverted in ``u_cen_r`` (mutant 29 of the
 draw before the port repair, no longer drawn) moves the census ring access of a slot from the cycle after the

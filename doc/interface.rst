@@ -203,10 +203,10 @@ while                           behaviour
 both low                        both of the above
 after ``rst_core_n`` rises      if both cameras are between frames at the release, the first frame that
                                 begins after it is taken as ENABLE says. If either camera is in a frame at
-                                the release, that frame is dropped on both cameras, and so can be the first
-                                frame that each camera begins after the release. The second frame that each
-                                camera begins after the release, and every later one, is taken as ENABLE
-                                says, whole and paired (see Frame pairing)
+                                the release, that frame is dropped on both cameras. The next frame can be
+                                dropped as well when its start of frame is the first that either camera
+                                sends after the release. Every later frame, and the next frame in all other
+                                cases, is taken as ENABLE says, whole and paired (see Frame pairing)
 ==============================  ==============================================================================
 
 An access that is in flight when a reset arrives either completes whole or

@@ -216,6 +216,16 @@ module sgm_engine_tb;
     longint start_period [2] = '{0, 0};
     bit take_frames = 1'b0;
 
+    // First beat that each camera sent after the latest release of
+    // rst_core_n, and its starts of frame since. Both are seen at the ports.
+    localparam int BEAT_NONE = 0;
+    localparam int BEAT_START = 1;
+    localparam int BEAT_INSIDE = 2;
+    int release_beat [2] = '{BEAT_NONE, BEAT_NONE};
+    longint release_beat_cycle [2] = '{-1, -1};
+    int release_starts [2] = '{0, 0};
+    longint release_cycle = -1;
+
     // camera requests
     int camera_request [2] = '{-1, -1};
     event camera_posted;
@@ -946,7 +956,9 @@ module sgm_engine_tb;
             end else begin
                 axil_write_raw(ADDR_OFFSET + 12'(4 * entry), data, strobes, 1'b0, response, responded, overlap, covered);
             end
-            if (responded) begin
+            // A write that meets a falling rst_core_n may be made even when it
+            // is answered SLVERR, so the next read decides.
+            if (responded && (response == OKAY || covered)) begin
                 if (response == OKAY)
                     entry_shadow[entry] = merged;
             end else begin
@@ -1832,6 +1844,70 @@ module sgm_engine_tb;
             end
         endtask
 
+        // Send `frame` once before its checked copy when the cameras have not
+        // begun a frame since the latest core reset and either camera sent a
+        // beat without TUSER after the release. That camera was still in a
+        // frame, so the first frame after the release may be lost, and the
+        // copy sent next, the second, must come out. With both cameras
+        // between frames at the release nothing is sent here, and the caller
+        // expects the first frame.
+        static task automatic lead_in_after_reset(input int frame);
+            string names [2] = '{"left", "right"};
+            logic [31:0] status;
+            logic [31:0] position;
+            longint limit;
+            int done;
+            bit came_out;
+
+            if (release_starts[0] != 0 || release_starts[1] != 0)
+                return;
+            for (int camera = 0; camera < 2; camera++)
+                if (release_beat[camera] == BEAT_INSIDE)
+                    note($sformatf("the %s camera sent a beat without TUSER %0d cycles after the release of rst_core_n, so it was in a frame",
+                                   names[camera], release_beat_cycle[camera] - release_cycle));
+            if (release_beat[0] != BEAT_INSIDE && release_beat[1] != BEAT_INSIDE) begin
+                note($sformatf("both cameras were between frames at the release of rst_core_n, so frame %0d must come out",
+                               frame));
+                return;
+            end
+
+            // send the frame that may be lost
+            done = monitor_done;
+            expect_frame(frame, MODE_OPTIONAL);
+            note($sformatf("cameras start frame %0d, the first after the release, which may be lost", frame));
+            send_pair(frame);
+
+            // Row step 0 of a taken frame begins before the cameras end it,
+            // so BUSY or the stream shows it by now.
+            repeat (1000) @(posedge clk_core);
+            limit = core_cycle + 50000;
+            status_read(status);
+            while (status[8] || monitor_frame >= 0) begin
+                if (core_cycle > limit) begin
+                    fail($sformatf("frame %0d, the first after the release, did not end within 50000 cycles (STATUS %h, stream at row %0d)",
+                                   frame, status, monitor_row));
+                    return;
+                end
+                repeat (10) @(posedge clk_ctrl);
+                status_read(status);
+            end
+            came_out = (monitor_done > done);
+            if (!came_out) begin
+                if (expect_frames.size() != 1 || expect_frames[0] != frame)
+                    fail($sformatf("frame %0d did not come out, but %0d frames are expected", frame, expect_frames.size()));
+                expect_frames.delete();
+                expect_modes.delete();
+                note($sformatf("frame %0d did not come out, which is allowed here", frame));
+            end
+
+            // check that a lost frame is not counted
+            register_read(ADDR_POSITION, position);
+            if (int'(position[31:16]) != (came_out ? 1 : 0))
+                fail($sformatf("POSITION.FRAMES is %0d after frame %0d %s", position[31:16], frame,
+                               came_out ? "came out" : "was lost"));
+            note($sformatf("cameras send frame %0d again, the second after the release, which must come out", frame));
+        endtask
+
         // accesses while rst_core_n is held low answer SLVERR and change nothing
         static task automatic accesses_in_core_reset();
             logic [31:0] data;
@@ -1883,12 +1959,14 @@ module sgm_engine_tb;
             agent_enable = 1'b1;
             wait_idle();
             start_engine(3);
+            lead_in_after_reset(3);
             stream(3, 1, 8, 1'b0, 1'b0, 0);
 
             // both together
             frame_with_reset(4, 1'b1, 1'b1, 5, 1'b0);
             wait_idle();
             start_engine(5);
+            lead_in_after_reset(5);
             stream(5, 1, 8, 1'b0, 1'b0, 0);
 
             // random kinds at random points of traffic
@@ -1900,6 +1978,7 @@ module sgm_engine_tb;
                 if (kind != 1 && frame < frame_count) begin
                     wait_idle();
                     start_engine(frame);
+                    lead_in_after_reset(frame);
                     stream(frame, 1, 8, 1'b0, 1'b0, 0);
                     frame++;
                 end
@@ -2583,6 +2662,7 @@ module sgm_engine_tb;
                 start_engine(trial);
                 register_write(ADDR_STATUS, 32'h7);
                 set_cameras(300, PACE_BURST, 0);
+                lead_in_after_reset(trial);
                 base = monitor_done;
                 expect_frame(trial, MODE_WHOLE);
                 note($sformatf("cameras start frame %0d, core reset at output row 1 at %0.1f of a period", trial,
@@ -2988,6 +3068,11 @@ module sgm_engine_tb;
             join
             drain_output(20000, "frames after the core reset");
 
+            // The left camera was in frame 3 at the release and the right one
+            // between frames, so frame 4 is the right camera's second.
+            if (release_beat[0] != BEAT_INSIDE || release_beat[1] != BEAT_START)
+                fail("the first beats after the release show another case, so the trial misses its case");
+
             status_read(status);
             if (status[2:1] !== 2'b00)
                 fail($sformatf("STATUS %h, an overrun after the core reset", status));
@@ -3194,7 +3279,9 @@ module sgm_engine_tb;
         // start of frame 1 of the camera behind; 2 with both cameras between
         // frames 0 and 1; 3 with both cameras in frame 1. Frame 1 must be
         // lost, except at place 2, where it must come out. Frame 2 may be
-        // lost at places 1 and 3. Every other frame must come out whole and
+        // lost at place 3 alone, where it is the first frame that each camera
+        // begins after the release. At places 0 and 1 it is the second that
+        // the camera behind begins. Every other frame must come out whole and
         // pair the same frame of both cameras.
         //
         // A nonzero `pause` adds a step with the camera ahead first. ENABLE
@@ -3291,7 +3378,7 @@ module sgm_engine_tb;
                     hold_resets(1'b1, 1'b0, real'($urandom_range(10, 90)) / 100.0);
                     done_at_reset = monitor_done;
                     for (int frame = first; frame <= kept; frame++)
-                        expect_frame(frame, (frame == 2 && (place == 1 || place == 3)) ? MODE_OPTIONAL : MODE_WHOLE);
+                        expect_frame(frame, (frame == 2 && place == 3) ? MODE_OPTIONAL : MODE_WHOLE);
 
                     // write the registers as software does after a reset
                     if (order == 0)
@@ -3337,7 +3424,7 @@ module sgm_engine_tb;
                     end
                     if (place == 2)
                         promise = $sformatf("frames 1 to %0d must come out and", last);
-                    else if (place == 0)
+                    else if (place < 2)
                         promise = $sformatf("frame 1 must be lost on both cameras and frames 2 to %0d", last);
                     else
                         promise = $sformatf("frame 1 must be lost on both cameras, and frame 2 if it comes out and frames 3 to %0d",
@@ -3365,6 +3452,13 @@ module sgm_engine_tb;
             join
             drain_output(20000, "frames after the core reset");
             watching = 1'b0;
+
+            // check the place against the first beats after the release
+            if (release_beat[ahead] != ((place == 2) ? BEAT_START : BEAT_INSIDE)
+                || release_beat[behind] != ((place == 3) ? BEAT_INSIDE : BEAT_START))
+                fail($sformatf("the first beat after the release of the %s camera %s TUSER and of the %s camera %s, so the trial misses its case",
+                               names[ahead], release_beat[ahead] == BEAT_START ? "carried" : "lacked", names[behind],
+                               release_beat[behind] == BEAT_START ? "carried" : "lacked"));
 
             // check for overruns and that only the frames out are counted
             status_read(status);
@@ -3501,6 +3595,30 @@ module sgm_engine_tb;
         previous_data = disp_tdata;
         previous_user = disp_tuser;
         previous_last = disp_tlast;
+    end
+
+    // Track the camera beats after a core reset. The falling edge sees
+    // the levels that the next rising edge samples, tready included.
+    always @(negedge clk_core) begin
+        if (!rst_core_n) begin
+            release_beat = '{BEAT_NONE, BEAT_NONE};
+            release_beat_cycle = '{-1, -1};
+            release_starts = '{0, 0};
+            release_cycle = -1;
+        end else begin
+            if (release_cycle < 0)
+                release_cycle = core_cycle;
+            for (int camera = 0; camera < 2; camera++) begin
+                if (cam_tvalid[camera] === 1'b1 && cam_tready[camera] === 1'b1) begin
+                    if (release_beat[camera] == BEAT_NONE) begin
+                        release_beat[camera] = cam_tuser[camera] ? BEAT_START : BEAT_INSIDE;
+                        release_beat_cycle[camera] = core_cycle;
+                    end
+                    if (cam_tuser[camera])
+                        release_starts[camera]++;
+                end
+            end
+        end
     end
 
     // disparity sink

@@ -188,28 +188,26 @@ Open, each with its reason:
 - The port registers of `clk_core` sit up to 0.332 ns from the mean clock
   arrival in run 34 (0.328 ns in the B revision), within sign-off's 0.5 ns
   but over the 300 ps that the specification's plan gives.
-- Mutant 24 survives: the owed-frame count saturating at 5 shows only when
+- Mutant 25 survives: the owed-frame count saturating at 5 shows only when
   the cameras are more than seven frames apart, which the interface does
-  not allow. Mutants 11 and 103, in the hold of a right start of frame
-  after a core reset, survive with an argument that no port shows them
-  within the seven-frame limit; that argument was not put to a solver
-  (review table, Surviving mutants). Mutants 8, 12 and 90 survive as
-  before; two parts of the formal arguments stay unchecked (the census ring
-  word written before the first pixel column, and the census masking below
-  the frame for mutant 90).
+  not allow (review table, Surviving mutants). Mutants 8, 12 and 90 survive
+  as before; two parts of the formal arguments stay unchecked (the census
+  ring word written before the first pixel column, and the census masking
+  below the frame for mutant 90).
 - The frame pairing takes two starts of frame as the same frame only when
   they are fewer than H/2 rows apart, in the frames that the cameras are in
   when ENABLE is set and in their first frames after a core reset. A camera
-  that is in a frame at the release of a core reset can cost the first
-  frame that each camera begins after the release as well (interface,
-  Resets). A camera more than seven frames behind the other is out of line
-  until ENABLE is cleared and set again.
-- No bench test holds the left camera's start of frame after a core reset:
-  in every reset test the left camera begins its frame before the release,
-  so coverage finds the line that drops a held or matched left start of
-  frame never reached. The pairing tests keep each ENABLE write at least 40
-  cycles before and 8 cycles after a start of frame, because the interface
-  does not give the cycle in which a write takes effect.
+  that is in a frame at the release of a core reset can cost the next
+  frame as well, when that frame's start is the first that either camera
+  sends after the release (interface, Resets). A camera more than seven
+  frames behind the other is out of line until ENABLE is cleared and set
+  again.
+- The pairing tests keep each ENABLE write at least 40 cycles before and 8
+  cycles after a start of frame, because the interface does not give the
+  cycle in which a write takes effect. The bench's fixed seeds of the
+  `resets` test reach only core resets after which the next frame comes
+  out; the branch in which it is lost, as the interface allows, runs with
+  other seeds (7 and 13).
 - The POSITION test sees the old fault only when a read falls in its 4 to
   8 cycle window; its frames' blanking grows by 3 cycles a frame so that
   every phase comes up, and 3 to 5 of 8 frame starts caught it on the old
