@@ -89,6 +89,11 @@ proc changed_nets {before} {
 }
 set before [net_shapes]
 
+# Give far port registers a leaf buffer of their own, in the first pass
+if {[info exists ::env(ECO_PORT_CLOCKS)]} {
+    source [file join [file dirname [info script]] port_clocks.tcl]
+}
+
 source [file join [file dirname [info script]] fastroute.tcl]
 
 # Repair slew to 70% of the limit and load to 80%, as the flow does

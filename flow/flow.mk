@@ -82,6 +82,10 @@ closure_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_REPORTS)/$(2) $(OPENRO
 # Repair database $(1) on the SPEF stem $(2) into the database stem $(3)
 closure_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc $(OPENROAD) flow/closure_eco.tcl
+# The same, moving far port registers to a leaf buffer of their own first
+closure_pass_first = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc ECO_PORT_CLOCKS=0.48 \
+	$(OPENROAD) flow/closure_eco.tcl
 # Put repeaters on database $(1) with the SPEF stem $(2) into the database stem $(3)
 closure_slew = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc SLEW_THRESHOLD=0.8 $(OPENROAD) flow/slew_eco.tcl && \
@@ -91,9 +95,9 @@ closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
 		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/slew_eco.tcl \
-		flow/stale_guides.tcl -- \
+		flow/stale_guides.tcl flow/port_clocks.tcl -- \
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
-		$(call closure_pass,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
+		$(call closure_pass_first,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_eco1.odb,6_1_eco1) && \
 		$(call closure_slew,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_slew) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_slew.odb,6_1_slew) && \
