@@ -333,7 +333,8 @@ mutant 29, D = 24  ring writes repeat the original's, except before the      65 
 mutant 29, D = 32  the same                                                  76 s
 mutant 90, D = 24  every ``sgm_coord`` output equal, except the row window   30 s
                    outputs, which are equal at each gather read and for
-                   every pixel that the census takes from a row in the frame
+                   every pixel that the census takes from a row in the
+                   frame
 mutant 90, D = 32  the same                                                  26 s
 =================  ========================================================  ==========
 

@@ -9,9 +9,11 @@ the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
 The clock and IR-drop figures of the base revision come from the closure
-database of run 34, and those of the B revision from the ECO database of
-the same run, which was built on it. Both are signed off and were built
-from the RTL of the frame-pairing mend. The pin
+database of run 35, built from the RTL of the second frame-pairing mend.
+Those of the B revision come from the ECO database of run 34, which was
+built on run 34's closure database from the RTL before that mend; the B
+revision of the current RTL has not been signed off (see the README). The
+pin
 and strap positions were read from its abstract by ``scripts/lef_pins.py``
 and are those of run 13 before it. Figures marked (run 09) were measured on
 the closure database of run 09, which had the same outline, and have not
@@ -33,8 +35,9 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 34 wrote the views of both revisions from the
-mended RTL. The ECO's router moved the wires of 15 clock nets beside the
+below hold for both. Run 35 wrote the base revision's views from the RTL
+of the second mend, and run 34 those of the B revision from the RTL before
+it. In run 34 the ECO's router moved the wires of 15 clock nets beside the
 nets that it routed again, so the B revision's insertion delays differ from
 the base's by up to 0.03 ns and are given separately below.
 
@@ -67,20 +70,20 @@ midway between the early and late arrival, and match the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models.
 
-Base revision (A stepping), run 34:
+Base revision (A stepping), run 35:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.800 / 3.172 / 3.637         2.124 to 3.355        3.452
-``clk_core``  typical  1.822 / 2.050 / 2.395         1.392 to 2.157        2.201
-``clk_core``  fast     1.209 / 1.379 / 1.613         0.940 to 1.454        1.498
-``clk_ctrl``  slow     3.571 / 3.603 / 3.746                               3.649
-``clk_ctrl``  typical  2.328 / 2.353 / 2.442                               2.379
-``clk_ctrl``  fast     1.587 / 1.608 / 1.667                               1.669
+``clk_core``  slow     2.457 / 2.979 / 3.721         2.014 to 3.452        3.116
+``clk_core``  typical  1.582 / 1.905 / 2.340         1.301 to 2.154        1.983
+``clk_core``  fast     1.043 / 1.268 / 1.554         0.871 to 1.384        1.347
+``clk_ctrl``  slow     3.424 / 3.453 / 3.606                               3.498
+``clk_ctrl``  typical  2.252 / 2.273 / 2.363                               2.300
+``clk_ctrl``  fast     1.543 / 1.557 / 1.612                               1.624
 ============  =======  ============================  ====================  ======================
 
-B revision (B stepping), run 34:
+B revision (B stepping), run 34, from the RTL before the second mend:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
@@ -94,11 +97,11 @@ clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port 
 ============  =======  ============================  ====================  ======================
 
 The first two columns come from ``make views``, and ``clk_core`` reaches
-8,129 flops and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last column is
-sign-off's mean arrival at the port registers, which includes the
+8,131 flops (B: 8,129) and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last
+column is sign-off's mean arrival at the port registers, which includes the
 ``sg13g2_buf_4`` that the constraints put on every input, with a port skew
-of 0.332 ns in the base and 0.328 ns in the B revision (``clk_core``,
-slow). Note that ``clk_ctrl`` arrives about 0.43 ns (B: 0.42 ns) after the
+of 0.490 ns in the base and 0.328 ns in the B revision (``clk_core``,
+slow). Note that ``clk_ctrl`` arrives about 0.38 ns (B: 0.42 ns) after the
 mean of ``clk_core`` at the slow corner. The block times that difference
 itself, so the chip only has to hold the two ports within 100 ps.
 
@@ -120,8 +123,8 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, and
-every port register sits within 350 ps of that mean (332 ps in run 34's
-base, 328 ps in its B revision). The
+every port register sits within 500 ps of that mean (490 ps in run 35's
+base, 328 ps in run 34's B revision). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -188,9 +191,9 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 34 the block's own drop was at most
-1.87 mV (0.16%) at 66.3 mW, and in its B revision 1.80 mV (0.15%) at
-66.5 mW, with every TopMetal1 pin shape taken as an ideal source.
+block's TopMetal1 straps. In run 35 the base revision's own drop was at
+most 1.54 mV (0.13%) at 66.0 mW, and in run 34's B revision 1.80 mV (0.15%)
+at 66.5 mW, with every TopMetal1 pin shape taken as an ideal source.
 
 Keep-out
 --------
@@ -204,8 +207,9 @@ the keep-out open on every layer.
 Antennas
 --------
 
-Both revisions passed sign-off's antenna check with no net over a rule (run
-34), and the base's diodes are in both netlists. The B revision's ECO added
+Both revisions passed sign-off's antenna check with no net over a rule (the
+base in run 35, the B revision in run 34), and the base's diodes are in
+both netlists. The B revision's ECO added
 no diode: it split 43 nets at their failing gates with an
 ``sg13g2_buf_16``. The abstract has no antenna figures (no
 gate or diffusion area on any pin), so a chip-level antenna check cannot see

@@ -79,7 +79,9 @@ foreach bterm [$port_block getBTerms] {
 }
 set port_registers [lsort -unique $port_registers]
 
-# Mean clock arrival of each clock over its registers and SRAMs
+# Mean clock arrival of each clock over its registers and SRAMs. With both
+# corners loaded, each arrival is midway between the latest slow and the
+# earliest fast one, so an offset here is smaller than at the slow corner.
 report_wns
 set port_means [dict create]
 foreach clock {clk_core clk_ctrl} {
@@ -196,14 +198,19 @@ dict for {leaf members} $port_groups {
 }
 puts "ECO: $port_buffers port clock buffers added"
 
-# Legalize the new buffers before repair estimates their nets
+# Estimate and read the parasitics again, because repair stops with EST-0104
+# (inconsistent parasitics state) on nets changed outside it. The moved
+# pins' lines of the old leaf net are ignored with STA-1651. The pass
+# legalizes the new buffers after repair.
 if {$port_buffers > 0} {
-    detailed_placement
-    foreach member [dict values $port_groups] {
-        foreach entry $member {
-            set pin [get_pins [[lindex $entry 0] getName]/CLK]
-            puts [format "ECO: port register %s now %+.3f ns from the mean, estimated" [[lindex $entry 0] getName] \
-                [expr {[port_arrival $pin] - [dict get $port_means [lindex $entry 1]]}]]
-        }
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+    read_spef -corner fast $::env(ECO_SPEF)_fast.spef
+}
+dict for {leaf members} $port_groups {
+    foreach member $members {
+        set pin [get_pins [[lindex $member 0] getName]/CLK]
+        puts [format "ECO: port register %s now %+.3f ns from the mean, estimated" [[lindex $member 0] getName] \
+            [expr {[port_arrival $pin] - [dict get $port_means [lindex $member 1]]}]]
     }
 }

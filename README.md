@@ -11,7 +11,7 @@ port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
 and outline is built in the flow variant `g125`; it has not been laid out
 from the repaired RTL (see Closed and open).
 
-![Routed sgm_engine, run 34](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, base revision, run 35](doc/img/sgm_engine_routed.png)
 
 The RTL was repaired after release 1.1 for five faults at the ports, and
 two checks were brought back to the requirements: `scan_en` is timed in
@@ -19,59 +19,60 @@ two checks were brought back to the requirements: `scan_en` is timed in
 frame pairing was then mended, so that the cameras pair again after a core
 reset and whenever ENABLE is set (record 24), and mended again so that the
 pairing after a core reset no longer depends on when ENABLE is set (record
-25). Both 117.5 MHz revisions were laid out from the RTL of record 24 and
-signed off in run 34 (`make signoff` at commit 99e432c); the layout of the
-RTL of record 25 is under way:
+25). Run 35 laid out the base revision again from this RTL:
 
 - The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
-  with setup +0.118 ns, hold +0.034 ns, no pin over its transition limit,
-  and DRC, LVS and antennas clean.
-- The B revision (B stepping): the hold-and-transition ECO ran whole on run
-  34's closure database, and `SIGNOFF PASS sgm_engine_eco: 30 passed`, with
-  setup +0.151 ns, hold +0.028 ns at 60 ps, no data pin over 0.75 ns, and
-  DRC, LVS and antennas clean. The ECO added 338 cells (0.52%) and no diode, resized 227 and moved
-  91 by at most 4.75 um.
-- `make signoff` passed whole: both sign-offs, the own checks on both
-  databases, the ECO's figures, the 11 views of each revision and the
-  picture.
+  with setup +0.057 ns, hold +0.023 ns, port skew 0.490 ns, no pin over its
+  transition limit, and DRC, LVS and antennas clean. Its closure ECO now
+  gives port registers on a late branch of the clock tree a leaf buffer of
+  their own (record 25).
+- The B revision (B stepping) is not signed off from this RTL. Run 35's
+  hold-and-transition ECO ran on the new closure database, but its
+  sign-off, own checks and views did not run to the end. The B revision
+  that stands signed off is run 34's (`SIGNOFF PASS sgm_engine_eco: 30
+  passed`), built from the RTL of record 24, which still pairs the cameras
+  a frame apart when ENABLE is set soon after a core reset. Do not hand it
+  off with this RTL.
 
 Release 1.0 (commit d3080a3, run 15, record 15) and release 1.1 (commit
-84e7d2e, run 26, record 22) were built from the RTL before the repair, and
-runs 31 and 33 (record 23) from the RTL before the pairing mend. Their
+84e7d2e, run 26, record 22) were built from the RTL before the repair,
+runs 31 and 33 (record 23) from the RTL before the pairing mend, and run
+34 (record 24) from the RTL before the second mend. Their
 figures, their databases and `runs/release-1.0.md5` describe those builds
 only. No ECO script or metal patch of an earlier layout is left out of the
-build: the closure ECO and the B stepping's ECO are scripted stages that
-ran on the new layout unchanged, and the grade's steps wait with it.
+build: the closure ECO, with its new port-clock step, and the B stepping's
+ECO are scripted stages that ran on the new layout, and the grade's steps
+wait with it.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
 `signoff run signoff/sgm_engine_eco.toml` for the B revision, on the
-databases of run 34 with extracted parasitics, unless the row says
-otherwise. Where the two revisions have different limits, the B limit is in
+base database of run 35 and the B database of run 34 (RTL of record 24)
+with extracted parasitics, unless the row says otherwise. Where the two revisions have different limits, the B limit is in
 brackets.
 
-| target | required | base revision (A), run 34 | ECO revision (B), run 34 | source |
+| target | required | base revision (A), run 35 | ECO revision (B), run 34, RTL of record 24 | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.118 ns setup slack (`func`); `shift` +15.81 ns at 40 ns | +0.151 ns setup slack (`func`); `shift` +15.80 ns at 40 ns | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.034 ns worst hold slack, both modes (fast corner) | +0.028 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.057 ns setup slack (`func`); `shift` +15.85 ns at 40 ns | +0.151 ns setup slack (`func`); `shift` +15.80 ns at 40 ns | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.023 ns worst hold slack, both modes (fast corner) | +0.028 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
 | `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | timed in `shift` as in the base, within the slacks above | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[50]` at 0.445 ns (SRAM limit 0.595 ns); clock pins within 78 ps at typical | no pin over; worst data pin `u_path_td/_7151_/B1` at 0.697 ns of 0.75 ns (slow); clock pins within 79 ps at typical | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 39.3 fF | no pin over, worst 39.4 fF | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[54]` at 0.502 ns (SRAM limit 0.595 ns); clock pins within 117 ps at typical | no pin over; worst data pin `u_path_td/_7151_/B1` at 0.697 ns of 0.75 ns (slow); clock pins within 79 ps at typical | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 56.7 fF | no pin over, worst 39.4 fF | sign-off |
 | ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 338 cells added (0.52%), 0 removed, 227 resized, 91 moved by at most 4.75 um, no antenna diode; clock-tree cells, registers and macros (10,883) unchanged; 15 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.800 / 3.172 / 3.637 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.776 / 3.166 / 3.647 ns at slow, `clk_ctrl` within 0.02 ns of the base (integration notes) | as stated |
-| port skew | 0.5 ns at the port registers | 0.332 ns (`clk_core`, slow, `func`), over the plan's 300 ps | 0.328 ns (`clk_core`, slow, `func`) | sign-off |
-| hold buffers | at most 10% of cell area | 2.51% | 2.55% | `make own-checks`, `make eco-checks` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.457 / 2.979 / 3.721 ns at slow (least, mean, greatest; `make views`) | cells as in run 34's base; `clk_core` flops 2.776 / 3.166 / 3.647 ns at slow, `clk_ctrl` within 0.02 ns of the base (integration notes) | as stated |
+| port skew | 0.5 ns at the port registers | 0.490 ns (`clk_core`, slow, `func`), over the plan's 300 ps | 0.328 ns (`clk_core`, slow, `func`) | sign-off |
+| hold buffers | at most 10% of cell area | 2.59% | 2.55% | `make own-checks`, `make eco-checks` |
 | utilization | 54% | 53.8% of the core less the keep-out | 53.9% | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,076 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.16% (1.87 mV) at 66.3 mW | 0.15% (1.80 mV) at 66.5 mW | sign-off |
+| static IR drop | 3% per rail | 0.13% (1.54 mV) at 66.0 mW | 0.15% (1.80 mV) at 66.5 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (4,028 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (4,451 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
-| equivalence | the ECO changes no function | synthesized netlist against RTL passes (45 of 29,328 compare points on 20,000 random cycles) | passes as for the base; sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
-| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | the same RTL | bench `test=workload` |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.5% of lines, 97.4% of branches | the same RTL | sign-off |
-| mutants | as the specification's | 26 of 30, 18 of 20 in control; the survivors (8, 11, 12, 24, 90, 103) are argued in the review table | the same RTL | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (4,003 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (4,451 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
+| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles) | passes as for the base; sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
+| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | 4.0 (run 34) | bench `test=workload` |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | 12 of 12 on its own RTL (run 34) | sign-off |
+| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 25, 90) are argued in the review table | 26 of 30, 18 of 20 on its own RTL (run 34) | sign-off |
 | scan | 8 chains, balanced | 8 chains of 1,030 or 1,031 flops; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift check passes on the ECO database | `make own-checks` |
 
 ## Using the repository
@@ -96,9 +97,9 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of 2960e87
-with an empty home, with `CI_CPUS` and `CI_G125_CPUS` both on CPUs 0 to 7,
-passed 14 of 14 in 30 minutes.
+`ci: N passed, N failed`. Its last dry run, from a clean clone of bc6ffc7
+with an empty home, with `CI_CPUS` and `CI_G125_CPUS` both on CPUs 8 to 14,
+passed 14 of 14 in 34 minutes.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
@@ -158,20 +159,26 @@ port repair of record 23 (POSITION, the frame size travelling with the
 frame, the port edges of a core reset, frame pairing under ENABLE and under
 drops before a camera has begun a frame) and the frame-pairing mend of
 record 24 (pairing again after a core reset and whenever ENABLE is set),
-each fault with its own test in the bench; the reference model and the
-testbench; the constraints by mode, with `scan_en` timed in `shift`; the
-flow from synthesis through scan, the clock tree, routing, the closure ECO
-with its repeater step round the SRAMs, and the GDS; the B stepping's
+and the second mend of record 25 (pairing after a core reset whatever
+ENABLE holds), each fault with its own test in the bench; the reference
+model and the testbench; the constraints by mode, with `scan_en` timed in
+`shift`; the flow from synthesis through scan, the clock tree, routing,
+the closure ECO with its port-register clock step and its repeater step
+round the SRAMs, and the GDS; the B stepping's
 hold-and-transition ECO, which adds only buffers and resized cells, splits
 nets over the antenna rule with a buffer instead of a diode, and runs each
-round of splits in an OpenROAD session of its own; sign-off of both
-117.5 MHz revisions of the mended RTL (run 34); the own sign-off scripts
+round of splits in an OpenROAD session of its own; sign-off of the base
+revision of the RTL of record 25 (run 35); the own sign-off scripts
 and the ECO's figures, each seen failing on a damaged copy (the ECO's
 figures also on an added antenna diode); the placement gate; the hand-off
-views of both revisions.
+views of the base revision (run 35).
 
 Open, each with its reason:
 
+- The B revision of the RTL of record 25 is not signed off. Run 35 built
+  its ECO database, but the sign-off, the own checks on it, the ECO's
+  figures and its views did not run to the end. The signed-off B revision
+  is run 34's, of the RTL of record 24.
 - The 125 MHz grade has not been laid out from the repaired or the mended
   RTL. Its closure waits, and `make signoff` leaves it out. Its bench,
   coverage and mutants run on the mended RTL at 8.0 ns, and CI takes it
@@ -185,9 +192,13 @@ Open, each with its reason:
   wires; sign-off's `frozen` check compares cells and connections, and
   passes. The B revision's views and clock figures are its own
   (integration notes).
-- The port registers of `clk_core` sit up to 0.332 ns from the mean clock
-  arrival in run 34 (0.328 ns in the B revision), within sign-off's 0.5 ns
-  but over the 300 ps that the specification's plan gives.
+- The port registers of `clk_core` sit up to 0.490 ns from the mean clock
+  arrival in run 35 (`u_coord/delta_x[0][25]`, early), within sign-off's
+  0.5 ns by 10 ps and over the 300 ps that the specification's plan gives.
+  The closure ECO's port-clock step measures offsets with both corners
+  loaded and finds port registers only through buffers from the ports, so
+  it moved only the six camera data registers that sat 0.727 ns late on the
+  first closure (record 25).
 - Mutant 25 survives: the owed-frame count saturating at 5 shows only when
   the cameras are more than seven frames apart, which the interface does
   not allow (review table, Surviving mutants). Mutants 8, 12 and 90 survive
