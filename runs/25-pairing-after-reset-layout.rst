@@ -183,10 +183,21 @@ own checks                  scan shift, four-state reset, hold share 2.59%,
 ``make views VIEW_VARIANTS=closure`` wrote the base revision's views. The B
 stepping's ECO then ran its four passes on the new closure database and
 ended at setup +0.057 ns and hold +0.002 ns at the fast corner by its own
-extraction, with no slew or load miss. Its sign-off was started on CPUs 8
-to 14 but could not end within the session, so the B revision of this RTL
-is not signed off, and the own checks, ECO figures and views of the B
-revision were not run.
+extraction, with no slew or load miss. Its sign-off was started on CPUs 0
+to 7 but could not end within the session. By then every item that had
+ended passed except one, ``frozen`` included::
+
+    FAIL  clocks       15 of 16 items passed, 479 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.50283 ns (at most 0.5),
+            u_coord/delta_x[0][25]$_DFFE_PP_/CLK at 2.638, mean 3.14; 1 of 93 port registers over
+
+The ECO's buffers moved the mean arrival of ``clk_core`` from 3.116 to
+3.14 ns, and the early register ``u_coord/delta_x[0][25]``, already 0.490 ns
+from the mean in the base, went over by 3 ps. The port-clock step does not
+see that register, because it finds port registers only through buffers
+from the ports, and sign-off counts it among the 93. So the B revision of
+this RTL is not signed off, and its own checks, ECO figures and views were
+not run.
 
 What failed or went unchecked
 -----------------------------
@@ -203,8 +214,11 @@ What failed or went unchecked
 - Mutant 25 (the owed-frame count saturating at 5) survives with the
   argument of the review table; 8, 12 and 90 survive as before.
 - The B revision of this RTL is not signed off: its ECO database was
-  built, but its sign-off, own checks, ECO figures and views did not run to
-  the end. The B revision that stands signed off is run 34's, from the RTL
+  built, and its sign-off failed port skew by 3 ps (0.503 ns at
+  ``u_coord/delta_x[0][25]``) before it was stopped at the end of the
+  session; its own checks, ECO figures and views were not run. The
+  port-clock step must find port registers as sign-off does, including
+  early ones such as that register, and leave margin for the ECO. The B revision that stands signed off is run 34's, from the RTL
   before this mend, which still has the fault.
 - Port skew at the slow corner is 0.490 ns, within sign-off's 0.5 ns by
   10 ps and over the specification's planned 300 ps. The port-clock step

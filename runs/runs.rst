@@ -56,10 +56,10 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 34   pairing mend, B-stepping ECO       sign-off (pass)  +0.151      0.00       +0.028 (60 ps)       0           0          1,068,275
 35   reset pairing, first closure       sign-off (fail)  +0.054 (1)  0.00       +0.007 (1)           0           not run    not read
 35   reset pairing, base revision       sign-off (pass)  +0.057      0.00       +0.023               0           0          1,061,393
-35   reset pairing, B-stepping ECO      ECO, sign-off    +0.057 (1)  0.00       +0.002 (1, 60 ps)    not run     not run    not read
-                                        not ended
+35   reset pairing, B-stepping ECO      sign-off (fail,  +0.057 (1)  0.00       +0.002 (1, 60 ps)    not run     not run    not read
+                                        not ended)
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
 
 (1) By the ECO's own extraction with the implementation constraints; the
-sign-off on that database failed port skew (first closure) or did not end
-(B-stepping ECO).
+sign-off on that database failed port skew (first closure), or failed it
+and was stopped before DRC ended (B-stepping ECO).

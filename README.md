@@ -27,8 +27,11 @@ pairing after a core reset no longer depends on when ENABLE is set (record
   gives port registers on a late branch of the clock tree a leaf buffer of
   their own (record 25).
 - The B revision (B stepping) is not signed off from this RTL. Run 35's
-  hold-and-transition ECO ran on the new closure database, but its
-  sign-off, own checks and views did not run to the end. The B revision
+  hold-and-transition ECO ran on the new closure database, and its
+  sign-off failed port skew by 3 ps (0.503 ns at
+  `u_coord/delta_x[0][25]`, a register that the closure's port-clock step
+  does not find) before it was stopped; its own checks and views did not
+  run. The B revision
   that stands signed off is run 34's (`SIGNOFF PASS sgm_engine_eco: 30
   passed`), built from the RTL of record 24, which still pairs the cameras
   a frame apart when ENABLE is set soon after a core reset. Do not hand it
@@ -176,8 +179,11 @@ views of the base revision (run 35).
 Open, each with its reason:
 
 - The B revision of the RTL of record 25 is not signed off. Run 35 built
-  its ECO database, but the sign-off, the own checks on it, the ECO's
-  figures and its views did not run to the end. The signed-off B revision
+  its ECO database, and its sign-off failed port skew at 0.503 ns (limit
+  0.5 ns) on `u_coord/delta_x[0][25]`, which sits early on the tree; the
+  own checks on it, the ECO's figures and its views were not run. The
+  closure's port-clock step must find port registers as sign-off does and
+  leave margin for the ECO before the B revision can pass. The signed-off B revision
   is run 34's, of the RTL of record 24.
 - The 125 MHz grade has not been laid out from the repaired or the mended
   RTL. Its closure waits, and `make signoff` leaves it out. Its bench,
