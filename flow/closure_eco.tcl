@@ -51,6 +51,8 @@ foreach check {max min} {
 }
 
 if {[info exists ::env(ECO_REPORT_ONLY)]} {
+    source [file join [file dirname [info script]] port_registers.tcl]
+    port_report "$::env(ECO_REPORT_ONLY):" [port_register_names]
     exit
 }
 set pass [file rootname [file tail $::env(ECO_OUT_ODB)]]

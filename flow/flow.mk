@@ -84,7 +84,7 @@ closure_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2
 	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc $(OPENROAD) flow/closure_eco.tcl
 # The same, moving far port registers to a leaf buffer of their own first
 closure_pass_first = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
-	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc ECO_PORT_CLOCKS=0.35 \
+	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc ECO_PORT_CLOCKS=0.2 \
 	$(OPENROAD) flow/closure_eco.tcl
 # Put repeaters on database $(1) with the SPEF stem $(2) into the database stem $(3)
 closure_slew = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
@@ -95,7 +95,7 @@ closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
 		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/slew_eco.tcl \
-		flow/stale_guides.tcl flow/port_clocks.tcl -- \
+		flow/stale_guides.tcl flow/port_clocks.tcl flow/port_registers.tcl -- \
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
 		$(call closure_pass_first,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_eco1.odb,6_1_eco1) && \

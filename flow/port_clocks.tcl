@@ -1,116 +1,127 @@
 # Port register clock step of the closure ECO
 
-# The tree builder balances the port registers only as ordinary sinks, and
-# in run 35 one branch reached six camera data registers 0.727 ns after the
-# mean arrival of clk_core, over sign-off's 0.5 ns port skew. Each group of
-# port registers on one leaf net that lies more than ECO_PORT_CLOCKS ns from
-# its clock's mean gets a leaf buffer of its own, fed from the nearest
-# parent net whose leaves arrive near the mean and that has room under the
-# fanout limit of 8. The pass's repair then fixes the hold and setup paths
-# that the move shifts, and its incremental routing routes the changed nets.
+# The tree builder balances the port registers only as ordinary sinks, so a
+# port register can sit on a leaf that arrives far before or after its
+# clock's mean, and the port budgets count from that mean. The port
+# registers are found and measured as flow/port_registers.tcl says: those
+# of the functional mode, at the slow corner. Each group of port registers
+# on one leaf net that lies more than ECO_PORT_CLOCKS ns from the mean gets
+# a copy of its leaf buffer of its own, hung from the net of the same clock
+# gate's tree that brings it nearest the mean, with a free slot under the
+# fanout limit of 8. The limit of 0.2 ns leaves room below the 300 ps of the
+# specification's plan for the changes that the passes after this one and
+# the B stepping's ECO, which may not touch the tree, make to the arrivals
+# and their mean. The pass's repair then fixes the hold and setup paths that
+# the move shifts, and its incremental routing routes the changed nets.
+source [file join [file dirname [info script]] port_registers.tcl]
 set port_limit $::env(ECO_PORT_CLOCKS)
 set port_block [ord::get_db_block]
 set port_dbu [$port_block getDbUnitsPerMicron]
 
-proc port_arrival {pin} {
-    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-}
-
-proc port_is_buffer {inst} {
-    return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
-}
-
-# Registers that an input port reaches through buffers
-proc port_loads {net depth} {
-    set found {}
-    if {$depth > 4} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            lappend found $inst
-        } elseif {[port_is_buffer $inst]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend found {*}[port_loads [$out getNet] [expr {$depth + 1}]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# Register that drives an output port through buffers
-proc port_driver {net depth} {
-    set driver [$net getFirstOutput]
-    if {$depth > 4 || $driver eq "NULL"} {
-        return {}
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-        return [list $inst]
-    }
-    if {[port_is_buffer $inst]} {
-        foreach in [$inst getITerms] {
-            if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
-                return [port_driver [$in getNet] [expr {$depth + 1}]]
-            }
-        }
-    }
-    return {}
-}
-
-# Collect the port registers, leaving out clocks, resets and scan
-set port_registers {}
-foreach bterm [$port_block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [regexp {^(clk_|rst_|scan_|test_mode)} [$bterm getName]]} {
-        continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        lappend port_registers {*}[port_loads $net 0]
-    } else {
-        lappend port_registers {*}[port_driver $net 0]
-    }
-}
-set port_registers [lsort -unique $port_registers]
-
-# Mean clock arrival of each clock over its registers and SRAMs. With both
-# corners loaded, each arrival is midway between the latest slow and the
-# earliest fast one, so an offset here is smaller than at the slow corner.
-report_wns
-set port_means [dict create]
-foreach clock {clk_core clk_ctrl} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set sum [expr {$sum + [port_arrival $pin]}]
-        incr count
-    }
-    dict set port_means $clock [expr {$sum / $count}]
-}
+set port_registers [port_register_names]
+set port_offsets [port_report "before the port step:" $port_registers]
+set port_arrivals [port_arrivals]
 
 # Group the registers that lie too far from the mean by leaf net
 set port_groups [dict create]
-foreach inst $port_registers {
-    set clock_pin [get_pins [$inst getName]/CLK]
-    set clock [get_property [lindex [get_property $clock_pin clocks] 0] name]
-    set offset [expr {[port_arrival $clock_pin] - [dict get $port_means $clock]}]
+dict for {name entry} $port_offsets {
+    lassign $entry clock offset
     if {abs($offset) > $port_limit} {
-        puts [format "ECO: port register %s %+.3f ns from the mean of %s" [$inst getName] $offset $clock]
+        set inst [$port_block findInst $name]
+        puts [format "ECO: port register %s %+.3f ns from the mean of %s" $name $offset $clock]
         dict lappend port_groups [[[$inst findITerm CLK] getNet] getName] [list $inst $clock]
     }
 }
 
-# Feed each group from a new leaf buffer on the best parent net
+# The cell that a clock net hangs from, through buffers: a clock gate, or
+# the clock port. A parent net under another clock gate would gate the
+# moved registers with another enable, so a group moves only within its
+# own gate's tree.
+proc port_tree_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "port [[lindex [$net getBTerms] 0] getName]"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            return "cell [$inst getName]"
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            return "cell [$inst getName]"
+        }
+        set net $input
+    }
+    error "port registers: no root within 32 buffers above [$net getName]"
+}
+
+# Every net of the tree below a root, through buffers
+proc port_tree_nets {root} {
+    lassign $root kind name
+    set block [ord::get_db_block]
+    if {$kind eq "port"} {
+        set start [[$block findBTerm $name] getNet]
+    } else {
+        set start ""
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set start [$iterm getNet]
+            }
+        }
+    }
+    set nets {}
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# A buffer's input pin
+proc port_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "port registers: [$inst getName] has no connected input"
+}
+
+# A pin's clock arrival at the slow corner in ns, midway between early and late
+proc port_pin_arrival {iterm clock} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock $::port_corner]} {
+        error "port registers: no $::port_corner arrival of $clock at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $times $clock $::port_corner]]
+}
+
+# Feed each group from a new leaf buffer on the best parent net, one new
+# buffer a parent, since each adds load to its parent's other branches
 set port_buffers 0
+set port_parents [dict create]
 dict for {leaf members} $port_groups {
     set clock [lindex $members 0 1]
-    set mean [dict get $port_means $clock]
+    set mean [dict get $port_arrivals $clock mean]
     set x 0.0
     set y 0.0
     foreach member $members {
@@ -121,62 +132,66 @@ dict for {leaf members} $port_groups {
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
 
-    # Pick the leaf buffer nearest the group whose sinks arrive within
-    # 0.1 ns of the mean and whose input net has a free fanout slot
-    set best ""
-    set best_distance 1e9
-    foreach inst [$port_block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} {
+    # The old leaf buffer's delay to the group, from its input pin
+    set leaf_net [$port_block findNet $leaf]
+    set old_driver [[$leaf_net getFirstOutput] getInst]
+    set sum 0.0
+    foreach member $members {
+        set sum [expr {$sum + [dict get $port_arrivals $clock arrivals [[lindex $member 0] getName]]}]
+    }
+    set leaf_delay [expr {$sum / [llength $members] - [port_pin_arrival [port_input $old_driver] $clock]}]
+
+    # Pick the nearest net of the same gate's tree within 600 um, with a
+    # free fanout slot, on which a copy of the leaf buffer would bring the
+    # group within 0.08 ns of the mean; failing that, the net within 600 um
+    # that brings it nearest the mean, if that gains 0.05 ns. The copy
+    # stands beside the net's driver, so that the net's other branches see
+    # only its input, and it drives the wire to the group. That wire's
+    # delay is estimated from the clock wires' resistance and capacitance
+    # (2.5 ohm and 0.145 fF a micron) and a driver of about 0.4 kohm.
+    set root [port_tree_root $leaf_net]
+    set offset [expr {$sum / [llength $members] - $mean}]
+    set near ""
+    set near_distance 1e9
+    set closest ""
+    set closest_miss 1e9
+    foreach net [port_tree_nets $root] {
+        if {$net eq $leaf_net || [llength [$net getITerms]] - 1 >= 8 || [dict exists $port_parents [$net getName]]} {
             continue
         }
-        set input ""
-        set output ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input [$iterm getNet]
-            } elseif {[$iterm isOutputSignal]} {
-                set output [$iterm getNet]
-            }
-        }
-        if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match port_clock_buffer_* [[$driver getInst] getName]]} {
             continue
         }
-        if {[llength [$input getITerms]] - 1 >= 8 || [$output getName] eq $leaf} {
+        set site [[$driver getInst] getLocation]
+        set distance [expr {abs([lindex $site 0] / double($port_dbu) - $x) + abs([lindex $site 1] / double($port_dbu) - $y)}]
+        if {$distance > 600.0} {
             continue
         }
-        set sink ""
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                set sink $iterm
-                break
-            }
+        set wire [expr {1.8e-7 * $distance * $distance + 5.8e-5 * $distance}]
+        set miss [expr {[port_pin_arrival $driver $clock] + $leaf_delay + $wire - $mean}]
+        if {abs($miss) <= 0.08 && $distance < $near_distance} {
+            set near [list $net $distance $miss $site]
+            set near_distance $distance
         }
-        if {$sink eq ""} {
-            continue
-        }
-        set sink_pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-        if {[get_property [lindex [get_property $sink_pin clocks] 0] name] ne $clock} {
-            continue
-        }
-        if {abs([port_arrival $sink_pin] - $mean) > 0.1} {
-            continue
-        }
-        set location [$inst getLocation]
-        set distance [expr {abs([lindex $location 0] / double($port_dbu) - $x) + abs([lindex $location 1] / double($port_dbu) - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-            set best_parent $input
+        if {abs($miss) < $closest_miss} {
+            set closest [list $net $distance $miss $site]
+            set closest_miss [expr {abs($miss)}]
         }
     }
-    if {$best eq "" || $best_distance > 400.0} {
-        error "no parent net within 400 um for the port registers of $leaf"
+    if {$near ne ""} {
+        lassign $near best_parent best_distance best_miss best_site
+    } elseif {$closest ne "" && $closest_miss <= abs($offset) - 0.05} {
+        lassign $closest best_parent best_distance best_miss best_site
+    } else {
+        puts [format "ECO: port registers of %s left at %+.3f ns: no net under %s within 600 um brings them 0.05 ns nearer the mean" \
+            $leaf $offset $root]
+        continue
     }
 
-    # Place a copy of the group's leaf buffer at the group's centre
-    set old_driver [[[$port_block findNet $leaf] getFirstOutput] getInst]
+    # Place a copy of the group's leaf buffer beside the parent's driver
     set buffer [odb::dbInst_create $port_block [$old_driver getMaster] port_clock_buffer_$port_buffers]
-    $buffer setLocation [expr {round($x * $port_dbu)}] [expr {round($y * $port_dbu)}]
+    $buffer setLocation {*}$best_site
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $port_block port_clock_net_$port_buffers]
     $net setSigType CLOCK
@@ -187,13 +202,14 @@ dict for {leaf members} $port_groups {
             $iterm connect $net
         }
     }
+    dict set port_parents [$best_parent getName] 1
     foreach member $members {
         set clock_iterm [[lindex $member 0] findITerm CLK]
         $clock_iterm disconnect
         $clock_iterm connect $net
     }
-    puts [format "ECO: %d port registers of %s moved to port_clock_buffer_%d on %s (beside %s, %.0f um away)" \
-        [llength $members] $leaf $port_buffers [$best_parent getName] [$best getName] $best_distance]
+    puts [format "ECO: %d port registers of %s moved to port_clock_buffer_%d on %s (under %s, %.0f um away, expected %+.3f ns from the mean)" \
+        [llength $members] $leaf $port_buffers [$best_parent getName] $root $best_distance $best_miss]
     incr port_buffers
 }
 puts "ECO: $port_buffers port clock buffers added"
@@ -206,11 +222,5 @@ if {$port_buffers > 0} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(ECO_SPEF)_slow.spef
     read_spef -corner fast $::env(ECO_SPEF)_fast.spef
-}
-dict for {leaf members} $port_groups {
-    foreach member $members {
-        set pin [get_pins [[lindex $member 0] getName]/CLK]
-        puts [format "ECO: port register %s now %+.3f ns from the mean, estimated" [[lindex $member 0] getName] \
-            [expr {[port_arrival $pin] - [dict get $port_means [lindex $member 1]]}]]
-    }
+    port_report "after the port step, estimated:" $port_registers
 }
