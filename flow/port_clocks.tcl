@@ -115,10 +115,8 @@ proc port_pin_arrival {iterm clock} {
     return [sta::time_sta_ui [dict get $times $clock $::port_corner]]
 }
 
-# Feed each group from a new leaf buffer on the best parent net, one new
-# buffer a parent, since each adds load to its parent's other branches
+# Feed each group from a new leaf buffer on the best parent net
 set port_buffers 0
-set port_parents [dict create]
 dict for {leaf members} $port_groups {
     set clock [lindex $members 0 1]
     set mean [dict get $port_arrivals $clock mean]
@@ -156,7 +154,7 @@ dict for {leaf members} $port_groups {
     set closest ""
     set closest_miss 1e9
     foreach net [port_tree_nets $root] {
-        if {$net eq $leaf_net || [llength [$net getITerms]] - 1 >= 8 || [dict exists $port_parents [$net getName]]} {
+        if {$net eq $leaf_net || [llength [$net getITerms]] - 1 >= 8} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -202,7 +200,6 @@ dict for {leaf members} $port_groups {
             $iterm connect $net
         }
     }
-    dict set port_parents [$best_parent getName] 1
     foreach member $members {
         set clock_iterm [[lindex $member 0] findITerm CLK]
         $clock_iterm disconnect
@@ -222,5 +219,11 @@ if {$port_buffers > 0} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(ECO_SPEF)_slow.spef
     read_spef -corner fast $::env(ECO_SPEF)_fast.spef
-    port_report "after the port step, estimated:" $port_registers
+    set port_after [port_report "after the port step, estimated:" $port_registers]
+    dict for {leaf members} $port_groups {
+        foreach member $members {
+            set name [[lindex $member 0] getName]
+            puts [format "ECO: port register %s now %+.3f ns from the mean, estimated" $name [lindex [dict get $port_after $name] 1]]
+        }
+    }
 }
