@@ -205,6 +205,20 @@ dict for {leaf members} $port_groups {
         $clock_iterm disconnect
         $clock_iterm connect $net
     }
+
+    # A leaf buffer left with no load goes, with its net, because the
+    # router stops on a net with only a driver (DRT-0222)
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        puts "ECO: [$old_driver getName] drives nothing now and is removed with $leaf"
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $leaf_net
+    }
     puts [format "ECO: %d port registers of %s moved to port_clock_buffer_%d on %s (under %s, %.0f um away, expected %+.3f ns from the mean)" \
         [llength $members] $leaf $port_buffers [$best_parent getName] $root $best_distance $best_miss]
     incr port_buffers
