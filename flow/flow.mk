@@ -73,6 +73,10 @@ finish: route
 # u_path_td's gated clock, fed from 450 um away across column C, reached
 # 1.11 ns. The second pass then repairs the nets that the first pass and
 # the repeaters added, and the hold that the repeaters' clock delay moves.
+# The same repeater step runs once more on the second pass's result, in
+# place, because that pass's fanout repair can leave a routed net over the
+# limit that its estimate did not show (run 36: a buf_1 driving loads
+# 500 um away at 1.59 ns).
 # Each pass reads parasitics that flow/extract.tcl wrote in a session of its
 # own, and a last session reports the result on its own extraction.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/closure
@@ -102,6 +106,8 @@ closure: finish
 		$(call closure_slew,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_slew) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_slew.odb,6_1_slew) && \
 		$(call closure_pass,$(ECO_RESULTS)/6_1_slew,6_1_slew,6_1_fill) && \
+		$(call closure_extract,$(ECO_RESULTS)/6_1_fill.odb,6_1_fill) && \
+		$(call closure_slew,$(ECO_RESULTS)/6_1_fill,6_1_fill,6_1_fill) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_fill.odb,6_1_fill) && \
 		env ECO_REPORT_ONLY="after routing" ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 		ECO_SPEF=$(ECO_REPORTS)/6_1_fill $(OPENROAD) flow/closure_eco.tcl'

@@ -139,14 +139,18 @@ dict for {leaf members} $port_groups {
     }
     set leaf_delay [expr {$sum / [llength $members] - [port_pin_arrival [port_input $old_driver] $clock]}]
 
-    # Pick the nearest net of the same gate's tree within 600 um, with a
-    # free fanout slot, on which a copy of the leaf buffer would bring the
-    # group within 0.08 ns of the mean; failing that, the net within 600 um
-    # that brings it nearest the mean, if that gains 0.05 ns. The copy
-    # stands beside the net's driver, so that the net's other branches see
-    # only its input, and it drives the wire to the group. That wire's
-    # delay is estimated from the clock wires' resistance and capacitance
-    # (2.5 ohm and 0.145 fF a micron) and a driver of about 0.4 kohm.
+    # Pick the nearest net of the same gate's tree within 600 um of the
+    # group, with a free fanout slot, from which the group would arrive
+    # within 0.08 ns of the mean; failing that, the net within 600 um that
+    # brings it nearest the mean, if that gains 0.05 ns. A copy of the leaf
+    # buffer stands at the group's centre, so that the registers' clock
+    # wires stay short (sign-off holds their slew to 150 ps at the typical
+    # corner). Where the parent's driver is more than 150 um away, a
+    # sg13g2_buf_16 beside that driver feeds the copy, so that the parent's
+    # other branches see only its input. Wire delays are estimated from the
+    # clock wires' resistance and capacitance (2.5 ohm and 0.145 fF a
+    # micron) and the driver's resistance (about 0.4 kohm for the parent's,
+    # 0.2 kohm for the feed), and the feed's own delay is taken as 0.1 ns.
     set root [port_tree_root $leaf_net]
     set offset [expr {$sum / [llength $members] - $mean}]
     set near ""
@@ -158,7 +162,7 @@ dict for {leaf members} $port_groups {
             continue
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [string match port_clock_buffer_* [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || [string match port_clock_* [[$driver getInst] getName]]} {
             continue
         }
         set site [[$driver getInst] getLocation]
@@ -166,7 +170,11 @@ dict for {leaf members} $port_groups {
         if {$distance > 600.0} {
             continue
         }
-        set wire [expr {1.8e-7 * $distance * $distance + 5.8e-5 * $distance}]
+        if {$distance > 150.0} {
+            set wire [expr {0.1 + 1.8e-7 * $distance * $distance + 2.9e-5 * $distance}]
+        } else {
+            set wire [expr {1.8e-7 * $distance * $distance + 5.8e-5 * $distance}]
+        }
         set miss [expr {[port_pin_arrival $driver $clock] + $leaf_delay + $wire - $mean}]
         if {abs($miss) <= 0.08 && $distance < $near_distance} {
             set near [list $net $distance $miss $site]
@@ -187,15 +195,32 @@ dict for {leaf members} $port_groups {
         continue
     }
 
-    # Place a copy of the group's leaf buffer beside the parent's driver
+    # Feed from afar through a buffer beside the parent's driver
+    set feed $best_parent
+    if {$best_distance > 150.0} {
+        set driver [odb::dbInst_create $port_block [[ord::get_db] findMaster sg13g2_buf_16] port_clock_driver_$port_buffers]
+        $driver setLocation {*}$best_site
+        $driver setPlacementStatus PLACED
+        set feed [odb::dbNet_create $port_block port_clock_feed_$port_buffers]
+        $feed setSigType CLOCK
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $best_parent
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $feed
+            }
+        }
+    }
+
+    # Place a copy of the group's leaf buffer at the group's centre
     set buffer [odb::dbInst_create $port_block [$old_driver getMaster] port_clock_buffer_$port_buffers]
-    $buffer setLocation {*}$best_site
+    $buffer setLocation [expr {round($x * $port_dbu)}] [expr {round($y * $port_dbu)}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $port_block port_clock_net_$port_buffers]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
-            $iterm connect $best_parent
+            $iterm connect $feed
         } elseif {[$iterm isOutputSignal]} {
             $iterm connect $net
         }
@@ -219,11 +244,12 @@ dict for {leaf members} $port_groups {
         odb::dbInst_destroy $old_driver
         odb::dbNet_destroy $leaf_net
     }
-    puts [format "ECO: %d port registers of %s moved to port_clock_buffer_%d on %s (under %s, %.0f um away, expected %+.3f ns from the mean)" \
-        [llength $members] $leaf $port_buffers [$best_parent getName] $root $best_distance $best_miss]
+    puts [format "ECO: %d port registers of %s moved to port_clock_buffer_%d fed from %s%s (under %s, %.0f um away, expected %+.3f ns from the mean)" \
+        [llength $members] $leaf $port_buffers [$best_parent getName] [expr {$feed eq $best_parent ? "" : " through port_clock_driver_$port_buffers"}] \
+        $root $best_distance $best_miss]
     incr port_buffers
 }
-puts "ECO: $port_buffers port clock buffers added"
+puts "ECO: $port_buffers groups of port registers moved"
 
 # Estimate and read the parasitics again, because repair stops with EST-0104
 # (inconsistent parasitics state) on nets changed outside it. The moved
