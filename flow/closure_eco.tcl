@@ -98,44 +98,48 @@ if {[info exists ::env(ECO_PORT_CLOCKS)]} {
 
 source [file join [file dirname [info script]] fastroute.tcl]
 
-# Repair slew to 70% of the limit and load to 80%, as the flow does
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+# ECO_PORT_ONLY stops after the port-clock step, so that the moved clock
+# nets are routed and extracted before any repair reads their delays
+if {![info exists ::env(ECO_PORT_ONLY)]} {
+    # Repair slew to 70% of the limit and load to 80%, as the flow does
+    repair_design -slew_margin 30 -cap_margin 20 -verbose
 
-# Buffer each SRAM input whose slew passes 0.45 ns, three quarters of its
-# limit at the slow corner, beside the macro. Repair estimates these nets
-# by their shortest tree, while the routed wires detour along the macros'
-# pin rows: run 13's first pass left ten SRAM inputs over the limit, up to
-# 0.807 ns, on nets that drive two macros.
-set dbu [$block getDbUnitsPerMicron]
-set sram_buffers 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set below [expr {[$inst getOrient] eq "R0"}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    # Buffer each SRAM input whose slew passes 0.45 ns, three quarters of its
+    # limit at the slow corner, beside the macro. Repair estimates these nets
+    # by their shortest tree, while the routed wires detour along the macros'
+    # pin rows: run 13's first pass left ten SRAM inputs over the limit, up to
+    # 0.807 ns, on nets that drive two macros.
+    set dbu [$block getDbUnitsPerMicron]
+    set sram_buffers 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
             continue
         }
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slew_max] < 0.45} {
-            continue
+        set box [$inst getBBox]
+        set below [expr {[$inst getOrient] eq "R0"}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] < 0.45} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set y [expr {$below ? [$box yMin] / double($dbu) - 8.0 : [$box yMax] / double($dbu) + 8.0}]
+            insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                -buffer_name sram_input_buffer_${pass}_$sram_buffers -net_name sram_input_net_${pass}_$sram_buffers
+            incr sram_buffers
         }
-        set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-        set y [expr {$below ? [$box yMin] / double($dbu) - 8.0 : [$box yMax] / double($dbu) + 8.0}]
-        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-            -buffer_name sram_input_buffer_${pass}_$sram_buffers -net_name sram_input_net_${pass}_$sram_buffers
-        incr sram_buffers
     }
+    puts "ECO: $sram_buffers SRAM inputs buffered beside the macro"
+
+    # Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand
+    # for the routing of the changed nets, then legalize only what moved
+    repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
 }
-puts "ECO: $sram_buffers SRAM inputs buffered beside the macro"
-
-# Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand
-# for the routing of the changed nets, then legalize only what moved
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
 report_state "after repair, estimated:"

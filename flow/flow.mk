@@ -75,8 +75,7 @@ finish: route
 # the repeaters added, and the hold that the repeaters' clock delay moves.
 # The same repeater step runs once more on the second pass's result, in
 # place, because that pass's fanout repair can leave a routed net over the
-# limit that its estimate did not show (run 36: a buf_1 driving loads
-# 500 um away at 1.59 ns).
+# limit that its estimate does not show.
 # Each pass reads parasitics that flow/extract.tcl wrote in a session of its
 # own, and a last session reports the result on its own extraction.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/closure
@@ -86,9 +85,10 @@ closure_extract = env EXTRACT_ODB=$(1) EXTRACT_SPEF=$(ECO_REPORTS)/$(2) $(OPENRO
 # Repair database $(1) on the SPEF stem $(2) into the database stem $(3)
 closure_pass = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc $(OPENROAD) flow/closure_eco.tcl
-# The same, moving far port registers to a leaf buffer of their own first
-closure_pass_first = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
-	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc ECO_PORT_CLOCKS=0.2 \
+# Only move far port registers to a leaf buffer of their own, and route
+# the changed nets, so that the first repair pass reads them extracted
+closure_port = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_OUT_ODB=$(ECO_RESULTS)/$(3).odb ECO_OUT_SDC=$(ECO_RESULTS)/$(3).sdc ECO_PORT_CLOCKS=0.2 ECO_PORT_ONLY=1 \
 	$(OPENROAD) flow/closure_eco.tcl
 # Put repeaters on database $(1) with the SPEF stem $(2) into the database stem $(3)
 closure_slew = env ECO_ODB=$(1).odb ECO_SDC=$(1).sdc ECO_SPEF=$(ECO_REPORTS)/$(2) ECO_REPORTS=$(ECO_REPORTS) \
@@ -101,7 +101,9 @@ closure: finish
 		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/slew_eco.tcl \
 		flow/stale_guides.tcl flow/port_clocks.tcl flow/port_registers.tcl -- \
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
-		$(call closure_pass_first,$(FLOW_RESULTS)/5_route,6_1_start,6_1_eco1) && \
+		$(call closure_port,$(FLOW_RESULTS)/5_route,6_1_start,6_1_port) && \
+		$(call closure_extract,$(ECO_RESULTS)/6_1_port.odb,6_1_port) && \
+		$(call closure_pass,$(ECO_RESULTS)/6_1_port,6_1_port,6_1_eco1) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_eco1.odb,6_1_eco1) && \
 		$(call closure_slew,$(ECO_RESULTS)/6_1_eco1,6_1_eco1,6_1_slew) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_slew.odb,6_1_slew) && \

@@ -11,8 +11,9 @@
 # fanout limit of 8. The limit of 0.2 ns leaves room below the 300 ps of the
 # specification's plan for the changes that the passes after this one and
 # the B stepping's ECO, which may not touch the tree, make to the arrivals
-# and their mean. The pass's repair then fixes the hold and setup paths that
-# the move shifts, and its incremental routing routes the changed nets.
+# and their mean. The step runs in a pass of its own (ECO_PORT_ONLY), which
+# legalizes and routes the changed nets, so that the first repair pass reads
+# their extracted delays.
 source [file join [file dirname [info script]] port_registers.tcl]
 set port_limit $::env(ECO_PORT_CLOCKS)
 set port_block [ord::get_db_block]
@@ -251,10 +252,9 @@ dict for {leaf members} $port_groups {
 }
 puts "ECO: $port_buffers groups of port registers moved"
 
-# Estimate and read the parasitics again, because repair stops with EST-0104
-# (inconsistent parasitics state) on nets changed outside it. The moved
+# Estimate and read the parasitics again for the report below; the moved
 # pins' lines of the old leaf net are ignored with STA-1651. The pass
-# legalizes the new buffers after repair.
+# legalizes the new buffers and routes the changed nets after it.
 if {$port_buffers > 0} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(ECO_SPEF)_slow.spef
