@@ -101,6 +101,71 @@ source [file join [file dirname [info script]] fastroute.tcl]
 # ECO_PORT_ONLY stops after the port-clock step, so that the moved clock
 # nets are routed and extracted before any repair reads their delays
 if {![info exists ::env(ECO_PORT_ONLY)]} {
+    # The second pass first removes every chain of four or more rebuffers in
+    # series, each driving only the next: the first pass's setup repair can
+    # string dozens of them on a path, which its estimate of their new nets
+    # passes and which the routed wires then fail by more than the second
+    # pass can repair (39 sg13g2_buf_1 on u_csr/act_track_l[65] to
+    # u_coord/delta_x[0][10], -0.858 ns once extracted). Repair then mends
+    # the path again from the extracted parasitics.
+    if {$pass eq "6_1_fill"} {
+        set chained {}
+        foreach inst [$block getInsts] {
+            if {![string match *rebuffer* [$inst getName]]} {
+                continue
+            }
+            # Start at a rebuffer whose driver is no rebuffer with one load
+            set input ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input [$iterm getNet]
+                }
+            }
+            if {$input eq ""} {
+                continue
+            }
+            set driver [$input getFirstOutput]
+            if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]] \
+                    && [llength [$input getITerms]] == 2} {
+                continue
+            }
+            set chain [list $inst]
+            set current $inst
+            while 1 {
+                set output ""
+                foreach iterm [$current getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        set output [$iterm getNet]
+                    }
+                }
+                if {$output eq "" || [llength [$output getITerms]] != 2} {
+                    break
+                }
+                set next ""
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set next [$iterm getInst]
+                    }
+                }
+                if {$next eq "" || ![string match *rebuffer* [$next getName]]} {
+                    break
+                }
+                lappend chain $next
+                set current $next
+            }
+            if {[llength $chain] >= 4} {
+                puts "ECO: chain of [llength $chain] rebuffers from [$inst getName] removed"
+                foreach member $chain {
+                    lappend chained [$member getName]
+                }
+            }
+        }
+        if {[llength $chained]} {
+            remove_buffers {*}$chained
+        }
+        puts "ECO: [llength $chained] rebuffers in chains removed"
+    }
+
     # Repair slew to 70% of the limit and load to 80%, as the flow does
     repair_design -slew_margin 30 -cap_margin 20 -verbose
 
