@@ -83,10 +83,10 @@ Findings
      - The disparity outputs were said to lose about 3.2 ns of insertion delay
        from their budget.
      - None: port budgets count from the mean clock arrival at the registers,
-       and the port registers stay within 300 ps of the mean. The insertion
-       delay is an integration figure.
-     - Sign-off port budgets and clock checks in both modes; insertion delay
-       in the integration notes.
+       and the port registers stay within the plan's 300 ps of the mean; the
+       chip is given 350 ps. The insertion delay is an integration figure.
+     - Sign-off port budgets and clock checks in both modes, port skew in
+       both revisions; insertion delay in the integration notes.
    * - DR8
      - medium
      - ``u_td4``'s pins faced the control logic, so its 140 signals detoured up

@@ -181,49 +181,51 @@ in a session of their own, neither came back.
 Figures
 -------
 
-Run 34 ran the ECO whole on the closure database of the mended RTL
-(``make signoff`` at commit 99e432c, CPUs 0 to 7, 8 threads): 3,503 s for
-the four passes and 283 s for the final report and GDS. ``make eco-checks``
-passed:
+Run 36 ran the ECO whole on the closure database of the current RTL
+(``make signoff`` on the tree of commit a4ec739, CPUs 0 to 7, 8 threads):
+2,055 s for the four passes and 130 s for the final report and GDS. ``make
+eco-checks`` passed:
 
 ==========================  ====================================================
-figure                      run 34
+figure                      run 36
 ==========================  ====================================================
-cells added                 338 (0.52% of the base's 64,664), 0 removed: 136
-                            ``sg13g2_buf_4``, 71 ``sg13g2_buf_8``, 46
-                            ``sg13g2_buf_16``, 42 ``sg13g2_dlygate4sd3_1`` and
-                            43 ``sg13g2_dlygate4sd1_1``
-cells resized               227
-cells moved                 91, the largest 4.75 um (``u_path_td/place25463``)
-frozen set                  10,883 clock-tree cells, registers and macros,
+cells added                 390 (0.60% of the base's 64,956), 0 removed: 155
+                            ``sg13g2_buf_4``, 87 ``sg13g2_buf_8``, 37
+                            ``sg13g2_buf_16``, 3 ``sg13g2_buf_1``, 59
+                            ``sg13g2_dlygate4sd3_1`` and 49
+                            ``sg13g2_dlygate4sd1_1``
+cells resized               230
+cells moved                 88, the largest 4.48 um (``place25614``)
+frozen set                  10,997 clock-tree cells, registers and macros,
                             0 changed
 antenna diodes added        none
-hold buffers                1,671 (42 added), 2.55% of the standard-cell area
-nets routed again           974, 90, 11 and 0 by the four passes; 72, 3 and 6
-                            by the antenna splits
+hold buffers                1,747 (59 added), 2.66% of the standard-cell area
+nets routed again           1,091, 105, 11 and 0 by the four passes; 50, 2
+                            and 4 by the antenna splits
 ==========================  ====================================================
 
-The first pass's split sessions split 38 failing gates and then 2, the
-second pass's split 3 more, and the last two passes' found none, so 43 of
-the 46 ``sg13g2_buf_16`` are antenna splits. No session stopped. By the
-ECO's own extraction the first pass ended at setup +0.054 ns and hold
--0.024 ns (60 ps) with 2 pins over 0.75 ns, and the second pass at setup
-+0.053 ns, hold +0.028 ns and no pin over; the third pass added 3 cells
-and the fourth none.
+The first pass's split sessions split 25 failing gates and then 1, the
+second pass's split 2 more, and the last two passes' found none, so 28 of
+the 37 ``sg13g2_buf_16`` are antenna splits. No session stopped. By the
+ECO's own extraction the first pass ended at setup +0.059 ns and hold
++0.003 ns (60 ps, fast corner), the second at setup +0.034 ns and hold
++0.004 ns, and the third and fourth at setup +0.033 ns and hold +0.004 ns,
+with no pin over 0.75 ns after the third; the third pass added 4 cells and
+the fourth none.
 
 Sign-off's ``frozen`` check counts no change in the clock tree, ports, pins,
 pin order, outline or logic. The router did move wires of nets that the ECO
 had not touched, beside the nets that it routed again. ``make
 eco-wire-changes`` compares every signal net's wire between the two
-databases, entry by entry, and reports; it judges nothing. In run 34, 979
-of the base's 65,002 signal nets have changed wires, and 215 of them are
-in no pass's list of nets routed again (the antenna splits' nets among
-them). Fifteen are clock nets, with no cell or connection changed, among
-them one leaf net of ``clk_ctrl`` and nets of ``clk_core``'s register tree
-and of the gated clocks of ``u_coord``, ``u_census_l``, ``u_census_r``,
-``u_path_td`` and ``u_linebuf_l``. The B revision's insertion delays differ
-from the base's by up to 0.03 ns; they are its own, and the integration
-notes give them.
+databases, entry by entry, and reports; it judges nothing. In run 36,
+1,080 of the base's 65,344 signal nets have changed wires, and 246 of them
+are in no pass's list of nets routed again (the antenna splits' nets among
+them). Fourteen are clock nets, with no cell or connection changed: two of
+``clk_ctrl``, one of ``clk_core``'s register tree, the feed of one of the
+closure's port-clock buffers, and nets of the gated clocks of ``u_cost``,
+``u_coord``, ``u_path_td`` and ``u_path_lr``. The B revision's insertion
+delays differ from the base's by up to 0.03 ns; they are its own, and the
+integration notes give them.
 
 The ECO repeats exactly at a fixed thread count: a second run of the stage
 in a clone of commit 99e432c, on CPUs 8 to 14 with 8 threads and a copy of
@@ -235,21 +237,22 @@ are in records 11 to 16.
 Sign-off of the B revision
 --------------------------
 
-Run 34, ``signoff run signoff/sgm_engine_eco.toml --record`` on the ECO
+Run 36, ``signoff run signoff/sgm_engine_eco.toml --record`` on the ECO
 database: ``SIGNOFF PASS sgm_engine_eco: 30 passed``.
 
 ==========================  ====================================================
-figure                      run 34, B revision
+figure                      run 36, B revision
 ==========================  ====================================================
-setup slack                 +0.151 ns (``func``, slow); +15.80 ns in ``shift``
-hold slack                  +0.028 ns with 60 ps (fast, both modes)
-transition                  no pin over 0.75 ns; worst ``u_path_td/_7151_/B1``
-                            at 0.697 ns (slow)
-SRAM output load            worst 39.4 fF of 64 fF
-port skew                   0.328 ns (``clk_core``, slow, ``func``)
-IR drop                     0.15% (1.80 mV) at 66.5 mW
-DRC, LVS, antenna, routing  0 markers (4,451 s), clean, no net over, 0 violations
-cells, area                 64,986 placed, 1,068,275 um2 of standard cells
-own checks                  4 of 4 (hold share 2.55%, utilization 53.92%)
-views                       11, in 219 s
+setup slack                 +0.033 ns (``func``, slow); +15.90 ns in ``shift``
+hold slack                  +0.004 ns with 60 ps (fast, both modes)
+transition                  no pin over 0.75 ns; worst
+                            ``u_path_td/capture[0][306]`` ``SCD`` at 0.691 ns
+                            (slow)
+SRAM output load            worst 54.5 fF of 64 fF
+port skew                   0.165 ns (``clk_core``, slow, ``func``)
+IR drop                     0.14% (1.65 mV) at 66.6 mW
+DRC, LVS, antenna, routing  0 markers (2,499 s), clean, no net over, 0 violations
+cells, area                 65,330 placed, 1,071,381 um2 of standard cells
+own checks                  4 of 4 (hold share 2.66%, utilization 53.97%)
+views                       11, in 114 s
 ==========================  ====================================================

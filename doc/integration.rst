@@ -8,16 +8,12 @@ TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
 the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
-The clock and IR-drop figures of the base revision come from the closure
-database of run 35, built from the RTL of the second frame-pairing mend.
-Those of the B revision come from the ECO database of run 34, which was
-built on run 34's closure database from the RTL before that mend; the B
-revision of the current RTL has not been signed off (see the README). The
-pin
-and strap positions were read from its abstract by ``scripts/lef_pins.py``
-and are those of run 13 before it. Figures marked (run 09) were measured on
-the closure database of run 09, which had the same outline, and have not
-been measured again.
+The clock and IR-drop figures of both revisions come from run 36, which
+built the closure database and the B stepping's ECO database from the
+current RTL. The pin and strap positions are those of run 13, read from
+its abstract by ``scripts/lef_pins.py``. Figures marked
+(run 09) were measured on the closure database of run 09, which had the
+same outline, and have not been measured again.
 
 Revisions and steppings
 -----------------------
@@ -35,11 +31,10 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 35 wrote the base revision's views from the RTL
-of the second mend, and run 34 those of the B revision from the RTL before
-it. In run 34 the ECO's router moved the wires of 15 clock nets beside the
-nets that it routed again, so the B revision's insertion delays differ from
-the base's by up to 0.03 ns and are given separately below.
+below hold for both. Run 36 wrote the views of both revisions. Its ECO's
+router moved the wires of 14 clock nets beside the nets that it
+routed again, so the B revision's insertion delays differ from the base's
+by up to 0.03 ns and are given separately below.
 
 125 MHz speed grade
 ~~~~~~~~~~~~~~~~~~~
@@ -70,40 +65,41 @@ midway between the early and late arrival, and match the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models.
 
-Base revision (A stepping), run 35:
+Base revision (A stepping), run 36:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.457 / 2.979 / 3.721         2.014 to 3.452        3.116
-``clk_core``  typical  1.582 / 1.905 / 2.340         1.301 to 2.154        1.983
-``clk_core``  fast     1.043 / 1.268 / 1.554         0.871 to 1.384        1.347
-``clk_ctrl``  slow     3.424 / 3.453 / 3.606                               3.498
-``clk_ctrl``  typical  2.252 / 2.273 / 2.363                               2.300
+``clk_core``  slow     2.457 / 2.980 / 3.719         2.014 to 3.449        3.117
+``clk_core``  typical  1.582 / 1.906 / 2.328         1.300 to 2.152        1.984
+``clk_core``  fast     1.043 / 1.268 / 1.547         0.871 to 1.383        1.349
+``clk_ctrl``  slow     3.424 / 3.452 / 3.606                               3.498
+``clk_ctrl``  typical  2.252 / 2.273 / 2.362                               2.299
 ``clk_ctrl``  fast     1.543 / 1.557 / 1.612                               1.624
 ============  =======  ============================  ====================  ======================
 
-B revision (B stepping), run 34, from the RTL before the second mend:
+B revision (B stepping), run 36:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.776 / 3.166 / 3.647         2.100 to 3.349        3.446
-``clk_core``  typical  1.805 / 2.046 / 2.406         1.376 to 2.154        2.197
-``clk_core``  fast     1.198 / 1.377 / 1.617         0.930 to 1.452        1.495
-``clk_ctrl``  slow     3.554 / 3.587 / 3.728                               3.632
-``clk_ctrl``  typical  2.315 / 2.340 / 2.429                               2.366
-``clk_ctrl``  fast     1.577 / 1.598 / 1.657                               1.658
+``clk_core``  slow     2.473 / 3.007 / 3.740         2.030 to 3.471        3.143
+``clk_core``  typical  1.594 / 1.924 / 2.342         1.312 to 2.169        2.003
+``clk_core``  fast     1.051 / 1.280 / 1.555         0.879 to 1.394        1.362
+``clk_ctrl``  slow     3.425 / 3.453 / 3.607                               3.498
+``clk_ctrl``  typical  2.256 / 2.277 / 2.367                               2.304
+``clk_ctrl``  fast     1.543 / 1.558 / 1.612                               1.624
 ============  =======  ============================  ====================  ======================
 
 The first two columns come from ``make views``, and ``clk_core`` reaches
-8,131 flops (B: 8,129) and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last
-column is sign-off's mean arrival at the port registers, which includes the
+8,131 flops and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last column is
+sign-off's mean arrival at the port registers, which includes the
 ``sg13g2_buf_4`` that the constraints put on every input, with a port skew
-of 0.490 ns in the base and 0.328 ns in the B revision (``clk_core``,
-slow). Note that ``clk_ctrl`` arrives about 0.38 ns (B: 0.42 ns) after the
-mean of ``clk_core`` at the slow corner. The block times that difference
-itself, so the chip only has to hold the two ports within 100 ps.
+of 0.165 ns in the base and 0.165 ns in the B revision (``clk_core``,
+slow, ``func``). Note that ``clk_ctrl`` arrives about 0.38 ns (B: 0.36 ns)
+after the mean of ``clk_core`` at the slow corner. The block times that
+difference itself, so the chip only has to hold the two ports within 100
+ps.
 
 Resets
 ------
@@ -123,8 +119,8 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, and
-every port register sits within 500 ps of that mean (490 ps in run 35's
-base, 328 ps in run 34's B revision). The
+every port register sits within 350 ps of that mean (165 ps in the
+base and 165 ps in the B revision, run 36). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -191,9 +187,9 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 35 the base revision's own drop was at
-most 1.54 mV (0.13%) at 66.0 mW, and in run 34's B revision 1.80 mV (0.15%)
-at 66.5 mW, with every TopMetal1 pin shape taken as an ideal source.
+block's TopMetal1 straps. In run 36 the base revision's own drop was at
+most 1.69 mV (0.14%) at 66.6 mW, and the B revision's 1.65 mV (0.14%) at 66.6 mW, with
+every TopMetal1 pin shape taken as an ideal source.
 
 Keep-out
 --------
@@ -207,15 +203,14 @@ the keep-out open on every layer.
 Antennas
 --------
 
-Both revisions passed sign-off's antenna check with no net over a rule (the
-base in run 35, the B revision in run 34), and the base's diodes are in
-both netlists. The B revision's ECO added
-no diode: it split 43 nets at their failing gates with an
+Both revisions passed sign-off's antenna check with no net over a rule
+(run 36), and the base's diodes are in both netlists. The B revision's ECO
+added no diode: it split 28 nets at their failing gates with an
 ``sg13g2_buf_16``. The abstract has no antenna figures (no
 gate or diffusion area on any pin), so a chip-level antenna check cannot see
 the gates behind the block's inputs, and in run 13 only 2 of its 118
 input pins (``scan_in[3]`` and ``scan_in[7]``) had a diode on the port net;
-run 34's netlist was not counted. Before
+run 36's netlist was not counted. Before
 global routing, place an ``sg13g2_antennanp`` beside each input pin of the
 block, and beside each chip gate that a block output drives. Then check the
 chip's GDS with the kit's antenna deck, because the router's check reads only
@@ -227,8 +222,8 @@ Hand-off views
 ``make views`` writes the views of the closure and ECO databases, and fails
 if either database or any view is missing or empty. Give
 ``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
-and ``VIEW_THREADS``) and took 206 s for the base revision and 219 s for
-the B revision in run 34.
+and ``VIEW_THREADS``) and took 113 s for the base revision and 114 s for
+the B revision in run 36.
 
 =================================  ==============================================================
 file                               contents

@@ -536,7 +536,10 @@ interrupt, resets  ``clk_ctrl``  50% of the period
 
 Port budgets count from the mean clock arrival at the registers, and each
 port's register sits beside its pins on the common tree. The plan keeps
-each within 300 ps of the mean, and the port skew limit is 0.5 ns. The tree
+each within 300 ps of the mean: the closure ECO gives each group of port
+registers that lies more than 200 ps from it at the slow corner a leaf
+buffer of its own. The chip is given 350 ps (integration notes), and the
+port skew limit is 0.5 ns. The tree
 from the north-east corner to the south-west channel is about 4.3 mm long,
 so its insertion delay at the slow corner, about 3 ns by estimate, is an
 integration figure.

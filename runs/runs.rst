@@ -58,8 +58,14 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 35   reset pairing, base revision       sign-off (pass)  +0.057      0.00       +0.023               0           0          1,061,393
 35   reset pairing, B-stepping ECO      sign-off (fail,  +0.057 (1)  0.00       +0.002 (1, 60 ps)    not run     not run    not read
                                         not ended)
+36   port pass, closure tries           sign-off (fail,  +0.058 (1)  0.00       +0.007 (1)           0           not run    not read
+                                        stopped)
+36   port pass, base revision           sign-off (pass)  +0.063      0.00       +0.022               0           0          1,062,416
+36   port pass, B-stepping ECO          sign-off (pass)  +0.033      0.00       +0.004 (60 ps)       0           0          1,071,381
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
 
 (1) By the ECO's own extraction with the implementation constraints; the
-sign-off on that database failed port skew (first closure), or failed it
-and was stopped before DRC ended (B-stepping ECO).
+sign-off on that database failed port skew (run 35's first closure), or
+failed it and was stopped before DRC ended (run 35's B-stepping ECO), or
+failed clock slew and data transition and was stopped (run 36's second
+closure try).

@@ -1,18 +1,18 @@
 name,figure,value
 sgm_engine,bench_cycles_per_disparity,4
-sgm_engine,cell_area_um2,1.06139e+06
+sgm_engine,cell_area_um2,1.06242e+06
 sgm_engine,core_area_um2,6.4271e+06
 sgm_engine,die_area_um2,6.51608e+06
 sgm_engine,excepted_endpoints,2808
 sgm_engine,exceptions,7
-sgm_engine,hold_slack_ns,0.022895
-sgm_engine,max_delays_ns,171.522
+sgm_engine,hold_slack_ns,0.022479
+sgm_engine,max_delays_ns,171.524
 sgm_engine,period_ns,8.51
-sgm_engine,power_mw,66.013
-sgm_engine,setup_slack_ns,0.057242
+sgm_engine,power_mw,66.5744
+sgm_engine,setup_slack_ns,0.063254
 sgm_engine,synth_cells,46278
 sgm_engine,timed_endpoints,46379
-sgm_engine,wire_length_um,3.66855e+06
+sgm_engine,wire_length_um,3.67413e+06
 sgm_engine_125,bench_cycles_per_disparity,4
 sgm_engine_125,cell_area_um2,1.10357e+06
 sgm_engine_125,core_area_um2,6.4271e+06
@@ -28,16 +28,16 @@ sgm_engine_125,synth_cells,45141
 sgm_engine_125,timed_endpoints,37641
 sgm_engine_125,wire_length_um,3.86424e+06
 sgm_engine_eco,bench_cycles_per_disparity,4
-sgm_engine_eco,cell_area_um2,1.06828e+06
+sgm_engine_eco,cell_area_um2,1.07138e+06
 sgm_engine_eco,core_area_um2,6.4271e+06
 sgm_engine_eco,die_area_um2,6.51608e+06
-sgm_engine_eco,excepted_endpoints,2802
+sgm_engine_eco,excepted_endpoints,2808
 sgm_engine_eco,exceptions,7
-sgm_engine_eco,hold_slack_ns,0.02803
-sgm_engine_eco,max_delays_ns,172.451
+sgm_engine_eco,hold_slack_ns,0.004304
+sgm_engine_eco,max_delays_ns,171.579
 sgm_engine_eco,period_ns,8.51
-sgm_engine_eco,power_mw,66.4586
-sgm_engine_eco,setup_slack_ns,0.150979
-sgm_engine_eco,synth_cells,46180
-sgm_engine_eco,timed_endpoints,46364
-sgm_engine_eco,wire_length_um,3.58064e+06
+sgm_engine_eco,power_mw,66.6342
+sgm_engine_eco,setup_slack_ns,0.033219
+sgm_engine_eco,synth_cells,46278
+sgm_engine_eco,timed_endpoints,46379
+sgm_engine_eco,wire_length_um,3.66425e+06

@@ -11,71 +11,59 @@ port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
 and outline is built in the flow variant `g125`; it has not been laid out
 from the repaired RTL (see Closed and open).
 
-![Routed sgm_engine, base revision, run 35](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, base revision, run 36](doc/img/sgm_engine_routed.png)
 
-The RTL was repaired after release 1.1 for five faults at the ports, and
-two checks were brought back to the requirements: `scan_en` is timed in
-`shift`, and the B stepping's ECO adds no antenna diode (record 23). The
-frame pairing was then mended, so that the cameras pair again after a core
-reset and whenever ENABLE is set (record 24), and mended again so that the
-pairing after a core reset no longer depends on when ENABLE is set (record
-25). Run 35 laid out the base revision again from this RTL:
+Run 36 laid out both revisions of the current RTL (record 26):
 
 - The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
-  with setup +0.057 ns, hold +0.023 ns, port skew 0.490 ns, no pin over its
-  transition limit, and DRC, LVS and antennas clean. Its closure ECO now
-  gives port registers on a late branch of the clock tree a leaf buffer of
-  their own (record 25).
-- The B revision (B stepping) is not signed off from this RTL. Run 35's
-  hold-and-transition ECO ran on the new closure database, and its
-  sign-off failed port skew by 3 ps (0.503 ns at
-  `u_coord/delta_x[0][25]`, a register that the closure's port-clock step
-  does not find) before it was stopped; its own checks and views did not
-  run. The B revision
-  that stands signed off is run 34's (`SIGNOFF PASS sgm_engine_eco: 30
-  passed`), built from the RTL of record 24, which still pairs the cameras
-  a frame apart when ENABLE is set soon after a core reset. Do not hand it
-  off with this RTL.
+  with setup +0.063 ns, hold +0.022 ns, port skew 0.165 ns, no pin over
+  its transition limit, and DRC, LVS and antennas clean.
+- The B revision (B stepping), the hold-and-transition ECO on that closure
+  database: `SIGNOFF PASS sgm_engine_eco: 30 passed`, with setup +0.033
+  ns, hold +0.004 ns at 60 ps, port skew 0.165 ns, no pin over its
+  transition limit, and DRC, LVS and antennas clean.
 
-Release 1.0 (commit d3080a3, run 15, record 15) and release 1.1 (commit
-84e7d2e, run 26, record 22) were built from the RTL before the repair,
-runs 31 and 33 (record 23) from the RTL before the pairing mend, and run
-34 (record 24) from the RTL before the second mend. Their
-figures, their databases and `runs/release-1.0.md5` describe those builds
-only. No ECO script or metal patch of an earlier layout is left out of the
-build: the closure ECO, with its new port-clock step, and the B stepping's
-ECO are scripted stages that ran on the new layout, and the grade's steps
-wait with it.
+Either revision may be handed off, each to its own stepping, with the views
+that `make views` writes from run 36's databases. Release 1.0 (commit
+d3080a3, run 15), release 1.1 (commit 84e7d2e, run 26) and runs 31 to 34
+were built from earlier RTL, and run 35 from the current RTL with an
+earlier closure ECO. Their figures, their databases and
+`runs/release-1.0.md5` describe those builds only; the run records tell
+what changed since. Every ECO script of the layout is a scripted stage of
+the build: the closure ECO with its port-clock pass, and the B stepping's
+ECO. No ECO script or metal patch of an earlier layout is kept out of it.
+The 125 MHz grade's own steps are in the tree and wait with the grade (see
+Closed and open).
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
-`signoff run signoff/sgm_engine_eco.toml` for the B revision, on the
-base database of run 35 and the B database of run 34 (RTL of record 24)
-with extracted parasitics, unless the row says otherwise. Where the two revisions have different limits, the B limit is in
+`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 36's
+closure and ECO databases with extracted parasitics, unless the row says
+otherwise. Where the two revisions have different limits, the B limit is in
 brackets.
 
-| target | required | base revision (A), run 35 | ECO revision (B), run 34, RTL of record 24 | source |
+| target | required | base revision (A), run 36 | ECO revision (B), run 36 | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.057 ns setup slack (`func`); `shift` +15.85 ns at 40 ns | +0.151 ns setup slack (`func`); `shift` +15.80 ns at 40 ns | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.023 ns worst hold slack, both modes (fast corner) | +0.028 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.063 ns setup slack (`func`); `shift` +15.86 ns at 40 ns | +0.033 ns setup slack (`func`); `shift` +15.90 ns at 40 ns | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.022 ns worst hold slack, both modes (fast corner) | +0.004 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
 | `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | timed in `shift` as in the base, within the slacks above | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[54]` at 0.502 ns (SRAM limit 0.595 ns); clock pins within 117 ps at typical | no pin over; worst data pin `u_path_td/_7151_/B1` at 0.697 ns of 0.75 ns (slow); clock pins within 79 ps at typical | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 56.7 fF | no pin over, worst 39.4 fF | sign-off |
-| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 338 cells added (0.52%), 0 removed, 227 resized, 91 moved by at most 4.75 um, no antenna diode; clock-tree cells, registers and macros (10,883) unchanged; 15 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.457 / 2.979 / 3.721 ns at slow (least, mean, greatest; `make views`) | cells as in run 34's base; `clk_core` flops 2.776 / 3.166 / 3.647 ns at slow, `clk_ctrl` within 0.02 ns of the base (integration notes) | as stated |
-| port skew | 0.5 ns at the port registers | 0.490 ns (`clk_core`, slow, `func`), over the plan's 300 ps | 0.328 ns (`clk_core`, slow, `func`) | sign-off |
-| hold buffers | at most 10% of cell area | 2.59% | 2.55% | `make own-checks`, `make eco-checks` |
-| utilization | 54% | 53.8% of the core less the keep-out | 53.9% | `make own-checks` |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[54]` at 0.502 ns (SRAM limit 0.595 ns); clock pins within 117 ps at typical | no pin over; worst data pin `u_path_td/capture[0][306]/SCD` at 0.691 ns of 0.75 ns (slow); clock pins within 112 ps at typical | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 48.2 fF | no pin over, worst 54.5 fF | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 390 cells added (0.60%), 0 removed, 230 resized, 88 moved by at most 4.48 um, no antenna diode; clock-tree cells, registers and macros (10,997) unchanged; 14 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.457 / 2.980 / 3.719 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.473 / 3.007 / 3.740 ns at slow, `clk_ctrl` within 0.01 ns of the base (integration notes) | as stated |
+| port skew | 0.5 ns at the port registers; 350 ps given to the chip, 300 ps planned | 0.165 ns (`clk_core`, slow, `func`; `u_ingress_r/beat_seen`) | 0.165 ns (`clk_core`, slow, `func`; `u_gather/neighbours_r[26]`) | sign-off |
+| hold buffers | at most 10% of cell area | 2.59% | 2.66% | `make own-checks`, `make eco-checks` |
+| utilization | 54% | 53.8% of the core less the keep-out | 54.0% | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,076 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.13% (1.54 mV) at 66.0 mW | 0.15% (1.80 mV) at 66.5 mW | sign-off |
+| static IR drop | 3% per rail | 0.14% (1.69 mV, VSS) at 66.6 mW | 0.14% (1.65 mV, VSS) at 66.6 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (4,003 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (4,451 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
-| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles) | passes as for the base; sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
-| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | 4.0 (run 34) | bench `test=workload` |
-| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | 12 of 12 on its own RTL (run 34) | sign-off |
-| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 25, 90) are argued in the review table | 26 of 30, 18 of 20 on its own RTL (run 34) | sign-off |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (2,523 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (2,499 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
+| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles) | passes as for the base (27 of 29,334 compare points on random cycles); sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
+| throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | 4.0 cycles a disparity | bench `test=workload` |
+| RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | sign-off |
+| mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 25, 90) are argued in the review table | 27 of 30, 19 of 20 in control | sign-off |
 | scan | 8 chains, balanced | 8 chains of 1,030 or 1,031 flops; every flop holds its place in the stitching report, with four-state reset in Icarus | the same chains; the scan-shift check passes on the ECO database | `make own-checks` |
 
 ## Using the repository
@@ -100,9 +88,10 @@ bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of bc6ffc7
+`ci: N passed, N failed`. Its last dry run, from a clean clone of a4ec739
 with an empty home, with `CI_CPUS` and `CI_G125_CPUS` both on CPUs 8 to 14,
-passed 14 of 14 in 34 minutes.
+passed 14 of 14 in 868 s; the commits after it change only documents, run
+records and the picture.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
@@ -160,31 +149,25 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 Closed: the specification, interface and review table; the RTL, with the
 port repair of record 23 (POSITION, the frame size travelling with the
 frame, the port edges of a core reset, frame pairing under ENABLE and under
-drops before a camera has begun a frame) and the frame-pairing mend of
-record 24 (pairing again after a core reset and whenever ENABLE is set),
-and the second mend of record 25 (pairing after a core reset whatever
-ENABLE holds), each fault with its own test in the bench; the reference
-model and the testbench; the constraints by mode, with `scan_en` timed in
-`shift`; the flow from synthesis through scan, the clock tree, routing,
-the closure ECO with its port-register clock step and its repeater step
-round the SRAMs, and the GDS; the B stepping's
-hold-and-transition ECO, which adds only buffers and resized cells, splits
-nets over the antenna rule with a buffer instead of a diode, and runs each
-round of splits in an OpenROAD session of its own; sign-off of the base
-revision of the RTL of record 25 (run 35); the own sign-off scripts
-and the ECO's figures, each seen failing on a damaged copy (the ECO's
-figures also on an added antenna diode); the placement gate; the hand-off
-views of the base revision (run 35).
+drops before a camera has begun a frame) and the frame-pairing mends of
+records 24 and 25 (pairing after a core reset whatever ENABLE holds, and
+whenever ENABLE is set), each fault with its own test in the bench; the
+reference model and the testbench; the constraints by mode, with `scan_en`
+timed in `shift`; the flow from synthesis through scan, the clock tree,
+routing, the closure ECO with its port-clock pass, which finds and
+measures port registers as the port budgets count them and brings each
+group that lies more than 0.2 ns from the mean onto a leaf buffer of its
+own, its repeater steps and its removal of rebuffer chains, and the GDS;
+the B stepping's hold-and-transition ECO, which adds only buffers and
+resized cells, splits nets over the antenna rule with a buffer instead of
+a diode, and runs each round of splits in an OpenROAD session of its own;
+sign-off of both revisions of the current RTL (run 36); the own sign-off
+scripts and the ECO's figures, each seen failing on a damaged copy (the
+ECO's figures also on an added antenna diode); the placement gate; the
+hand-off views of both revisions (run 36).
 
 Open, each with its reason:
 
-- The B revision of the RTL of record 25 is not signed off. Run 35 built
-  its ECO database, and its sign-off failed port skew at 0.503 ns (limit
-  0.5 ns) on `u_coord/delta_x[0][25]`, which sits early on the tree; the
-  own checks on it, the ECO's figures and its views were not run. The
-  closure's port-clock step must find port registers as sign-off does and
-  leave margin for the ECO before the B revision can pass. The signed-off B revision
-  is run 34's, of the RTL of record 24.
 - The 125 MHz grade has not been laid out from the repaired or the mended
   RTL. Its closure waits, and `make signoff` leaves it out. Its bench,
   coverage and mutants run on the mended RTL at 8.0 ns, and CI takes it
@@ -192,19 +175,26 @@ Open, each with its reason:
   sgm_engine_125: 30 passed` in run 27 on a hand-finished database, was of
   the RTL before the repair (record 21).
 - The B stepping's ECO keeps every clock cell, but its detailed routing
-  moved the wires of 15 clock nets beside the nets that it routed again
-  (run 34, `make eco-wire-changes`). The insertion delays of the B revision
+  moved the wires of 14 clock nets beside the nets that it routed again
+  (run 36, `make eco-wire-changes`). The insertion delays of the B revision
   differ from the base's by up to 0.03 ns. Nothing in the flow locks clock
   wires; sign-off's `frozen` check compares cells and connections, and
   passes. The B revision's views and clock figures are its own
   (integration notes).
-- The port registers of `clk_core` sit up to 0.490 ns from the mean clock
-  arrival in run 35 (`u_coord/delta_x[0][25]`, early), within sign-off's
-  0.5 ns by 10 ps and over the 300 ps that the specification's plan gives.
-  The closure ECO's port-clock step measures offsets with both corners
-  loaded and finds port registers only through buffers from the ports, so
-  it moved only the six camera data registers that sat 0.727 ns late on the
-  first closure (record 25).
+- The port-clock pass chooses each new buffer's parent by an estimate of
+  its wire delay, not by timing the change; in run 36 the moved registers
+  came out within the plan, and sign-off measures the result. Where no net
+  within 600 um brings a group 0.05 ns nearer the mean, the pass leaves it
+  and says so in the closure log (no group in run 36). It moves only
+  registers of the functional mode's port paths, as sign-off's `func`
+  items count them.
+- The closure's second pass removes chains of four or more rebuffers that
+  its first pass strings, because the first pass's estimate passes them
+  and their routed wires fail setup (record 26). The cause in the repair
+  was not found.
+- A flow stage's hash covers its scripts and the stage before it, not its
+  recipe in the makefiles, so a change to a recipe alone does not run the
+  stage again in a build folder that holds its result.
 - Mutant 25 survives: the owed-frame count saturating at 5 shows only when
   the cameras are more than seven frames apart, which the interface does
   not allow (review table, Surviving mutants). Mutants 8, 12 and 90 survive
@@ -230,18 +220,16 @@ Open, each with its reason:
   every phase comes up, and 3 to 5 of 8 frame starts caught it on the old
   RTL. The reset-edge test checks port levels only: that no beat enters
   logic in reset is not visible at the ports.
-- Sign-off's equivalence check rests 45 of 29,328 compare points on 20,000
+- Sign-off's equivalence check rests 27 of 29,334 compare points on 20,000
   random cycles rather than a proof (`u_resample_l.lower[*]`), as its own
-  note says, in both revisions (25 before the mend).
+  note says, in the base revision (run 36), and the same 27 in the B revision.
 - The scan-shift check simulates shift only, with zero cell and wire delays
   and stubbed SRAMs, so it sees neither the shift timing nor capture.
-- The cell count is 43,346 against the planned 30,000, mostly in the
-  census and cost units, at the smaller accepted disparity range.
+- Synthesis gives 43,454 logic cells (run 36, `make synth-report`) against
+  the planned 30,000, mostly in the census and cost units, at the smaller
+  accepted disparity range.
 - In release 1.1's run the B stepping's ECO did not repeat release 1.0's
   database (record 22), and the cause was not found. In run 34 a second run
   of the ECO on a copy of the same closure database at 8 threads, on CPUs
   8 to 14, gave the same MD5 after every pass as the first.
-- The synthesis stage's hash now names its design file by a relative path,
-  so in a checkout that holds run 34's results `make signoff` starts again
-  from synthesis.
 - No locked limit was found to misstate the requirements.
