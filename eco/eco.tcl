@@ -296,6 +296,11 @@ puts "ECO: $pass buffered [llength [lsort -unique $drivers]] drivers over the sl
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
+# Join each SRAM pin that repair put behind a new buffer to the diode that
+# stood beside it, since the ECO may add no diode
+source flow/macro_diodes.tcl
+set moved_diodes [lindex [macro_diodes $pass move] 3]
+
 # Sort the changes, and stop on a removed cell or a changed frozen one
 set added {}
 set sized [dict create]
@@ -372,7 +377,7 @@ check_placement
 # Route again only the nets of new and resized cells, and keep every other
 # wire. Incremental global routing starts only now, as in the closure ECO,
 # and the touched nets are joined again so that it routes them.
-set touched [signal_nets [concat $added [dict values $sized]]]
+set touched [signal_nets [concat $added [dict values $sized] $moved_diodes]]
 puts "ECO: $pass touched [dict size $touched] nets"
 set route_args [list -output_drc $reports/${pass}_route_drc.rpt -verbose 0]
 global_route -start_incremental

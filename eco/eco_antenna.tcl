@@ -125,11 +125,13 @@ foreach round [list $::env(ECO_ANTENNA_ROUND)] {
         }
     }
     puts "ECO: $pass antenna round $round split [llength $pins] nets"
+    source flow/macro_diodes.tcl
+    set moved_diodes [lindex [macro_diodes ${pass}_antenna$round move] 3]
     set locked [lock_all_but $fresh]
     detailed_placement
     unlock $locked
     check_placement
-    set nets [dict keys [signal_nets [dict values $fresh]]]
+    set nets [dict keys [signal_nets [concat [dict values $fresh] $moved_diodes]]]
     global_route -start_incremental
     eco_reconnect $nets
     set unrouted [eco_unroute_all $nets]

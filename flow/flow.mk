@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan_post.tcl fl
 PLACE_INPUTS = flow/place.mk flow/place_room.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/place_checks.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc
-ROUTE_INPUTS = flow/route.mk
+ROUTE_INPUTS = flow/route.mk flow/grt_post.tcl flow/macro_diodes.tcl
 
 .PHONY: synth floorplan global-place place cts grt route finish closure closure-finish layout-image-final synth-report placed-timing layout-image check-floorplan check-floorplan-fault early flow-clean
 
@@ -99,7 +99,7 @@ closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
 		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/slew_eco.tcl \
-		flow/stale_guides.tcl flow/port_clocks.tcl flow/port_registers.tcl -- \
+		flow/stale_guides.tcl flow/port_clocks.tcl flow/port_registers.tcl flow/macro_diodes.tcl -- \
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
 		$(call closure_port,$(FLOW_RESULTS)/5_route,6_1_start,6_1_port) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_port.odb,6_1_port) && \

@@ -328,6 +328,10 @@ if {[llength $removed]} {
     remove_buffers [get_cells $removed]
 }
 puts "Slew ECO: [llength $removed] SRAM read buffers removed"
+
+# Give SRAM pins and SRAM-driven gates on changed nets their own diodes
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes slew_$pass add
 detailed_placement
 check_placement
 report_state "after repeaters, estimated:"

@@ -12,7 +12,7 @@ OWN_OPENROAD = $(OWN_RUN) openroad -no_init -threads $(OWN_THREADS) -exit
 
 .PHONY: own-checks own-checks-fault scan-shift four-state hold-share utilization \
 	fault-scan-skip fault-scan-order fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area \
-	fault-unreadable
+	fault-unreadable macro-diodes antenna-strict fault-macro-diodes fault-antenna-strict
 
 # Shift a pattern through the eight chains
 scan-shift:
@@ -34,8 +34,19 @@ hold-share:
 utilization:
 	@UTIL_ODB=$(OWN_ODB) $(call own_openroad,utilization,scripts/utilization.tcl)
 
-# Run all four, count them and fail if any failed
-OWN_CHECKS := scan-shift four-state hold-share utilization
+# Look for a diode beside each SRAM pin and each SRAM-driven gate
+macro-diodes:
+	@DIODE_ODB=$(OWN_ODB) $(call own_openroad,macro-diodes,scripts/macro_diodes_check.tcl)
+
+# Run the kit's antenna deck with drivers and diodes counted from the
+# metal that joins them, on ANTENNA_GDS; it takes half an hour or more
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_OUT ?= build/antenna/closure
+antenna-strict:
+	$(OWN_RUN) python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top sgm_engine --out $(ANTENNA_OUT) --threads $(OWN_THREADS)
+
+# Run all five, count them and fail if any failed
+OWN_CHECKS := scan-shift four-state hold-share utilization macro-diodes
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -51,7 +62,8 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 # Run every check on its damaged input and count the faults caught
-OWN_FAULTS := fault-scan-skip fault-scan-order fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area fault-unreadable
+OWN_FAULTS := fault-scan-skip fault-scan-order fault-lockup-bypass fault-reset-cut fault-hold-buffers fault-extra-area \
+	fault-macro-diodes fault-antenna-strict fault-unreadable
 own-checks-fault:
 	@mkdir -p $(OWN_OUT)/fault
 	@passed=0; failed=0; \
@@ -129,6 +141,25 @@ fault-extra-area:
 	FAULT_ODB=$(OWN_ODB) FAULT_OUT=$(OWN_OUT)/fault/extra_area.odb FAULT_KIND=area $(OWN_OPENROAD) scripts/own_faults.tcl
 	$(call own_expect_fail,$@,UTIL_ODB=$(OWN_OUT)/fault/extra_area.odb $(call own_openroad,utilization,scripts/utilization.tcl))
 
+# Take the diode off one SRAM address pin, after the check passes with it
+fault-macro-diodes:
+	@mkdir -p $(OWN_OUT)/fault
+	FAULT_ODB=$(OWN_ODB) FAULT_GOOD=$(OWN_OUT)/fault/diodes.odb FAULT_OUT=$(OWN_OUT)/fault/diode_missing.odb \
+		$(OWN_OPENROAD) scripts/diode_faults.tcl
+	DIODE_ODB=$(OWN_OUT)/fault/diodes.odb $(call own_openroad,macro-diodes,scripts/macro_diodes_check.tcl)
+	$(call own_expect_fail,$@,DIODE_ODB=$(OWN_OUT)/fault/diode_missing.odb $(call own_openroad,macro-diodes,scripts/macro_diodes_check.tcl),FAIL 1 SRAM pins)
+
+# Put a 300 um wire on one SRAM address pin, which the strict deck must
+# pass with a diode beside the pin and flag without
+fault-antenna-strict:
+	@mkdir -p $(OWN_OUT)/fault/antenna
+	$(OWN_RUN) klayout -b -r scripts/antenna_fault.py -rd output=$(CURDIR)/$(OWN_OUT)/fault/antenna/diode.gds -rd diode=1
+	$(OWN_RUN) klayout -b -r scripts/antenna_fault.py -rd output=$(CURDIR)/$(OWN_OUT)/fault/antenna/bare.gds
+	$(OWN_RUN) python3 scripts/antenna_strict.py --gds $(OWN_OUT)/fault/antenna/diode.gds --top antenna_fault \
+		--out $(OWN_OUT)/fault/antenna/diode --threads 1
+	$(call own_expect_fail,$@,$(OWN_RUN) python3 scripts/antenna_strict.py --gds $(OWN_OUT)/fault/antenna/bare.gds \
+		--top antenna_fault --out $(OWN_OUT)/fault/antenna/bare --threads 1,Ant.b_Metal2)
+
 # Truncate a copy of the database, which every check must refuse
 OWN_TRUNCATED = $(OWN_OUT)/fault/truncated.odb
 fault-unreadable:
@@ -139,3 +170,4 @@ fault-unreadable:
 	$(call own_expect_fail,$@-four-state,$(OWN_RUN) python3 scripts/four_state.py --odb $(OWN_TRUNCATED) --out $(OWN_OUT)/fault/four_state_unreadable)
 	$(call own_expect_fail,$@-hold-share,HOLD_ODB=$(OWN_TRUNCATED) $(call own_openroad,hold-share,scripts/hold_share.tcl))
 	$(call own_expect_fail,$@-utilization,UTIL_ODB=$(OWN_TRUNCATED) $(call own_openroad,utilization,scripts/utilization.tcl))
+	$(call own_expect_fail,$@-macro-diodes,DIODE_ODB=$(OWN_TRUNCATED) $(call own_openroad,macro-diodes,scripts/macro_diodes_check.tcl))

@@ -1,8 +1,8 @@
 # Sign-off
 
 # Build the base revision, sign it off beside the B stepping's ECO, sign
-# off the B revision, and run the own checks on both databases, the ECO's
-# figures, the hand-off views and the pictures. It fails if any of them
+# off the B revision, and run the own checks and the strict antenna deck on
+# both, the ECO's figures, the hand-off views and the pictures. It fails if any of them
 # failed. Run it in a clean checkout to rebuild from source. The 125 MHz
 # grade is built and signed off by its own targets while its closure waits
 # for the repaired RTL.
@@ -38,6 +38,11 @@ signoff: signoff-build
 	wait $$base || status=1; tail -n 3 build/signoff_base.log; \
 	$(MAKE) --no-print-directory own-checks OWN_OUT=build/own/closure || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb OWN_OUT=build/own/eco || status=1; \
+	$(MAKE) --no-print-directory antenna-strict OWN_CPUS=$(SIGNOFF_BASE_CPUS) OWN_THREADS=7 \
+		> build/antenna_closure.log 2>&1 & closure_antenna=$$!; \
+	$(MAKE) --no-print-directory antenna-strict OWN_CPUS=$(SIGNOFF_ECO_CPUS) OWN_THREADS=8 \
+		ANTENNA_GDS=$(ECO_VARIANT_RESULTS)/6_final.gds ANTENNA_OUT=build/antenna/eco > build/antenna_eco.log 2>&1 || status=1; \
+	wait $$closure_antenna || status=1; tail -n 1 build/antenna_closure.log build/antenna_eco.log; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-wire-changes || status=1; \
 	$(MAKE) --no-print-directory views VIEW_VARIANTS="closure eco" || status=1; \
