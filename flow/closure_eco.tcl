@@ -205,8 +205,13 @@ if {![info exists ::env(ECO_PORT_ONLY)]} {
     # for the routing of the changed nets, then legalize only what moved
     repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
 
-    # Give the SRAM pins that repair moved to new nets their own diodes
+    # Give the SRAM pins that repair moved to new nets their own diodes:
+    # a diode of their net placed again, else a spare one near them joined
+    # to it, else a new one
     source [file join [file dirname [info script]] macro_diodes.tcl]
+    source [file join [file dirname [info script]] macro_diodes_gather.tcl]
+    macro_diodes_gather $pass
+    macro_diodes $pass move
     macro_diodes $pass add
 }
 detailed_placement

@@ -329,8 +329,12 @@ if {[llength $removed]} {
 }
 puts "Slew ECO: [llength $removed] SRAM read buffers removed"
 
-# Give SRAM pins and SRAM-driven gates on changed nets their own diodes
+# Give SRAM pins and SRAM-driven gates on changed nets their own diodes,
+# as the closure passes do
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] macro_diodes_gather.tcl]
+macro_diodes_gather slew_$pass
+macro_diodes slew_$pass move
 macro_diodes slew_$pass add
 detailed_placement
 check_placement
