@@ -117,6 +117,10 @@ Macros have no other size. A pass then works in these steps:
    over the limit then gets an ``sg13g2_buf_8`` beside it for its loads.
    ``repair_timing`` follows for setup and hold at every corner, without
    pin swaps, gate cloning or buffer removal.
+#. Each SRAM pin or SRAM-driven gate that repair left without a diode
+   within 30 um is joined to the nearest diode of the routing stage that
+   stands beside no pin of its own net, since the ECO may add no diode. No
+   cell moves.
 #. Resized cells are legalized first, each from its place in the base within
    six sites and one row, with every other cell locked. A resized cell that
    finds no room keeps its old master. New cells are legalized next, again
@@ -180,6 +184,12 @@ in a session of their own, neither came back.
 
 Figures
 -------
+
+Run 37's ECO, on the closure database with the SRAM diodes, stopped in
+its fourth pass with a segmentation fault in ``repair_timing`` (record 27),
+so the B revision of that layout has no figures. The figures below are run
+36's, on a closure database without the SRAM diodes, whose GDS breaks the
+antenna rule on two nets into ``u_coord/u_ofs/u_macro``.
 
 Run 36 ran the ECO whole on the closure database of the current RTL
 (``make signoff`` on the tree of commit a4ec739, CPUs 0 to 7, 8 threads):

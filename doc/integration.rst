@@ -8,9 +8,12 @@ TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
 the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
-The clock and IR-drop figures of both revisions come from run 36, which
-built the closure database and the B stepping's ECO database from the
-current RTL. The pin and strap positions are those of run 13, read from
+The base revision's clock and IR-drop figures come from run 37, which
+built the closure database of the current RTL with an antenna diode beside
+every SRAM pin. The B revision's come from run 36, whose layout lacks those
+diodes and breaks the antenna rule on two nets, and which must not be
+handed off; run 37's B stepping ECO stopped in its fourth pass (record
+27). The pin and strap positions are those of run 13, read from
 its abstract by ``scripts/lef_pins.py``. Figures marked
 (run 09) were measured on the closure database of run 09, which had the
 same outline, and have not been measured again.
@@ -31,8 +34,8 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 36 wrote the views of both revisions. Its ECO's
-router moved the wires of 14 clock nets beside the nets that it
+below hold for both. Run 37 wrote the views of the base revision, and run
+36 those of the B revision. Run 36's ECO's router moved the wires of 14 clock nets beside the nets that it
 routed again, so the B revision's insertion delays differ from the base's
 by up to 0.03 ns and are given separately below.
 
@@ -65,17 +68,17 @@ midway between the early and late arrival, and match the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models.
 
-Base revision (A stepping), run 36:
+Base revision (A stepping), run 37:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.457 / 2.980 / 3.719         2.014 to 3.449        3.117
-``clk_core``  typical  1.582 / 1.906 / 2.328         1.300 to 2.152        1.984
-``clk_core``  fast     1.043 / 1.268 / 1.547         0.871 to 1.383        1.349
-``clk_ctrl``  slow     3.424 / 3.452 / 3.606                               3.498
-``clk_ctrl``  typical  2.252 / 2.273 / 2.362                               2.299
-``clk_ctrl``  fast     1.543 / 1.557 / 1.612                               1.624
+``clk_core``  slow     2.471 / 2.995 / 3.738         2.027 to 3.472        3.142
+``clk_core``  typical  1.591 / 1.914 / 2.339         1.309 to 2.167        1.999
+``clk_core``  fast     1.049 / 1.273 / 1.548         0.876 to 1.392        1.357
+``clk_ctrl``  slow     3.404 / 3.431 / 3.588                               3.477
+``clk_ctrl``  typical  2.241 / 2.261 / 2.352                               2.288
+``clk_ctrl``  fast     1.532 / 1.546 / 1.602                               1.611
 ============  =======  ============================  ====================  ======================
 
 B revision (B stepping), run 36:
@@ -95,8 +98,9 @@ The first two columns come from ``make views``, and ``clk_core`` reaches
 8,131 flops and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last column is
 sign-off's mean arrival at the port registers, which includes the
 ``sg13g2_buf_4`` that the constraints put on every input, with a port skew
-of 0.165 ns in the base and 0.165 ns in the B revision (``clk_core``,
-slow, ``func``). Note that ``clk_ctrl`` arrives about 0.38 ns (B: 0.36 ns)
+of 0.201 ns in the base (run 37) and 0.165 ns in the B revision (run 36,
+``clk_core``, slow, ``func``). Note that ``clk_ctrl`` arrives about 0.34 ns
+(B: 0.36 ns)
 after the mean of ``clk_core`` at the slow corner. The block times that
 difference itself, so the chip only has to hold the two ports within 100
 ps.
@@ -119,8 +123,8 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, and
-every port register sits within 350 ps of that mean (165 ps in the
-base and 165 ps in the B revision, run 36). The
+every port register sits within 350 ps of that mean (201 ps in the
+base, run 37, and 165 ps in the B revision, run 36). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -187,9 +191,10 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 36 the base revision's own drop was at
-most 1.69 mV (0.14%) at 66.6 mW, and the B revision's 1.65 mV (0.14%) at 66.6 mW, with
-every TopMetal1 pin shape taken as an ideal source.
+block's TopMetal1 straps. In run 37 the base revision's own drop was at
+most 1.95 mV (0.16%) at 66.6 mW, and in run 36 the B revision's 1.65 mV
+(0.14%) at 66.6 mW, with every TopMetal1 pin shape taken as an ideal
+source.
 
 Keep-out
 --------
@@ -203,18 +208,36 @@ the keep-out open on every layer.
 Antennas
 --------
 
-Both revisions passed sign-off's antenna check with no net over a rule
-(run 36), and the base's diodes are in both netlists. The B revision's ECO
-added no diode: it split 28 nets at their failing gates with an
-``sg13g2_buf_16``. The abstract has no antenna figures (no
-gate or diffusion area on any pin), so a chip-level antenna check cannot see
-the gates behind the block's inputs, and in run 13 only 2 of its 118
-input pins (``scan_in[3]`` and ``scan_in[7]``) had a diode on the port net;
-run 36's netlist was not counted. Before
-global routing, place an ``sg13g2_antennanp`` beside each input pin of the
-block, and beside each chip gate that a block output drives. Then check the
-chip's GDS with the kit's antenna deck, because the router's check reads only
-the abstract.
+Every SRAM input of the block has an ``sg13g2_antennanp`` on its net within
+30 um of the pin, and so does every gate that an SRAM output drives
+(5,408 pins in run 37, ``make macro-diodes``). The kit's antenna rule
+counts a driver or a diode only from the metal layer that joins it to the
+gate, and an SRAM input brings its own wire inside the macro (the LEF
+gives ``A_ADDR[1]`` 7.774 um2 of Metal2 over 0.201 um2 of gate, a ratio of
+39), which the GDS holds and ``check_antennas`` does not count that way. The diodes are placed after
+the repairs of global routing. A data net that has no room for another load
+under the fanout limit of 8 first gives the SRAM pin an ``sg13g2_buf_4`` of
+its own (19 pins). The closure ECO keeps a diode beside each pin
+whose net it changes, and the B revision's ECO, which may add no diode,
+joins the diode that stood beside a pin to the pin's new net.
+
+The stricter copy of the kit's antenna deck (``make antenna-strict``) found
+no gate over the rule in the base revision's GDS (run 37), with the SRAMs'
+own gates and wires counted. The B revision of that layout was not built
+(record 27). Both revisions passed sign-off's antenna check with no net
+over a rule (runs 36 and 37), and the flow's diodes are in the netlists. The B
+revision's ECO in run 36 split 28 nets at their failing gates with an
+``sg13g2_buf_16``.
+
+The abstract has no antenna figures (no gate or diffusion area on any pin),
+so a chip-level antenna check cannot see the gates behind the block's
+inputs, and in run 13 only 2 of its 118 input pins (``scan_in[3]`` and
+``scan_in[7]``) had a diode on the port net; run 37's netlist was not
+counted. Before global routing, place an ``sg13g2_antennanp`` beside each
+input pin of the block, and beside each chip gate that a block output
+drives. Then check the chip's GDS with the stricter deck, because the
+router's check reads only the abstract and the kit's deck counts a diode
+that only a higher metal joins.
 
 Hand-off views
 --------------
@@ -222,8 +245,8 @@ Hand-off views
 ``make views`` writes the views of the closure and ECO databases, and fails
 if either database or any view is missing or empty. Give
 ``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
-and ``VIEW_THREADS``) and took 113 s for the base revision and 114 s for
-the B revision in run 36.
+and ``VIEW_THREADS``) and took 241 s for the base revision in run 37,
+beside the strict antenna deck, and 114 s for the B revision in run 36.
 
 =================================  ==============================================================
 file                               contents

@@ -62,10 +62,13 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
                                         stopped)
 36   port pass, base revision           sign-off (pass)  +0.063      0.00       +0.022               0           0          1,062,416
 36   port pass, B-stepping ECO          sign-off (pass)  +0.033      0.00       +0.004 (60 ps)       0           0          1,071,381
+37   SRAM diodes, base revision         sign-off (pass)  +0.071      0.00       +0.022               0           0          1,092,154
+37   SRAM diodes, B-stepping ECO        ECO, stopped     +0.003 (1)  0.00       +0.002 (1, 60 ps)    not run     not run    not read
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
 
 (1) By the ECO's own extraction with the implementation constraints; the
 sign-off on that database failed port skew (run 35's first closure), or
 failed it and was stopped before DRC ended (run 35's B-stepping ECO), or
 failed clock slew and data transition and was stopped (run 36's second
-closure try).
+closure try), or ended before the ECO's fourth pass stopped (run 37's
+B-stepping ECO, after its third pass).

@@ -1,18 +1,18 @@
 name,figure,value
 sgm_engine,bench_cycles_per_disparity,4
-sgm_engine,cell_area_um2,1.06242e+06
+sgm_engine,cell_area_um2,1.09215e+06
 sgm_engine,core_area_um2,6.4271e+06
 sgm_engine,die_area_um2,6.51608e+06
 sgm_engine,excepted_endpoints,2808
 sgm_engine,exceptions,7
-sgm_engine,hold_slack_ns,0.022479
-sgm_engine,max_delays_ns,171.524
+sgm_engine,hold_slack_ns,0.02237
+sgm_engine,max_delays_ns,171.533
 sgm_engine,period_ns,8.51
-sgm_engine,power_mw,66.5744
-sgm_engine,setup_slack_ns,0.063254
+sgm_engine,power_mw,66.6086
+sgm_engine,setup_slack_ns,0.07138
 sgm_engine,synth_cells,46278
 sgm_engine,timed_endpoints,46379
-sgm_engine,wire_length_um,3.67413e+06
+sgm_engine,wire_length_um,3.68443e+06
 sgm_engine_125,bench_cycles_per_disparity,4
 sgm_engine_125,cell_area_um2,1.10357e+06
 sgm_engine_125,core_area_um2,6.4271e+06

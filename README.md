@@ -11,27 +11,33 @@ port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
 and outline is built in the flow variant `g125`; it has not been laid out
 from the repaired RTL (see Closed and open).
 
-![Routed sgm_engine, base revision, run 36](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, base revision, run 37](doc/img/sgm_engine_routed.png)
 
-Run 36 laid out both revisions of the current RTL (record 26):
+Run 37 laid out the base revision of the current RTL again, with an
+antenna diode beside every SRAM pin (record 27):
 
 - The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
-  with setup +0.063 ns, hold +0.022 ns, port skew 0.165 ns, no pin over
-  its transition limit, and DRC, LVS and antennas clean.
-- The B revision (B stepping), the hold-and-transition ECO on that closure
-  database: `SIGNOFF PASS sgm_engine_eco: 30 passed`, with setup +0.033
-  ns, hold +0.004 ns at 60 ps, port skew 0.165 ns, no pin over its
-  transition limit, and DRC, LVS and antennas clean.
+  with setup +0.071 ns, hold +0.022 ns, port skew 0.201 ns, no pin over its transition limit,
+  DRC, LVS and antennas clean, and no gate over the antenna rule in the
+  strict antenna deck.
+- The B revision (B stepping) of this layout was not built: the fourth
+  pass of its hold-and-transition ECO stopped with a segmentation fault in
+  OpenROAD's setup repair (record 27).
 
-Either revision may be handed off, each to its own stepping, with the views
-that `make views` writes from run 36's databases. Release 1.0 (commit
-d3080a3, run 15), release 1.1 (commit 84e7d2e, run 26) and runs 31 to 34
-were built from earlier RTL, and run 35 from the current RTL with an
-earlier closure ECO. Their figures, their databases and
-`runs/release-1.0.md5` describe those builds only; the run records tell
-what changed since. Every ECO script of the layout is a scripted stage of
-the build: the closure ECO with its port-clock pass, and the B stepping's
-ECO. No ECO script or metal patch of an earlier layout is kept out of it.
+Run 36's layouts of both revisions, signed off in record 26, break the
+kit's antenna rule on two nets into the offset table's SRAM
+(`u_coord/u_ofs/u_macro/A_ADDR[1]` and `A_ADDR[7]`, ratios 238 and 222
+against 200), which sign-off's antenna check does not see. Neither may be
+handed off.
+
+The base revision may be handed off, with the views that `make views`
+writes from run 37's closure database. Release 1.0 (commit d3080a3, run
+15), release 1.1 (commit 84e7d2e, run 26) and runs 31 to 34 were built
+from earlier RTL, and runs 35 and 36 from the current RTL without the SRAM
+diodes. Their figures, their databases and `runs/release-1.0.md5` describe
+those builds only; the run records tell what changed since. Every ECO
+script of the layout is a scripted stage of the build: the closure ECO
+with its port-clock pass, and the B stepping's ECO. No ECO script or metal patch of an earlier layout is kept out of it.
 The 125 MHz grade's own steps are in the tree and wait with the grade (see
 Closed and open).
 
@@ -39,28 +45,28 @@ Closed and open).
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
-`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 36's
-closure and ECO databases with extracted parasitics, unless the row says
-otherwise. Where the two revisions have different limits, the B limit is in
+`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 37's
+closure database and run 36's ECO database with extracted parasitics,
+unless the row says otherwise. Where the two revisions have different limits, the B limit is in
 brackets.
 
-| target | required | base revision (A), run 36 | ECO revision (B), run 36 | source |
+| target | required | base revision (A), run 37 | ECO revision (B), run 36, without the SRAM diodes | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.063 ns setup slack (`func`); `shift` +15.86 ns at 40 ns | +0.033 ns setup slack (`func`); `shift` +15.90 ns at 40 ns | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.071 ns setup slack (`func`); `shift` +15.91 ns at 40 ns | +0.033 ns setup slack (`func`); `shift` +15.90 ns at 40 ns | sign-off |
 | hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.022 ns worst hold slack, both modes (fast corner) | +0.004 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
 | `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | timed in `shift` as in the base, within the slacks above | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td3/u_macro/A_DIN[54]` at 0.502 ns (SRAM limit 0.595 ns); clock pins within 117 ps at typical | no pin over; worst data pin `u_path_td/capture[0][306]/SCD` at 0.691 ns of 0.75 ns (slow); clock pins within 112 ps at typical | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 48.2 fF | no pin over, worst 54.5 fF | sign-off |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td4/u_macro/A_DIN[52]` at 0.548 ns (SRAM limit 0.595 ns); clock pins within 106 ps at typical | no pin over; worst data pin `u_path_td/capture[0][306]/SCD` at 0.691 ns of 0.75 ns (slow); clock pins within 112 ps at typical | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 45.6 fF | no pin over, worst 54.5 fF | sign-off |
 | ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 390 cells added (0.60%), 0 removed, 230 resized, 88 moved by at most 4.48 um, no antenna diode; clock-tree cells, registers and macros (10,997) unchanged; 14 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.457 / 2.980 / 3.719 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.473 / 3.007 / 3.740 ns at slow, `clk_ctrl` within 0.01 ns of the base (integration notes) | as stated |
-| port skew | 0.5 ns at the port registers; 350 ps given to the chip, 300 ps planned | 0.165 ns (`clk_core`, slow, `func`; `u_ingress_r/beat_seen`) | 0.165 ns (`clk_core`, slow, `func`; `u_gather/neighbours_r[26]`) | sign-off |
-| hold buffers | at most 10% of cell area | 2.59% | 2.66% | `make own-checks`, `make eco-checks` |
-| utilization | 54% | 53.8% of the core less the keep-out | 54.0% | `make own-checks` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.471 / 2.995 / 3.738 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.473 / 3.007 / 3.740 ns at slow, `clk_ctrl` within 0.01 ns of the base (integration notes) | as stated |
+| port skew | 0.5 ns at the port registers; 350 ps given to the chip, 300 ps planned | 0.201 ns (`clk_core`, slow, `func`; `u_ingress_r/beat_seen`) | 0.165 ns (`clk_core`, slow, `func`; `u_gather/neighbours_r[26]`) | sign-off |
+| hold buffers | at most 10% of cell area | 2.51% | 2.66% | `make own-checks`, `make eco-checks` |
+| utilization | 54% | 54.3% of the core less the keep-out | 54.0% | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,076 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.14% (1.69 mV, VSS) at 66.6 mW | 0.14% (1.65 mV, VSS) at 66.6 mW | sign-off |
+| static IR drop | 3% per rail | 0.16% (1.95 mV, VSS) at 66.6 mW | 0.14% (1.65 mV, VSS) at 66.6 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (2,523 s), LVS clean, no net over an antenna rule, 0 router violations | 0 DRC markers (2,499 s), LVS clean, no net over an antenna rule, 0 router violations | sign-off |
-| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles) | passes as for the base (27 of 29,334 compare points on random cycles); sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (4,392 s), LVS clean, no net over an antenna rule, 0 router violations; strict antenna deck: no gate over the rule (1,407 s), a diode within 30 um of all 5,408 SRAM pins and SRAM-driven gates | 0 DRC markers (2,499 s), LVS clean, no net over an antenna rule, 0 router violations; the strict deck was not run on it, and two `u_ofs` nets break the rule there | sign-off; `make antenna-strict`, `make own-checks` |
+| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles, run 37) | passes as for the base (27 of 29,334 compare points on random cycles); sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | 4.0 cycles a disparity | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | sign-off |
 | mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 25, 90) are argued in the review table | 27 of 30, 19 of 20 in control | sign-off |
@@ -83,15 +89,17 @@ endpoints, unmatched constraints, illegal macros, open supply pins), holds
 the placed database to the floorplan and scan targets, shows that check
 failing on a damaged copy, and runs `signoff run --early` on the placed
 database. It also shows each of the project's own sign-off scripts failing
-on a damaged copy of that database. For the 125 MHz grade it runs the
-bench at 8.0 ns, the grade's flow through global placement (started at
+on a damaged copy of that database, and the strict antenna deck flagging a
+one-SRAM layout whose address pin has a 300 um wire and no diode, after it
+passes the same layout with a diode beside the pin. For the 125 MHz grade
+it runs the bench at 8.0 ns, the grade's flow through global placement (started at
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of a4ec739
+`ci: N passed, N failed`. Its last dry run, from a clean clone of bd3c2e8
 with an empty home, with `CI_CPUS` and `CI_G125_CPUS` both on CPUs 8 to 14,
-passed 14 of 14 in 868 s; the commits after it change only documents, run
-records and the picture.
+passed 14 of 14 in 1,747 s beside a layout run on CPUs 0 to 7; the commits
+after it change only documents, run records and the picture.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
@@ -100,7 +108,9 @@ hold-and-transition ECO on CPUs 0 to 7 (`make eco`), signs off the B
 revision, and runs the own checks on both databases (`make own-checks`:
 scan shift through every chain with each flop checked against the stitching
 report, four-state reset in Icarus, hold-buffer share, utilization without
-the keep-out), the ECO's own figures (`make eco-checks`), a report of the
+the keep-out, and a diode within 30 um of every SRAM pin and SRAM-driven
+gate), the strict antenna deck on both GDS files (`make antenna-strict`,
+see below), the ECO's own figures (`make eco-checks`), a report of the
 nets whose wires the ECO changed (`make eco-wire-changes`), the hand-off
 views of both revisions (`make views VIEW_VARIANTS="closure eco"`) and the
 picture. It fails if any of them fails. Run it in a clean checkout to
@@ -112,11 +122,26 @@ targets below still build and sign it off. `make release-md5` compares
 databases built at release 1.0's commit with that release's MD5s
 (`runs/release-1.0.md5`); the repaired RTL gives other databases.
 
+The kit's antenna rule counts a driver or a diode only from the metal layer
+that joins it to the gate, and an SRAM input brings its own wire: the
+LEF gives `A_ADDR[1]` 7.774 um2 of Metal2 over 0.201 um2 of gate, a ratio
+of 39 before any routing. Sign-off's antenna check reads the routed
+wires against the LEF's antenna figures and does not count that way, and
+the kit's antenna deck counts a diode that only a higher metal joins.
+`make antenna-strict` writes a copy of the kit's deck with the stricter
+counting into its output folder, runs it on `ANTENNA_GDS` (the base
+revision's GDS unless given) and lists each gate over the rule with its
+ratio; it took 1,407 s on run 37's base revision. The flow
+places an `sg13g2_antennanp` beside every SRAM input and every gate that an
+SRAM output drives, after the repairs of global routing, and keeps them
+through the closure and B stepping ECOs (integration notes, Antennas).
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make finish`, `make closure`,
 `make closure-finish` (each reruns only when the content of its inputs
 changes), `make views VIEW_VARIANTS=closure`, `make placed-timing`,
 `make layout-image`, `make own-checks-fault`, `make eco-checks-fault`,
+`make antenna-strict ANTENNA_GDS=... ANTENNA_OUT=...`,
 `make eco-wire-changes`,
 `make model` (regenerates `tests/cases` from the reference model),
 `make bench` and `make mutants`. The grade's stages are `make g125-synth`
@@ -161,13 +186,35 @@ own, its repeater steps and its removal of rebuffer chains, and the GDS;
 the B stepping's hold-and-transition ECO, which adds only buffers and
 resized cells, splits nets over the antenna rule with a buffer instead of
 a diode, and runs each round of splits in an OpenROAD session of its own;
-sign-off of both revisions of the current RTL (run 36); the own sign-off
-scripts and the ECO's figures, each seen failing on a damaged copy (the
-ECO's figures also on an added antenna diode); the placement gate; the
-hand-off views of both revisions (run 36).
+an antenna diode beside every SRAM input and every gate that an SRAM
+output drives, kept through the closure ECO (record 27); sign-off of the
+base revision of the current RTL with those diodes, and the strict antenna
+deck on its GDS (run 37); the own sign-off scripts and the ECO's figures,
+each seen failing on a damaged copy (the ECO's figures also on an added
+antenna diode, the strict deck on a one-SRAM layout); the placement gate;
+the hand-off views of the base revision (run 37).
 
 Open, each with its reason:
 
+- The B revision of run 37's layout was not built. The fourth pass of the
+  B stepping's ECO stopped with a segmentation fault in `repair_timing`
+  (OpenROAD's rebuffering, `GlobalRouter::getPinGridPositions`) while it
+  repaired setup to `u_coord/delta_x[0][31]` at +0.003 ns, and the cause
+  was not found (record 27). Run 36's B revision lacks the SRAM diodes and
+  breaks the antenna rule on two nets, so no B revision can be handed off.
+- The strict antenna deck runs in `make signoff` and by hand, not in CI
+  or in sign-off, and takes about 25 minutes on this block. The diodes
+  stand within 30 um of their pins, so the router may join one only
+  through a higher metal; only that deck shows whether it matters.
+- The B stepping's ECO may add no diode and only joins a spare one within
+  30 um to a pin that its repair moves to a new net. A pin with no spare
+  diode that near would stay without; the ECO's log lists such pins.
+- The 125 MHz grade's flow has a global-routing hook of its own, which
+  does not place the SRAM diodes; it waits with the grade.
+- The search for spare SRAM diodes is written twice
+  (`flow/macro_diodes.tcl`, `flow/macro_diodes_gather.tcl`) so that run
+  37's routing stage did not run again; they should be merged at the next
+  run that starts from global routing (record 27).
 - The 125 MHz grade has not been laid out from the repaired or the mended
   RTL. Its closure waits, and `make signoff` leaves it out. Its bench,
   coverage and mutants run on the mended RTL at 8.0 ns, and CI takes it
@@ -182,10 +229,12 @@ Open, each with its reason:
   passes. The B revision's views and clock figures are its own
   (integration notes).
 - The port-clock pass chooses each new buffer's parent by an estimate of
-  its wire delay, not by timing the change; in run 36 the moved registers
-  came out within the plan, and sign-off measures the result. Where no net
+  its wire delay, not by timing the change; in runs 36 and 37 the farthest
+  port register came out at 0.165 and 0.201 ns, within the plan, and
+  sign-off measures the result. Where no net
   within 600 um brings a group 0.05 ns nearer the mean, the pass leaves it
-  and says so in the closure log (no group in run 36). It moves only
+  and says so in the closure log (no group in run 36; run 37's log was
+  not searched for one). It moves only
   registers of the functional mode's port paths, as sign-off's `func`
   items count them.
 - The closure's second pass removes chains of four or more rebuffers that
@@ -222,7 +271,8 @@ Open, each with its reason:
   logic in reset is not visible at the ports.
 - Sign-off's equivalence check rests 27 of 29,334 compare points on 20,000
   random cycles rather than a proof (`u_resample_l.lower[*]`), as its own
-  note says, in the base revision (run 36), and the same 27 in the B revision.
+  note says, in the base revision (run 37), and the same 27 in run 36's B
+  revision.
 - The scan-shift check simulates shift only, with zero cell and wire delays
   and stubbed SRAMs, so it sees neither the shift timing nor capture.
 - Synthesis gives 43,454 logic cells (run 36, `make synth-report`) against
