@@ -293,7 +293,11 @@ foreach name [lsort -unique $drivers] {
     incr slew_buffers
 }
 puts "ECO: $pass buffered [llength [lsort -unique $drivers]] drivers over the slew limit, $slew_buffers of them"
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+
+# Repair setup and hold, estimating from placement the nets that repair
+# changes, as read above (see flow/repair_estimate.tcl)
+source flow/repair_estimate.tcl
+repair_timing_on_estimate $pass -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
 # Join each SRAM pin that repair put behind a new buffer to the diode that

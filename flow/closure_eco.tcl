@@ -203,7 +203,8 @@ if {![info exists ::env(ECO_PORT_ONLY)]} {
 
     # Repair setup and hold at both corners with 0.1 ns and 0.05 ns in hand
     # for the routing of the changed nets, then legalize only what moved
-    repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
+    source [file join [file dirname [info script]] repair_estimate.tcl]
+    repair_timing_on_estimate $pass -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
 
     # Give the SRAM pins that repair moved to new nets their own diodes:
     # a diode of their net placed again, else a spare one near them joined

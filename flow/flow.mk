@@ -99,7 +99,8 @@ closure: finish
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@flow/stage.sh closure $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.inputs.sha256 \
 		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/slew_eco.tcl \
-		flow/stale_guides.tcl flow/port_clocks.tcl flow/port_registers.tcl flow/macro_diodes.tcl flow/macro_diodes_gather.tcl -- \
+		flow/stale_guides.tcl flow/port_clocks.tcl flow/port_registers.tcl flow/macro_diodes.tcl flow/macro_diodes_gather.tcl \
+		flow/repair_estimate.tcl -- \
 		sh -c '$(call closure_extract,$(FLOW_RESULTS)/5_route.odb,6_1_start) && \
 		$(call closure_port,$(FLOW_RESULTS)/5_route,6_1_start,6_1_port) && \
 		$(call closure_extract,$(ECO_RESULTS)/6_1_port.odb,6_1_port) && \

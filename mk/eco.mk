@@ -9,7 +9,7 @@ ECO_VARIANT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sgm_engine/eco
 ECO_VARIANT_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/sgm_engine/eco
 ECO_THREADS ?= 8
-ECO_INPUTS = eco/eco.tcl eco/eco_antenna.tcl flow/macro_diodes.tcl flow/extract.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
+ECO_INPUTS = eco/eco.tcl eco/eco_antenna.tcl flow/macro_diodes.tcl flow/repair_estimate.tcl flow/extract.tcl eco/constraints/sgm_engine_b.sdc eco/constraints/sgm_engine_impl.sdc \
 	constraints/sgm_engine.sdc constraints/sgm_engine_impl.sdc flow/fastroute.tcl flow/eco_route.tcl eco/eco_route.tcl mk/eco.mk
 ECO_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 

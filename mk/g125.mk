@@ -90,7 +90,7 @@ g125-closure: g125-finish
 	@mkdir -p $(G125_FINAL) $(G125_FINAL_REPORTS)
 	@flow/stage.sh g125-closure $(G125_FINAL)/6_1_fill.odb $(G125_RESULTS)/6_final.inputs.sha256 \
 		flow/closure_eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fastroute.tcl flow/stale_guides.tcl \
-		flow/slew_eco.tcl -- \
+		flow/slew_eco.tcl flow/repair_estimate.tcl -- \
 		sh -c '$(call g125_extract,$(G125_RESULTS)/5_route.odb,6_1_start) && \
 		$(call g125_pass,$(G125_RESULTS)/5_route,6_1_start,6_1_eco1) && \
 		$(call g125_extract,$(G125_FINAL)/6_1_eco1.odb,6_1_eco1) && \
