@@ -116,7 +116,15 @@ Macros have no other size. A pass then works in these steps:
    their routed wires come out longer than the estimate. Each driver still
    over the limit then gets an ``sg13g2_buf_8`` beside it for its loads.
    ``repair_timing`` follows for setup and hold at every corner, without
-   pin swaps, gate cloning or buffer removal.
+   pin swaps, gate cloning or buffer removal. It runs through
+   ``flow/repair_estimate.tcl``, which keeps the estimate from placement
+   for the nets that repair changes: OpenROAD's ``repair_timing`` switches
+   the parasitics source to detailed routing when every net of the block
+   is routed, and its rebuffering then stops with signal 11 in
+   ``grt::GlobalRouter::getPinGridPositions``, because a session that read
+   a routed database has no global routes. The pass's log says whether
+   the block was fully routed when repair began. The closure ECO calls
+   ``repair_timing`` the same way.
 #. Each SRAM pin or SRAM-driven gate that repair left without a diode
    within 30 um is joined to the nearest diode of the routing stage that
    stands beside no pin of its own net, since the ECO may add no diode. No
@@ -185,57 +193,52 @@ in a session of their own, neither came back.
 Figures
 -------
 
-Run 37's ECO, on the closure database with the SRAM diodes, stopped in
-its fourth pass with a segmentation fault in ``repair_timing`` (record 27),
-so the B revision of that layout has no figures. The figures below are run
-36's, on a closure database without the SRAM diodes, whose GDS breaks the
-antenna rule on two nets into ``u_coord/u_ofs/u_macro``.
-
-Run 36 ran the ECO whole on the closure database of the current RTL
-(``make signoff`` on the tree of commit a4ec739, CPUs 0 to 7, 8 threads):
-2,055 s for the four passes and 130 s for the final report and GDS. ``make
-eco-checks`` passed:
+Run 38 ran the ECO whole on the closure database of the current RTL with
+the SRAM diodes (``make signoff`` on commit 9e511c2 from an empty build
+folder, CPUs 0 to 7, 8 threads): 2,153 s for the four passes and 159 s
+for the final report and GDS. ``make eco-checks`` passed:
 
 ==========================  ====================================================
-figure                      run 36
+figure                      run 38
 ==========================  ====================================================
-cells added                 390 (0.60% of the base's 64,956), 0 removed: 155
-                            ``sg13g2_buf_4``, 87 ``sg13g2_buf_8``, 37
-                            ``sg13g2_buf_16``, 3 ``sg13g2_buf_1``, 59
-                            ``sg13g2_dlygate4sd3_1`` and 49
+cells added                 398 (0.57% of the base's 70,378), 0 removed: 161
+                            ``sg13g2_buf_4``, 79 ``sg13g2_buf_8``, 36
+                            ``sg13g2_buf_16``, 6 ``sg13g2_buf_1``, 60
+                            ``sg13g2_dlygate4sd3_1`` and 56
                             ``sg13g2_dlygate4sd1_1``
-cells resized               230
-cells moved                 88, the largest 4.48 um (``place25614``)
-frozen set                  10,997 clock-tree cells, registers and macros,
+cells resized               227
+cells moved                 90, the largest 4.75 um (``place29412``)
+frozen set                  11,011 clock-tree cells, registers and macros,
                             0 changed
-antenna diodes added        none
-hold buffers                1,747 (59 added), 2.66% of the standard-cell area
-nets routed again           1,091, 105, 11 and 0 by the four passes; 50, 2
-                            and 4 by the antenna splits
+antenna diodes              none added or moved; all 5,408 SRAM pins and
+                            SRAM-driven gates keep a diode within 30 um
+hold buffers                1,739 (60 added), 2.58% of the standard-cell area
+nets routed again           1,093, 112, 8 and 2 by the four passes; 50 and 6
+                            by the antenna splits
 ==========================  ====================================================
 
-The first pass's split sessions split 25 failing gates and then 1, the
-second pass's split 2 more, and the last two passes' found none, so 28 of
-the 37 ``sg13g2_buf_16`` are antenna splits. No session stopped. By the
-ECO's own extraction the first pass ended at setup +0.059 ns and hold
-+0.003 ns (60 ps, fast corner), the second at setup +0.034 ns and hold
-+0.004 ns, and the third and fourth at setup +0.033 ns and hold +0.004 ns,
-with no pin over 0.75 ns after the third; the third pass added 4 cells and
-the fourth none.
+The first pass's split sessions split 26 failing gates and the second
+pass's 3, and the last two passes' found none, so 29 of the 36
+``sg13g2_buf_16`` are antenna splits. No session stopped. By the ECO's
+own extraction the passes ended at setup +0.030, -0.000, +0.003 and
++0.017 ns, with hold +0.002 ns (60 ps, fast corner) after each, and no
+pin over 0.75 ns after the second. The first three passes began repair
+on a block with unrouted new nets; the fourth began it on a fully routed
+block, which ``flow/repair_estimate.tcl`` exists for, added one cell and
+routed 2 nets again.
 
 Sign-off's ``frozen`` check counts no change in the clock tree, ports, pins,
 pin order, outline or logic. The router did move wires of nets that the ECO
 had not touched, beside the nets that it routed again. ``make
 eco-wire-changes`` compares every signal net's wire between the two
-databases, entry by entry, and reports; it judges nothing. In run 36,
-1,080 of the base's 65,344 signal nets have changed wires, and 246 of them
+databases, entry by entry, and reports; it judges nothing. In run 38,
+1,080 of the base's 65,372 signal nets have changed wires, and 247 of them
 are in no pass's list of nets routed again (the antenna splits' nets among
-them). Fourteen are clock nets, with no cell or connection changed: two of
-``clk_ctrl``, one of ``clk_core``'s register tree, the feed of one of the
-closure's port-clock buffers, and nets of the gated clocks of ``u_cost``,
-``u_coord``, ``u_path_td`` and ``u_path_lr``. The B revision's insertion
-delays differ from the base's by up to 0.03 ns; they are its own, and the
-integration notes give them.
+them). Twelve are clock nets, with no cell or connection changed: two of
+``clk_ctrl`` and nets of the gated clocks of ``u_cost``, ``u_coord``,
+``u_path_td`` and ``u_path_lr``. The B revision's insertion delays differ
+from the base's by up to 0.02 ns; they are its own, and the integration
+notes give them.
 
 The ECO repeats exactly at a fixed thread count: a second run of the stage
 in a clone of commit 99e432c, on CPUs 8 to 14 with 8 threads and a copy of
@@ -247,22 +250,24 @@ are in records 11 to 16.
 Sign-off of the B revision
 --------------------------
 
-Run 36, ``signoff run signoff/sgm_engine_eco.toml --record`` on the ECO
+Run 38, ``signoff run signoff/sgm_engine_eco.toml --record`` on the ECO
 database: ``SIGNOFF PASS sgm_engine_eco: 30 passed``.
 
 ==========================  ====================================================
-figure                      run 36, B revision
+figure                      run 38, B revision
 ==========================  ====================================================
-setup slack                 +0.033 ns (``func``, slow); +15.90 ns in ``shift``
-hold slack                  +0.004 ns with 60 ps (fast, both modes)
+setup slack                 +0.017 ns (``func``, slow); +15.91 ns in ``shift``
+hold slack                  +0.002 ns with 60 ps (fast, both modes)
 transition                  no pin over 0.75 ns; worst
-                            ``u_path_td/capture[0][306]`` ``SCD`` at 0.691 ns
-                            (slow)
-SRAM output load            worst 54.5 fF of 64 fF
-port skew                   0.165 ns (``clk_core``, slow, ``func``)
-IR drop                     0.14% (1.65 mV) at 66.6 mW
-DRC, LVS, antenna, routing  0 markers (2,499 s), clean, no net over, 0 violations
-cells, area                 65,330 placed, 1,071,381 um2 of standard cells
-own checks                  4 of 4 (hold share 2.66%, utilization 53.97%)
-views                       11, in 114 s
+                            ``clkbuf_leaf_148_u_path_td/gclk`` ``A`` at
+                            0.702 ns (slow)
+SRAM output load            worst 48.1 fF of 64 fF
+port skew                   0.208 ns (``clk_core``, slow, ``func``)
+IR drop                     0.16% (1.91 mV) at 66.7 mW
+DRC, LVS, antenna, routing  0 markers (2,633 s), clean, no net over, 0 violations
+strict antenna deck         no gate over the rule (846 s)
+cells, area                 70,760 placed, 1,101,085 um2 of standard cells
+own checks                  5 of 5 (hold share 2.58%, utilization 54.44%,
+                            SRAM diodes 5,408 of 5,408)
+views                       11, in 174 s
 ==========================  ====================================================

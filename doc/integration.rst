@@ -8,12 +8,9 @@ TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what
 the chip must provide around the block and what it can expect from it. The
 ports and registers are described in the interface specification.
 
-The base revision's clock and IR-drop figures come from run 37, which
-built the closure database of the current RTL with an antenna diode beside
-every SRAM pin. The B revision's come from run 36, whose layout lacks those
-diodes and breaks the antenna rule on two nets, and which must not be
-handed off; run 37's B stepping ECO stopped in its fourth pass (record
-27). The pin and strap positions are those of run 13, read from
+The clock and IR-drop figures of both revisions come from run 38, which
+built the closure and ECO databases of the current RTL from source with an
+antenna diode beside every SRAM pin (record 28). The pin and strap positions are those of run 13, read from
 its abstract by ``scripts/lef_pins.py``. Figures marked
 (run 09) were measured on the closure database of run 09, which had the
 same outline, and have not been measured again.
@@ -34,10 +31,10 @@ B         hold-and-transition ECO   ``eco``       60 ps             0.75 ns
 
 Clock nets are held to 0.75 ns in both revisions. The ECO leaves the clock
 tree, macros, flops and pins as they are, so the pin map and supply pins
-below hold for both. Run 37 wrote the views of the base revision, and run
-36 those of the B revision. Run 36's ECO's router moved the wires of 14 clock nets beside the nets that it
-routed again, so the B revision's insertion delays differ from the base's
-by up to 0.03 ns and are given separately below.
+below hold for both. Run 38 wrote the views of both revisions. The ECO's
+router moved the wires of 12 clock nets beside the nets that it routed
+again, so the B revision's insertion delays differ from the base's by up
+to 0.02 ns and are given separately below.
 
 125 MHz speed grade
 ~~~~~~~~~~~~~~~~~~~
@@ -68,7 +65,7 @@ midway between the early and late arrival, and match the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing
 models.
 
-Base revision (A stepping), run 37:
+Base revision (A stepping), run 38:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
@@ -81,26 +78,25 @@ clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port 
 ``clk_ctrl``  fast     1.532 / 1.546 / 1.602                               1.611
 ============  =======  ============================  ====================  ======================
 
-B revision (B stepping), run 36:
+B revision (B stepping), run 38:
 
 ============  =======  ============================  ====================  ======================
 clock         corner   flops, min / mean / max (ns)  SRAM clock pins (ns)  port registers (ns)
 ============  =======  ============================  ====================  ======================
-``clk_core``  slow     2.473 / 3.007 / 3.740         2.030 to 3.471        3.143
-``clk_core``  typical  1.594 / 1.924 / 2.342         1.312 to 2.169        2.003
-``clk_core``  fast     1.051 / 1.280 / 1.555         0.879 to 1.394        1.362
-``clk_ctrl``  slow     3.425 / 3.453 / 3.607                               3.498
-``clk_ctrl``  typical  2.256 / 2.277 / 2.367                               2.304
-``clk_ctrl``  fast     1.543 / 1.558 / 1.612                               1.624
+``clk_core``  slow     2.468 / 3.000 / 3.744         2.023 to 3.478        3.148
+``clk_core``  typical  1.590 / 1.918 / 2.344         1.307 to 2.172        2.003
+``clk_core``  fast     1.047 / 1.275 / 1.532         0.875 to 1.395        1.359
+``clk_ctrl``  slow     3.407 / 3.434 / 3.591                               3.479
+``clk_ctrl``  typical  2.243 / 2.263 / 2.354                               2.289
+``clk_ctrl``  fast     1.533 / 1.547 / 1.603                               1.613
 ============  =======  ============================  ====================  ======================
 
 The first two columns come from ``make views``, and ``clk_core`` reaches
 8,131 flops and the 16 SRAMs, ``clk_ctrl`` 115 flops. The last column is
 sign-off's mean arrival at the port registers, which includes the
 ``sg13g2_buf_4`` that the constraints put on every input, with a port skew
-of 0.201 ns in the base (run 37) and 0.165 ns in the B revision (run 36,
-``clk_core``, slow, ``func``). Note that ``clk_ctrl`` arrives about 0.34 ns
-(B: 0.36 ns)
+of 0.201 ns in the base and 0.208 ns in the B revision (run 38,
+``clk_core``, slow, ``func``). Note that ``clk_ctrl`` arrives about 0.33 ns
 after the mean of ``clk_core`` at the slow corner. The block times that
 difference itself, so the chip only has to hold the two ports within 100
 ps.
@@ -124,7 +120,7 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's registers, and
 every port register sits within 350 ps of that mean (201 ps in the
-base, run 37, and 165 ps in the B revision, run 36). The
+base and 208 ps in the B revision, run 38). The
 budgets below are the functional mode's. In scan shift both clocks run at
 40 ns and every port has half the period outside the block.
 
@@ -191,9 +187,9 @@ assumes that spacing. The SRAM array supply (``VDDARRAY!``) is joined to
 
 The static drop is limited to 3% per rail (36 mV), and the block takes 1%
 (12 mV) of it, which leaves 2% (24 mV) for the chip's grid down to the
-block's TopMetal1 straps. In run 37 the base revision's own drop was at
-most 1.95 mV (0.16%) at 66.6 mW, and in run 36 the B revision's 1.65 mV
-(0.14%) at 66.6 mW, with every TopMetal1 pin shape taken as an ideal
+block's TopMetal1 straps. In run 38 the base revision's own drop was at
+most 1.95 mV (0.16%) at 66.6 mW, and the B revision's 1.91 mV (0.16%) at
+66.7 mW, with every TopMetal1 pin shape taken as an ideal
 source.
 
 Keep-out
@@ -210,7 +206,7 @@ Antennas
 
 Every SRAM input of the block has an ``sg13g2_antennanp`` on its net within
 30 um of the pin, and so does every gate that an SRAM output drives
-(5,408 pins in run 37, ``make macro-diodes``). The kit's antenna rule
+(5,408 pins in both revisions of run 38, ``make macro-diodes``). The kit's antenna rule
 counts a driver or a diode only from the metal layer that joins it to the
 gate, and an SRAM input brings its own wire inside the macro (the LEF
 gives ``A_ADDR[1]`` 7.774 um2 of Metal2 over 0.201 um2 of gate, a ratio of
@@ -222,17 +218,16 @@ whose net it changes, and the B revision's ECO, which may add no diode,
 joins the diode that stood beside a pin to the pin's new net.
 
 The stricter copy of the kit's antenna deck (``make antenna-strict``) found
-no gate over the rule in the base revision's GDS (run 37), with the SRAMs'
-own gates and wires counted. The B revision of that layout was not built
-(record 27). Both revisions passed sign-off's antenna check with no net
-over a rule (runs 36 and 37), and the flow's diodes are in the netlists. The B
-revision's ECO in run 36 split 28 nets at their failing gates with an
-``sg13g2_buf_16``.
+no gate over the rule in the GDS of either revision (run 38), with the
+SRAMs' own gates and wires counted. Both revisions passed sign-off's
+antenna check with no net over a rule, and the flow's diodes are in the
+netlists. The B revision's ECO in run 38 split 29 nets at their failing
+gates with an ``sg13g2_buf_16``.
 
 The abstract has no antenna figures (no gate or diffusion area on any pin),
 so a chip-level antenna check cannot see the gates behind the block's
 inputs, and in run 13 only 2 of its 118 input pins (``scan_in[3]`` and
-``scan_in[7]``) had a diode on the port net; run 37's netlist was not
+``scan_in[7]``) had a diode on the port net; run 38's netlists were not
 counted. Before global routing, place an ``sg13g2_antennanp`` beside each
 input pin of the block, and beside each chip gate that a block output
 drives. Then check the chip's GDS with the stricter deck, because the
@@ -245,8 +240,8 @@ Hand-off views
 ``make views`` writes the views of the closure and ECO databases, and fails
 if either database or any view is missing or empty. Give
 ``VIEW_VARIANTS=closure`` for one revision. It runs on two CPUs (``VIEW_CPUS``
-and ``VIEW_THREADS``) and took 241 s for the base revision in run 37,
-beside the strict antenna deck, and 114 s for the B revision in run 36.
+and ``VIEW_THREADS``) and took 157 s for the base revision and 174 s for
+the B revision in run 38.
 
 =================================  ==============================================================
 file                               contents

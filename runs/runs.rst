@@ -64,6 +64,8 @@ run  record                             stage reached    WNS (ns)    TNS (ns)   
 36   port pass, B-stepping ECO          sign-off (pass)  +0.033      0.00       +0.004 (60 ps)       0           0          1,071,381
 37   SRAM diodes, base revision         sign-off (pass)  +0.071      0.00       +0.022               0           0          1,092,154
 37   SRAM diodes, B-stepping ECO        ECO, stopped     +0.003 (1)  0.00       +0.002 (1, 60 ps)    not run     not run    not read
+38   repair mend, base revision         sign-off (pass)  +0.071      0.00       +0.022               0           0          1,092,154
+38   repair mend, B-stepping ECO        sign-off (pass)  +0.017      0.00       +0.002 (60 ps)       0           0          1,101,085
 ===  =================================  ===============  ==========  =========  ===================  ==========  =========  ============
 
 (1) By the ECO's own extraction with the implementation constraints; the

@@ -28,16 +28,16 @@ sgm_engine_125,synth_cells,45141
 sgm_engine_125,timed_endpoints,37641
 sgm_engine_125,wire_length_um,3.86424e+06
 sgm_engine_eco,bench_cycles_per_disparity,4
-sgm_engine_eco,cell_area_um2,1.07138e+06
+sgm_engine_eco,cell_area_um2,1.10108e+06
 sgm_engine_eco,core_area_um2,6.4271e+06
 sgm_engine_eco,die_area_um2,6.51608e+06
 sgm_engine_eco,excepted_endpoints,2808
 sgm_engine_eco,exceptions,7
-sgm_engine_eco,hold_slack_ns,0.004304
-sgm_engine_eco,max_delays_ns,171.579
+sgm_engine_eco,hold_slack_ns,0.002068
+sgm_engine_eco,max_delays_ns,171.549
 sgm_engine_eco,period_ns,8.51
-sgm_engine_eco,power_mw,66.6342
-sgm_engine_eco,setup_slack_ns,0.033219
+sgm_engine_eco,power_mw,66.6743
+sgm_engine_eco,setup_slack_ns,0.017116
 sgm_engine_eco,synth_cells,46278
 sgm_engine_eco,timed_endpoints,46379
-sgm_engine_eco,wire_length_um,3.66425e+06
+sgm_engine_eco,wire_length_um,3.67423e+06

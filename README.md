@@ -11,33 +11,33 @@ port. `DISPARITIES` is 24. A 125 MHz speed grade (8.0 ns) of the same RTL
 and outline is built in the flow variant `g125`; it has not been laid out
 from the repaired RTL (see Closed and open).
 
-![Routed sgm_engine, base revision, run 37](doc/img/sgm_engine_routed.png)
+![Routed sgm_engine, base revision, run 38](doc/img/sgm_engine_routed.png)
 
-Run 37 laid out the base revision of the current RTL again, with an
-antenna diode beside every SRAM pin (record 27):
+Run 38 built both revisions of the current RTL from source, with an
+antenna diode beside every SRAM pin (`make signoff` on commit 9e511c2,
+record 28):
 
 - The base revision (A stepping): `SIGNOFF PASS sgm_engine: 29 passed`,
-  with setup +0.071 ns, hold +0.022 ns, port skew 0.201 ns, no pin over its transition limit,
-  DRC, LVS and antennas clean, and no gate over the antenna rule in the
-  strict antenna deck.
-- The B revision (B stepping) of this layout was not built: the fourth
-  pass of its hold-and-transition ECO stopped with a segmentation fault in
-  OpenROAD's setup repair (record 27).
+  with setup +0.071 ns, hold +0.022 ns, port skew 0.201 ns, no pin over
+  its transition limit, DRC, LVS and antennas clean, and no gate over the
+  antenna rule in the strict antenna deck.
+- The B revision (B stepping): `SIGNOFF PASS sgm_engine_eco: 30 passed`,
+  with setup +0.017 ns, hold +0.002 ns at 60 ps, port skew 0.208 ns, no
+  pin over 0.75 ns, DRC, LVS and antennas clean, no gate over the antenna
+  rule in the strict antenna deck, and the ECO's figures within its rule.
 
-Run 36's layouts of both revisions, signed off in record 26, break the
-kit's antenna rule on two nets into the offset table's SRAM
-(`u_coord/u_ofs/u_macro/A_ADDR[1]` and `A_ADDR[7]`, ratios 238 and 222
-against 200), which sign-off's antenna check does not see. Neither may be
-handed off.
-
-The base revision may be handed off, with the views that `make views`
-writes from run 37's closure database. Release 1.0 (commit d3080a3, run
-15), release 1.1 (commit 84e7d2e, run 26) and runs 31 to 34 were built
-from earlier RTL, and runs 35 and 36 from the current RTL without the SRAM
-diodes. Their figures, their databases and `runs/release-1.0.md5` describe
-those builds only; the run records tell what changed since. Every ECO
-script of the layout is a scripted stage of the build: the closure ECO
-with its port-clock pass, and the B stepping's ECO. No ECO script or metal patch of an earlier layout is kept out of it.
+Both revisions may be handed off, with the views that `make views
+VIEW_VARIANTS="closure eco"` writes from run 38's databases. Release 1.0
+(commit d3080a3, run 15), release 1.1 (commit 84e7d2e, run 26) and runs
+31 to 34 were built from earlier RTL, and runs 35 and 36 from the current
+RTL without the SRAM diodes; run 36's layouts of both revisions (commit
+97585dd) break the kit's antenna rule on `u_coord/u_ofs/u_macro/A_ADDR[1]`
+and `A_ADDR[7]` and may not be handed off. Their figures, their databases
+and `runs/release-1.0.md5` describe those builds only; the run records
+tell what changed since. Every ECO script of the layout is a scripted
+stage of the build that run 38 ran: the closure ECO with its port-clock
+pass, and the B stepping's ECO with its four passes and antenna splits.
+No ECO script or metal patch is kept out of the build.
 The 125 MHz grade's own steps are in the tree and wait with the grade (see
 Closed and open).
 
@@ -45,28 +45,28 @@ Closed and open).
 
 Each figure names the run that gave it; the run records are in `runs/`.
 "Sign-off" is `signoff run signoff/sgm_engine.toml` for the base and
-`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 37's
-closure database and run 36's ECO database with extracted parasitics,
-unless the row says otherwise. Where the two revisions have different limits, the B limit is in
+`signoff run signoff/sgm_engine_eco.toml` for the B revision, on run 38's
+closure and ECO databases with extracted parasitics, unless the row says
+otherwise. Where the two revisions have different limits, the B limit is in
 brackets.
 
-| target | required | base revision (A), run 37 | ECO revision (B), run 36, without the SRAM diodes | source |
+| target | required | base revision (A), run 38 | ECO revision (B), run 38 | source |
 |---|---|---|---|---|
-| clock | 8.51 ns, setup at the slow corner | +0.071 ns setup slack (`func`); `shift` +15.91 ns at 40 ns | +0.033 ns setup slack (`func`); `shift` +15.90 ns at 40 ns | sign-off |
-| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.022 ns worst hold slack, both modes (fast corner) | +0.004 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
+| clock | 8.51 ns, setup at the slow corner | +0.071 ns setup slack (`func`); `shift` +15.91 ns at 40 ns | +0.017 ns setup slack (`func`); `shift` +15.91 ns at 40 ns | sign-off |
+| hold | 40 ps uncertainty (B: 60 ps), slow and fast | +0.022 ns worst hold slack, both modes (fast corner) | +0.002 ns worst hold slack with 60 ps, both modes (fast corner) | sign-off |
 | `scan_en` | timed at its port budget | timed in `shift` (20.0 / 0.0 ns), setup and hold at every corner within the slacks above | timed in `shift` as in the base, within the slacks above | sign-off |
-| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td4/u_macro/A_DIN[52]` at 0.548 ns (SRAM limit 0.595 ns); clock pins within 106 ps at typical | no pin over; worst data pin `u_path_td/capture[0][306]/SCD` at 0.691 ns of 0.75 ns (slow); clock pins within 112 ps at typical | sign-off |
-| SRAM output load | 64 fF | no pin over, worst 45.6 fF | no pin over, worst 54.5 fF | sign-off |
-| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 390 cells added (0.60%), 0 removed, 230 resized, 88 moved by at most 4.48 um, no antenna diode; clock-tree cells, registers and macros (10,997) unchanged; 14 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
-| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.471 / 2.995 / 3.738 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.473 / 3.007 / 3.740 ns at slow, `clk_ctrl` within 0.01 ns of the base (integration notes) | as stated |
-| port skew | 0.5 ns at the port registers; 350 ps given to the chip, 300 ps planned | 0.201 ns (`clk_core`, slow, `func`; `u_ingress_r/beat_seen`) | 0.165 ns (`clk_core`, slow, `func`; `u_gather/neighbours_r[26]`) | sign-off |
-| hold buffers | at most 10% of cell area | 2.51% | 2.66% | `make own-checks`, `make eco-checks` |
-| utilization | 54% | 54.3% of the core less the keep-out | 54.0% | `make own-checks` |
+| max transition | 1.0 ns data (B: 0.75 ns), 0.75 ns clocks, SRAM pins at their own limits | no pin over; worst against its limit `u_path_td/u_td4/u_macro/A_DIN[52]` at 0.548 ns (SRAM limit 0.595 ns); clock pins within 106 ps at typical | no pin over; worst `clkbuf_leaf_148_u_path_td/gclk/A` at 0.702 ns of 0.75 ns (slow); clock pins within 103 ps at typical | sign-off |
+| SRAM output load | 64 fF | no pin over, worst 45.6 fF | no pin over, worst 48.1 fF | sign-off |
+| ECO changes | at most 3% of cells added, moves at most 5 um, no antenna diode, clock tree, flops, macros and pins frozen | (none) | 398 cells added (0.57%), 0 removed, 227 resized, 90 moved by at most 4.75 um, no antenna diode added or moved; clock-tree cells, registers and macros (11,011) unchanged; 12 clock nets' wires moved by the router | `make eco-checks`, sign-off `frozen` |
+| clock tree | balanced, no clock-pin buffers after the tree stage | `clk_core` flops 2.471 / 2.995 / 3.738 ns at slow (least, mean, greatest; `make views`) | cells as in the base; `clk_core` flops 2.468 / 3.000 / 3.744 ns at slow, `clk_ctrl` within 0.01 ns of the base (integration notes) | as stated |
+| port skew | 0.5 ns at the port registers; 350 ps given to the chip, 300 ps planned | 0.201 ns (`clk_core`, slow, `func`; `u_ingress_r/beat_seen`) | 0.208 ns (`clk_core`, slow, `func`; `u_ingress_r/beat_seen`) | sign-off |
+| hold buffers | at most 10% of cell area | 2.51% | 2.58% | `make own-checks`, `make eco-checks` |
+| utilization | 54% | 54.3% of the core less the keep-out | 54.4% | `make own-checks` |
 | outline | die at most 6,516,100 um2, 350 x 350 um keep-out at the north-east | die 3122.88 x 2086.56 um (6,516,076 um2); keep-out empty and blocked | the same outline | sign-off `goals` |
-| static IR drop | 3% per rail | 0.16% (1.95 mV, VSS) at 66.6 mW | 0.14% (1.65 mV, VSS) at 66.6 mW | sign-off |
+| static IR drop | 3% per rail | 0.16% (1.95 mV, VSS) at 66.6 mW | 0.16% (1.91 mV, VSS) at 66.7 mW | sign-off |
 | port budgets and constraints | as the specification's | sdc, constrained, exceptions and clocks pass | pass | sign-off |
-| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (4,392 s), LVS clean, no net over an antenna rule, 0 router violations; strict antenna deck: no gate over the rule (1,407 s), a diode within 30 um of all 5,408 SRAM pins and SRAM-driven gates | 0 DRC markers (2,499 s), LVS clean, no net over an antenna rule, 0 router violations; the strict deck was not run on it, and two `u_ofs` nets break the rule there | sign-off; `make antenna-strict`, `make own-checks` |
-| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles, run 37) | passes as for the base (27 of 29,334 compare points on random cycles); sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
+| DRC, LVS, antennas | none | 0 DRC markers from the kit's deck (2,699 s), LVS clean, no net over an antenna rule, 0 router violations; strict antenna deck: no gate over the rule (877 s), a diode within 30 um of all 5,408 SRAM pins and SRAM-driven gates | 0 DRC markers (2,633 s), LVS clean, no net over an antenna rule, 0 router violations; strict antenna deck: no gate over the rule (846 s); all 5,408 SRAM pins and SRAM-driven gates keep a diode within 30 um | sign-off; `make antenna-strict`, `make own-checks` |
+| equivalence | the ECO changes no function | synthesized netlist against RTL passes (27 of 29,334 compare points on 20,000 random cycles) | passes as for the base (27 of 29,334 compare points on random cycles); sign-off's `frozen` counts no logic change | sign-off `equiv`, `rtl` |
 | throughput | at most 5 cycles a disparity | 4.0 cycles a disparity | 4.0 cycles a disparity | bench `test=workload` |
 | RTL bench, coverage | all runs pass, 90% | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | 12 of 12 runs pass on the RTL and both netlists; 99.7% of lines, 97.6% of branches | sign-off |
 | mutants | as the specification's | 27 of 30, 19 of 20 in control; the survivors (8, 12, 25, 90) are argued in the review table | 27 of 30, 19 of 20 in control | sign-off |
@@ -131,7 +131,7 @@ the kit's antenna deck counts a diode that only a higher metal joins.
 `make antenna-strict` writes a copy of the kit's deck with the stricter
 counting into its output folder, runs it on `ANTENNA_GDS` (the base
 revision's GDS unless given) and lists each gate over the rule with its
-ratio; it took 1,407 s on run 37's base revision. The flow
+ratio; it took 877 s on run 38's base revision and 846 s on its B revision. The flow
 places an `sg13g2_antennanp` beside every SRAM input and every gate that an
 SRAM output drives, after the repairs of global routing, and keeps them
 through the closure and B stepping ECOs (integration notes, Antennas).
@@ -187,21 +187,28 @@ the B stepping's hold-and-transition ECO, which adds only buffers and
 resized cells, splits nets over the antenna rule with a buffer instead of
 a diode, and runs each round of splits in an OpenROAD session of its own;
 an antenna diode beside every SRAM input and every gate that an SRAM
-output drives, kept through the closure ECO (record 27); sign-off of the
-base revision of the current RTL with those diodes, and the strict antenna
-deck on its GDS (run 37); the own sign-off scripts and the ECO's figures,
+output drives, kept through the closure and B stepping ECOs (records 27
+and 28); both ECOs' setup repair on a fully routed block, which OpenROAD's
+`repair_timing` would otherwise switch to global routes that the session
+does not have (record 28); sign-off of both revisions of the current RTL
+with those diodes, the strict antenna deck on both GDS files, and `make
+signoff-build` and `make signoff` run to their end from an empty build
+folder (run 38); the own sign-off scripts and the ECO's figures,
 each seen failing on a damaged copy (the ECO's figures also on an added
 antenna diode, the strict deck on a one-SRAM layout); the placement gate;
-the hand-off views of the base revision (run 37).
+the hand-off views of both revisions (run 38).
 
 Open, each with its reason:
 
-- The B revision of run 37's layout was not built. The fourth pass of the
-  B stepping's ECO stopped with a segmentation fault in `repair_timing`
-  (OpenROAD's rebuffering, `GlobalRouter::getPinGridPositions`) while it
-  repaired setup to `u_coord/delta_x[0][31]` at +0.003 ns, and the cause
-  was not found (record 27). Run 36's B revision lacks the SRAM diodes and
-  breaks the antenna rule on two nets, so no B revision can be handed off.
+- OpenROAD 26Q2's `repair_timing` sets the parasitics source to detailed
+  routing whenever every net of the block is routed, and its rebuffering
+  then stops with signal 11 in `grt::GlobalRouter::getPinGridPositions`
+  in a session that read a routed database. Both ECOs call it through
+  `flow/repair_estimate.tcl`, which keeps the estimate from placement for
+  the nets that repair changes and logs whether the block was fully
+  routed (only the B stepping ECO's fourth pass was, in run 38). The
+  fault itself is in OpenROAD and is not mended there; another OpenROAD
+  version may treat repair on a routed block differently.
 - The strict antenna deck runs in `make signoff` and by hand, not in CI
   or in sign-off, and takes about 25 minutes on this block. The diodes
   stand within 30 um of their pins, so the router may join one only
@@ -212,9 +219,8 @@ Open, each with its reason:
 - The 125 MHz grade's flow has a global-routing hook of its own, which
   does not place the SRAM diodes; it waits with the grade.
 - The search for spare SRAM diodes is written twice
-  (`flow/macro_diodes.tcl`, `flow/macro_diodes_gather.tcl`) so that run
-  37's routing stage did not run again; they should be merged at the next
-  run that starts from global routing (record 27).
+  (`flow/macro_diodes.tcl`, `flow/macro_diodes_gather.tcl`); merging them
+  changes the routing stage's inputs and needs a layout run of its own.
 - The 125 MHz grade has not been laid out from the repaired or the mended
   RTL. Its closure waits, and `make signoff` leaves it out. Its bench,
   coverage and mutants run on the mended RTL at 8.0 ns, and CI takes it
@@ -222,19 +228,19 @@ Open, each with its reason:
   sgm_engine_125: 30 passed` in run 27 on a hand-finished database, was of
   the RTL before the repair (record 21).
 - The B stepping's ECO keeps every clock cell, but its detailed routing
-  moved the wires of 14 clock nets beside the nets that it routed again
-  (run 36, `make eco-wire-changes`). The insertion delays of the B revision
-  differ from the base's by up to 0.03 ns. Nothing in the flow locks clock
+  moved the wires of 12 clock nets beside the nets that it routed again
+  (run 38, `make eco-wire-changes`). The insertion delays of the B revision
+  differ from the base's by up to 0.02 ns. Nothing in the flow locks clock
   wires; sign-off's `frozen` check compares cells and connections, and
   passes. The B revision's views and clock figures are its own
   (integration notes).
 - The port-clock pass chooses each new buffer's parent by an estimate of
-  its wire delay, not by timing the change; in runs 36 and 37 the farthest
-  port register came out at 0.165 and 0.201 ns, within the plan, and
-  sign-off measures the result. Where no net
+  its wire delay, not by timing the change; in run 38 the farthest
+  port register came out at 0.201 ns in the base and 0.208 ns in the B
+  revision, within the plan, and sign-off measures the result. Where no net
   within 600 um brings a group 0.05 ns nearer the mean, the pass leaves it
-  and says so in the closure log (no group in run 36; run 37's log was
-  not searched for one). It moves only
+  and says so in the closure log (no group in run 36; run 38's log was
+  not searched for one, and `make signoff` overwrites it). It moves only
   registers of the functional mode's port paths, as sign-off's `func`
   items count them.
 - The closure's second pass removes chains of four or more rebuffers that
@@ -271,8 +277,7 @@ Open, each with its reason:
   logic in reset is not visible at the ports.
 - Sign-off's equivalence check rests 27 of 29,334 compare points on 20,000
   random cycles rather than a proof (`u_resample_l.lower[*]`), as its own
-  note says, in the base revision (run 37), and the same 27 in run 36's B
-  revision.
+  note says, in both revisions of run 38.
 - The scan-shift check simulates shift only, with zero cell and wire delays
   and stubbed SRAMs, so it sees neither the shift timing nor capture.
 - Synthesis gives 43,454 logic cells (run 36, `make synth-report`) against
