@@ -116,15 +116,10 @@ Macros have no other size. A pass then works in these steps:
    their routed wires come out longer than the estimate. Each driver still
    over the limit then gets an ``sg13g2_buf_8`` beside it for its loads.
    ``repair_timing`` follows for setup and hold at every corner, without
-   pin swaps, gate cloning or buffer removal. It runs through
-   ``flow/repair_estimate.tcl``, which keeps the estimate from placement
-   for the nets that repair changes: OpenROAD's ``repair_timing`` switches
-   the parasitics source to detailed routing when every net of the block
-   is routed, and its rebuffering then stops with signal 11 in
-   ``grt::GlobalRouter::getPinGridPositions``, because a session that read
-   a routed database has no global routes. The pass's log says whether
-   the block was fully routed when repair began. The closure ECO calls
-   ``repair_timing`` the same way.
+   pin swaps, gate cloning or buffer removal. As in the closure ECO, it
+   runs through ``flow/repair_estimate.tcl``, which keeps the estimate from placement for the nets that repair changes also when
+   every net of the block is routed (the script says why), and the pass's
+   log says whether it was.
 #. Each SRAM pin or SRAM-driven gate that repair left without a diode
    within 30 um is joined to the nearest diode of the routing stage that
    stands beside no pin of its own net, since the ECO may add no diode. No
@@ -224,8 +219,7 @@ own extraction the passes ended at setup +0.030, -0.000, +0.003 and
 +0.017 ns, with hold +0.002 ns (60 ps, fast corner) after each, and no
 pin over 0.75 ns after the second. The first three passes began repair
 on a block with unrouted new nets; the fourth began it on a fully routed
-block, which ``flow/repair_estimate.tcl`` exists for, added one cell and
-routed 2 nets again.
+block, added one cell and routed 2 nets again.
 
 Sign-off's ``frozen`` check counts no change in the clock tree, ports, pins,
 pin order, outline or logic. The router did move wires of nets that the ECO

@@ -148,8 +148,10 @@ The views of both revisions were written by ``make views
 VIEW_VARIANTS="closure eco"`` (see the integration notes for the clock
 figures), and ``make layout-image-final`` drew the picture.
 
-CI's steps passed 14 of 14 in a dry run from a clean clone of 9e511c2
-with an empty home, on CPUs 8 to 14 beside the layout run, in 1,023 s.
+CI's steps passed 14 of 14 in dry runs from clean clones with an empty
+home: of 9e511c2 on CPUs 8 to 14 beside the layout run, in 1,023 s, and of
+61deed3, which adds this record and the documents, on CPUs 0 to 13 with
+nothing beside it, in 1,441 s.
 
 Open
 ----

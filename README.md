@@ -96,10 +96,10 @@ it runs the bench at 8.0 ns, the grade's flow through global placement (started 
 once on CPUs 8 to 14, `CI_G125_CPUS`, beside the base steps on CPUs 0 to 7,
 `CI_CPUS`), the same placement gate and targets on the grade's constraints,
 and `signoff run --early` on its placed database. It ends with a line
-`ci: N passed, N failed`. Its last dry run, from a clean clone of bd3c2e8
-with an empty home, with `CI_CPUS` and `CI_G125_CPUS` both on CPUs 8 to 14,
-passed 14 of 14 in 1,747 s beside a layout run on CPUs 0 to 7; the commits
-after it change only documents, run records and the picture.
+`ci: N passed, N failed`. Its last dry run, from a clean clone of 61deed3
+with an empty home, with `CI_CPUS` on CPUs 0 to 6 and `CI_G125_CPUS` on 7
+to 13, passed 14 of 14 in 1,441 s; the commits after it change only
+documents.
 
 `make signoff` builds the base revision through the closure ECO on CPUs 0
 to 7 (`make signoff-build`). It then starts the base sign-off on CPUs 8 to
@@ -188,9 +188,8 @@ resized cells, splits nets over the antenna rule with a buffer instead of
 a diode, and runs each round of splits in an OpenROAD session of its own;
 an antenna diode beside every SRAM input and every gate that an SRAM
 output drives, kept through the closure and B stepping ECOs (records 27
-and 28); both ECOs' setup repair on a fully routed block, which OpenROAD's
-`repair_timing` would otherwise switch to global routes that the session
-does not have (record 28); sign-off of both revisions of the current RTL
+and 28); both ECOs' setup repair on a fully routed block (record 28);
+sign-off of both revisions of the current RTL
 with those diodes, the strict antenna deck on both GDS files, and `make
 signoff-build` and `make signoff` run to their end from an empty build
 folder (run 38); the own sign-off scripts and the ECO's figures,
